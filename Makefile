@@ -9,7 +9,7 @@ SIGNOFF_CONFIG = signoff/fiddlehead_bmp.toml
 include flow/config.mk
 include signoff/checks/checks.mk
 
-.PHONY: all synth floorplan pdn scan place cts route final check-floorplan early function model ci FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final check-floorplan early function model ci FORCE
 all: place
 
 # STAGE INPUTS
@@ -31,9 +31,11 @@ $(FLOW_BUILD)/scan.inputs: flow/scan.tcl FORCE
 	$(digest)
 $(FLOW_BUILD)/place.inputs: flow/place.tcl flow/stitch.tcl flow/libraries.tcl flow/picture.tcl constraints/fiddlehead_bmp.func.sdc FORCE
 	$(digest)
-$(FLOW_BUILD)/cts.inputs: flow/cts.tcl flow/offsets.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
+$(FLOW_BUILD)/cts.inputs: flow/cts.tcl flow/offsets.tcl flow/reports.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
 	$(digest)
-$(FLOW_BUILD)/route.inputs: flow/route.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
+$(FLOW_BUILD)/route.inputs: flow/route.tcl flow/reports.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
+	$(digest)
+$(FLOW_BUILD)/eco.inputs: flow/eco.tcl flow/extract.tcl flow/reports.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
 	$(digest)
 $(FLOW_BUILD)/final.inputs: flow/final.tcl flow/libraries.tcl FORCE
 	$(digest)
@@ -69,7 +71,11 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.inputs
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/route.inputs
 	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.inputs
+# The ECO repairs what the extracted parasitics of the routed database still miss.
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
+	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.inputs
 	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -78,6 +84,7 @@ scan: $(FLOW_BUILD)/scan.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.gds
 
 # CHECKS

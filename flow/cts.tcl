@@ -15,19 +15,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # TREE PROCEDURES
 
-# Late clock arrival at the slow corner, in ps, at a pin given by its odb terminal
-proc arrival {iterm} {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    error "no clock reaches [sta::get_full_name $pin]"
-  }
-  return [expr {[$path arrival] * 1e12}]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
+source flow/reports.tcl
 
 proc is_buffer {inst} {
   set cell [[sta::find_instance [$inst getName]] liberty_cell]
@@ -128,55 +116,6 @@ proc delay_pins {iterms count} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pins \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clock_delay_$delay_buffers -net_name clock_delay_net_$delay_buffers
-  }
-}
-
-# Register clock pins of one clock, with the memories left out
-proc register_arrivals {clock} {
-  set times {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_memory]} continue
-    lappend times [arrival [sta::sta_to_db_pin $pin]]
-  }
-  return $times
-}
-
-proc report_clock_arrivals {} {
-  sta::worst_slack_cmd max
-  foreach clock [get_clocks *] {
-    set times [register_arrivals $clock]
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    puts [format "Clock %-9s registers %5d  insertion %5.1f to %5.1f ps  skew %5.1f ps  (slow corner, late)" \
-      [get_name $clock] [llength $times] $low $high [expr {$high - $low}]]
-  }
-}
-
-proc report_corner_slacks {} {
-  foreach name {slow fast} {
-    set scene [sta::find_scene $name]
-    puts [format "Corner %-4s setup WNS %7.1f ps TNS %9.1f ps   hold WNS %7.1f ps TNS %9.1f ps" $name \
-      [expr {min(0.0, [sta::worst_slack_scene $scene max]) * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {min(0.0, [sta::worst_slack_scene $scene min]) * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-  }
-}
-
-# Port registers are held to the mean arrival of their clock, so their spread is reported apart.
-proc report_port_registers {} {
-  sta::worst_slack_cmd max
-  set inputs [lmap input [all_inputs -no_clocks] {expr {[get_name $input] in {scan_en test_mode} ? [continue] : $input}}]
-  foreach cell [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
-    [get_fanout -from $inputs -endpoints_only -only_cells]] {
-    set port([get_full_name $cell]) 1
-  }
-  foreach clock [get_clocks *] {
-    set mean [mean [register_arrivals $clock]]
-    set worst 0.0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      if {![info exists port([get_full_name [get_cells -of_objects $pin]])]} continue
-      set worst [expr {max($worst, abs([arrival [sta::sta_to_db_pin $pin]] - $mean))}]
-    }
-    puts [format "Clock %-9s port registers within %5.1f ps of the mean arrival" [get_name $clock] $worst]
   }
 }
 
@@ -381,9 +320,12 @@ unset_case_analysis [get_ports scan_en]
 # Hold buffers may use the HB delay cells, which the platform's list bars.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# The scan enable reaches every flop, and under case analysis the placement stage left it unbuffered.
+# The scan enable and test mode reach every flop and clock gate, and under case analysis the
+# placement stage left both unbuffered, so test mode is freed for the design repair alone.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
 
 puts "CTS: before repair"
 report_corner_slacks

@@ -1,7 +1,7 @@
 set_thread_count 8
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 source flow/libraries.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 
 # SUPPLIES

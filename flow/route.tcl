@@ -8,16 +8,8 @@ set ::clock_tree_built 1
 source constraints/fiddlehead_bmp.func.sdc
 unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source flow/reports.tcl
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-
-proc report_corner_slacks {} {
-  foreach name {slow fast} {
-    set scene [sta::find_scene $name]
-    puts [format "Corner %-4s setup WNS %7.1f ps TNS %9.1f ps   hold WNS %7.1f ps TNS %9.1f ps" $name \
-      [expr {min(0.0, [sta::worst_slack_scene $scene max]) * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {min(0.0, [sta::worst_slack_scene $scene min]) * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-  }
-}
 
 # GLOBAL ROUTE
 
@@ -56,11 +48,14 @@ if {$overflow > 0} {
 
 # REPAIR AT GLOBAL ROUTE
 
-# Wire parasitics from the global route replace the placement estimate, so setup and hold are
-# repaired once more and the changed nets are routed again.
+# Wire parasitics from the global route replace the placement estimate, so slew, setup and hold
+# are repaired once more and the changed nets are routed again. The margins cover the step from
+# global-route wires to extracted ones, about 15 ps of setup on the register-file read and 5 ps
+# of hold.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_incremental.rpt
 estimate_parasitics -global_routing
@@ -108,5 +103,10 @@ write_db $build/route.odb
 # router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef -corner slow $build/route.spef
+read_spef -corner fast $build/route.spef
 puts "Route: timing on extracted parasitics"
 report_corner_slacks
+report_clock_arrivals
+report_port_registers

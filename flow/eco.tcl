@@ -1,0 +1,150 @@
+set_thread_count 8
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+source flow/libraries.tcl
+read_db $build/route.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source constraints/fiddlehead_bmp.func.sdc
+unset_case_analysis [get_ports scan_en]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source flow/reports.tcl
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Extracted parasitics, read for each corner, stand for the routed wires while the ECO is judged.
+# The database as routed is extracted in a session of its own, so that this one writes its wires
+# unchanged.
+proc read_extracted {odb name} {
+  global build
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$build/$name.spef \
+    openroad -no_splash -no_init -exit flow/extract.tcl >$build/$name.log 2>@ stderr
+  read_spef -corner slow $build/$name.spef
+  read_spef -corner fast $build/$name.spef
+}
+
+# The clock gates' test enable and the scan enable are timed free, so that their slew counts.
+proc count_slew_misses {} {
+  unset_case_analysis [get_ports test_mode]
+  set misses [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports test_mode]
+  return $misses
+}
+
+read_extracted $build/route.odb eco_before
+puts "ECO: timing on extracted parasitics before the ECO"
+report_corner_slacks
+set slew_misses [count_slew_misses]
+puts "ECO: $slew_misses pins over their slew limit with test_mode free"
+
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0} {
+  puts "ECO: nothing to repair"
+  file copy -force $build/route.odb $build/eco.odb
+  exit
+}
+
+# EDITS
+
+# Cells as routed, so that the nets of new, moved and resized cells can be found afterwards
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# The test_mode net runs from its port to every clock gate's SE pin. Under case analysis the
+# earlier stages' repair skips it, so it is freed for the design repair here.
+unset_case_analysis [get_ports test_mode]
+repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
+
+# The margins stand for the wires of the repaired nets, which are estimated until routed.
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# Only new and resized cells move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins were added, moved or changed lose their wires and are routed again.
+set touched {}
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    incr new_cells
+  } elseif {$before($name) ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed_cells
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO: $new_cells new cells, $changed_cells moved or resized, $rerouted nets unrouted for rerouting"
+
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+# DETAILED ROUTE AND FILL
+
+detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+set violations 0
+if {[file exists $build/eco_drc.rpt]} {
+  set report [open $build/eco_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+puts "ECO: $violations detailed route violations"
+if {$violations} {
+  write_db $build/eco_violations.odb
+  error "ECO route left $violations violations, see $build/eco_drc.rpt"
+}
+
+write_db $build/eco.odb
+
+# REPORTS
+
+read_extracted $build/eco.odb eco_after
+puts "ECO: timing on extracted parasitics after the ECO"
+report_corner_slacks
+puts "ECO: [count_slew_misses] pins over their slew limit with test_mode free"
+report_clock_arrivals
+report_port_registers
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
