@@ -116,8 +116,8 @@ HANDOFF = build/handoff
 
 $(HANDOFF)/fiddlehead_bmp_slow.lib: $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/libraries.tcl
 	mkdir -p $(HANDOFF)
-	HANDOFF_CORNER=slow $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/slow.log; test $${PIPESTATUS[0]} -eq 0
-	HANDOFF_CORNER=fast $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/fast.log; test $${PIPESTATUS[0]} -eq 0
+	FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/slow.log; test $${PIPESTATUS[0]} -eq 0
+	FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=fast $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/fast.log; test $${PIPESTATUS[0]} -eq 0
 
 .PHONY: handoff signoff
 handoff: $(HANDOFF)/fiddlehead_bmp_slow.lib
@@ -130,3 +130,10 @@ signoff: handoff
 	$(MAKE) --no-print-directory own-checks; checks=$$?; \
 	echo "signoff exit $$verdict, own checks exit $$checks"; \
 	test $$verdict -eq 0 -a $$checks -eq 0
+
+# IR FEED POINTS
+# The chip's bumps, landed on the block's M9 straps, for the IR analysis. The file is generated
+# and committed; it changes only with the floorplan or the power grid.
+.PHONY: power-sources
+power-sources: $(FLOW_BUILD)/pdn.odb
+	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/power_sources.tcl

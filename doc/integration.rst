@@ -134,27 +134,7 @@ For the static IR analysis we take 8 mW for each 256x256 SRAM and 3 mW for each 
 
 The block's static drop is held to 3% per rail (21 mV at 0.7 V) below its feed points. The chip's drop from its bumps down to those points is not part of it and must come out of the chip's own share.
 
-We assume that the chip's bump array reaches the block's M9 mesh at a 60 um checkerboard, VDD and VSS alternating, centred on the block. At the planned core of 163.8 x 229.4 um this gives six feed points per rail, in core coordinates:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - y (um)
-     - x = 21.9 and 141.9 um
-     - x = 81.9 um
-   * - 204.7
-     - VDD
-     - VSS
-   * - 144.7
-     - VSS
-     - VDD
-   * - 84.7
-     - VDD
-     - VSS
-   * - 24.7
-     - VSS
-     - VDD
+We assume that the chip's bump array reaches the block's M9 mesh at a 60 um checkerboard, VDD and VSS alternating, centred on the core. The core as built is 186.25 x 260.82 um, which gives seven feed points on VDD and eight on VSS. Each bump lands on the nearest M9 strap of its rail. flow/power_sources.tcl computes the points from the power grid (``make power-sources``) and writes them to signoff/power_sources.toml, which the sign-off configuration includes as the IR analysis's sources.
 
 If the chip's bumps are sparser over the block, the block's share of the drop grows and the analysis must be run again with the real positions.
 

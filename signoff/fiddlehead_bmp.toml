@@ -1,4 +1,4 @@
-include = "signoff/fiddlehead_bmp.limits.toml"
+include = ["signoff/fiddlehead_bmp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
