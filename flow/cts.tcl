@@ -317,9 +317,6 @@ source constraints/fiddlehead_bmp.func.sdc
 # The scan enable is left free in the flow, so that the shift paths get hold repair too.
 unset_case_analysis [get_ports scan_en]
 
-# Hold buffers may use the HB delay cells, which the platform's list bars.
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-
 # The scan enable and test mode reach every flop and clock gate, and under case analysis the
 # placement stage left both unbuffered, so test mode is freed for the design repair alone.
 unset_case_analysis [get_ports test_mode]
@@ -336,6 +333,9 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) 1
 }
 set area_setup [rsz::design_area]
+# Only hold repair may use the HB delay cells, which the platform's list bars: the design and
+# setup repairs would take them for plain buffers.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -verbose
 set hold_area 0.0
 set hold_count 0

@@ -9,7 +9,6 @@ source constraints/fiddlehead_bmp.func.sdc
 unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/reports.tcl
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Extracted parasitics, read for each corner, stand for the routed wires while the ECO is judged.
@@ -63,6 +62,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 # The margins stand for the wires of the repaired nets, which are estimated until routed.
 repair_timing -setup -setup_margin 5 -verbose
+# Only hold repair may use the HB delay cells, which the platform's list bars: the design and
+# setup repairs would take them for plain buffers.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 5 -verbose
 
 # Only new and resized cells move in legalisation.

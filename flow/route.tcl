@@ -9,7 +9,6 @@ source constraints/fiddlehead_bmp.func.sdc
 unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/reports.tcl
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # GLOBAL ROUTE
 
@@ -55,6 +54,9 @@ if {$overflow > 0} {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100
+# Only hold repair may use the HB delay cells, which the platform's list bars: the design and
+# setup repairs would take them for plain buffers.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_incremental.rpt
