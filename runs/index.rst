@@ -53,7 +53,7 @@ for hold, in ps; area is the design area with macros.
      - 26,253
      - r04_placement_after_fixes.rst
    * - R06
-     - detailed route (stopped at fill)
+     - detailed route (stopped at fill; pre-freeze RTL)
      - 0.0 (global route, after repair)
      - 0.0
      - 0.0 (global route, after repair)
@@ -62,7 +62,7 @@ for hold, in ps; area is the design area with macros.
      - 26,253 + 837 of hold buffers
      - r06_clock_tree_and_global_route.rst
    * - R07
-     - GDS
+     - GDS (pre-freeze RTL)
      - 0.0
      - 0.0
      - -33.6 (FF, TNS -5,463)
@@ -71,7 +71,7 @@ for hold, in ps; area is the design area with macros.
      - 14,554 of cells, 914 of hold buffers
      - r07_first_routed_database.rst
    * - R08
-     - signoff timing on R07
+     - signoff timing on R07 (pre-freeze RTL)
      - -14.5 (1 endpoint)
      - -14.5
      - -4.8 (FF, 2 endpoints)
@@ -79,3 +79,12 @@ for hold, in ps; area is the design area with macros.
      - not run
      - as R07
      - r08_signoff_timing_on_routed.rst
+   * - R09
+     - checks and ECO trial on R07
+     - -43.6 after the trial ECO (HB cell as wire buffer)
+     - -43.6
+     - 0.0 after the trial ECO
+     - 0
+     - 0 (signoff drc)
+     - as R07; IR drop 18.7%
+     - r09_checks_and_eco_trial_on_r07.rst

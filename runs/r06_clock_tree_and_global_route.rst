@@ -1,8 +1,8 @@
 R06 Clock trees, scheduled offsets and global route
 ===================================================
 
-flow/cts.tcl, flow/offsets.tcl and flow/route.tcl on the placed database of
-commit 82ca5da. The SRAM clock pins are taken off the tree builder's macro tree
+flow/cts.tcl, flow/offsets.tcl and flow/route.tcl on a placed database of
+the RTL before commit 82ca5da (see the correction below). The SRAM clock pins are taken off the tree builder's macro tree
 and hung on the register tree, and the offsets are made after the tree by
 moving each SRAM clock pin to an earlier tap. Clock wires are estimated on M5.
 
@@ -39,3 +39,13 @@ routed database is written before fill.
 
 Not checked here: timing on extracted parasitics, the full sign-off run, the
 project's clock-tree check on the routed database.
+
+
+Correction
+----------
+
+The placement behind R06, R07 and R08 was made before commit 82ca5da, so its
+netlist lacks that commit's three RTL fixes. R09 found it: signoff's gate-level
+simulation of its final netlist fails the runs that cover those fixes, and the
+equivalence checks find registers that the later RTL does not have. The
+physical figures stand for that netlist only; the run of record is R10.

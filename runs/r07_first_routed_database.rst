@@ -1,8 +1,8 @@
 R07 First routed database and GDS
 =================================
 
-flow/route.tcl and flow/final.tcl after R06, on the clock-tree database of the
-placed design of commit 82ca5da, on 8 threads. Detailed route took about 40
+flow/route.tcl and flow/final.tcl after R06, on the clock-tree database of
+R06 (RTL before commit 82ca5da, see the correction below), on 8 threads. Detailed route took about 40
 minutes, and the GDS was streamed with the kit's cell GDS (the SRAMs stay
 abstract).
 
@@ -37,3 +37,13 @@ ps and 350 ps. The skew-buffer SRAM clocks run 43 to 67 ps early, within the
 
 Not run: signoff's whole run on this database, the project's clock and offset
 checks, the offset table, DRC and LVS of the GDS.
+
+
+Correction
+----------
+
+The placement behind R06, R07 and R08 was made before commit 82ca5da, so its
+netlist lacks that commit's three RTL fixes. R09 found it: signoff's gate-level
+simulation of its final netlist fails the runs that cover those fixes, and the
+equivalence checks find registers that the later RTL does not have. The
+physical figures stand for that netlist only; the run of record is R10.

@@ -25,3 +25,13 @@ test_mode net, which fans out unbuffered to the clock gates' SE pins:
 buffer_ports skips an input under case analysis, so that net needs a buffer
 tree of its own. Those three fixes (one setup path, two hold endpoints, the
 test_mode tree) are the ECO that follows.
+
+
+Correction
+----------
+
+The placement behind R06, R07 and R08 was made before commit 82ca5da, so its
+netlist lacks that commit's three RTL fixes. R09 found it: signoff's gate-level
+simulation of its final netlist fails the runs that cover those fixes, and the
+equivalence checks find registers that the later RTL does not have. The
+physical figures stand for that netlist only; the run of record is R10.
