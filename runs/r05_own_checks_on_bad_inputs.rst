@@ -39,3 +39,36 @@ The bench's own checks were seen to fail on edited copies of the RTL (a
 truncated ctx_freq, a longer deskew window, no late-joiner re-acquire, loss of
 frame after four errored frames, a FIFO fill bound of 50, a zero delay step),
 and signoff's mutant check exercises them on every landing.
+
+Checks changed for the routed database
+--------------------------------------
+
+The offset file that the clock-tree stage writes became a tab-separated table
+with a header, and the offset and clock checks were changed to read it and to
+run on a routed database (R07's). Each changed check was run again on bad
+inputs, in a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - clock_tree.tcl, offset_table.tcl (check and write)
+     - an offset file in the old list format; a row cut to eight fields; a missing database
+     - fails on each, naming the line or the file
+   * - offset_table.tcl (check)
+     - a table whose lane 2 planned value reads -17 where the database gives -117
+     - fails, the table differs from the database
+   * - offset_table.tcl (write)
+     - an endpoint renamed to lane 4; an existing page without the generated markers
+     - fails on each (no clock sink; no generated table)
+   * - clock_tree.tcl
+     - an offset entry on the 128 port registers of lane 0's container output, and the lane 3 SRAM renamed
+     - fails on port registers among offset sinks (128), on the entry that matches no sink, and on core_clk skew (138.8 ps with that SRAM back among the balanced sinks)
+
+On R07's database the clock check then failed in shift mode alone: the shift
+SDC holds test_mode at 1, so every clock gate's SE is constant and OpenSTA drops
+the gate's clock arc, leaving 8,865 core_clk registers without a clock. The
+check now frees test_mode in its shift sessions, since a gate with SE at 1
+passes the clock, and reads only arrivals there.

@@ -10,7 +10,7 @@ file mkdir $work
 
 # Without a corner and mode this script runs itself once for each pair and gathers the results.
 if {![info exists ::env(CHECK_CORNER)]} {
-  if {[catch {required_file CHECK_DATABASE; required_file CHECK_OFFSETS} problem]} {
+  if {[catch {required_file CHECK_DATABASE; read_offsets [required_file CHECK_OFFSETS]} problem]} {
     puts "FAIL clock_tree: $problem"
     exit 1
   }
@@ -59,14 +59,22 @@ proc result {passed message} {
   }
 }
 
+set offsets [lmap entry [read_offsets [required_file CHECK_OFFSETS]] {
+  expr {[dict get $entry made] ? $entry : [continue]}
+}]
+
 read_corner_libraries $corner
 read_db [required_file CHECK_DATABASE]
 read_sdc [dict get $check_modes $mode]
+# In shift mode test_mode holds every clock gate's SE at 1, so each gate passes the clock. OpenSTA
+# drops a gate's clock arc under a constant enable, which would leave the gated registers with no
+# clock; test_mode is freed here, and only the clock arrivals are read from this session.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
 set_propagated_clock [all_clocks]
 set parasitics [load_parasitics $work/clock_tree.$corner.$mode.spef]
 puts "NOTE clock_tree $tag: parasitics $parasitics"
-
-set offsets [read_offsets [required_file CHECK_OFFSETS]]
 set trees [clock_trees]
 
 # Transition limits on clock paths, as the timer holds them after reading the SDC
@@ -119,13 +127,7 @@ dict for {port tree} $trees {
       incr unclocked
       continue
     }
-    set entry_index -1
-    for {set index 0} {$index < [llength $offsets]} {incr index} {
-      if {[endpoint_matches [endpoint_pattern [dict get [lindex $offsets $index] endpoint]] $name]} {
-        set entry_index $index
-        break
-      }
-    }
+    set entry_index [offset_entry $offsets $name]
     if {$entry_index < 0} {
       lappend balanced [list $name $arrival]
     } else {

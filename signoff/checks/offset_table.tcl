@@ -31,7 +31,8 @@ read_sdc [dict get $check_modes func]
 set_propagated_clock [all_clocks]
 set parasitics [load_parasitics $work/offset_table.spef]
 
-# Balanced arrival of each tree and the sinks of each entry
+# Balanced arrival of each tree and the sinks of each entry. The sinks of an entry that was not
+# made stay in the balanced mean.
 set entry_sinks {}
 set means {}
 dict for {port tree} [clock_trees] {
@@ -41,19 +42,13 @@ dict for {port tree} [clock_trees] {
   foreach sink [dict get $tree sinks] {
     set arrival [sink_arrival $sink $period]
     if {$arrival eq ""} continue
-    set name [string map {\\ {}} [get_full_name [lindex $sink 0]]]
-    set entry_index -1
-    for {set index 0} {$index < [llength $offsets]} {incr index} {
-      if {[endpoint_matches [endpoint_pattern [dict get [lindex $offsets $index] endpoint]] $name]} {
-        set entry_index $index
-        break
-      }
+    set entry_index [offset_entry $offsets [get_full_name [lindex $sink 0]]]
+    if {$entry_index >= 0} {
+      dict lappend entry_sinks $entry_index [list [lindex $sink 0] $arrival $port]
     }
-    if {$entry_index < 0} {
+    if {$entry_index < 0 || ![dict get [lindex $offsets $entry_index] made]} {
       set sum [expr {$sum + $arrival}]
       incr count
-    } else {
-      dict lappend entry_sinks $entry_index [list [lindex $sink 0] $arrival $port]
     }
   }
   if {$count} {
@@ -90,18 +85,35 @@ proc paying_slack {clock_pins early} {
 # TABLE
 
 proc cell {value} {
-  return [expr {$value eq "" ? "n/a" : $value}]
+  if {$value eq ""} {
+    return n/a
+  }
+  return $value
+}
+
+proc signed {value} {
+  return [format %+d [expr {round($value)}]]
 }
 
 set lines [list $begin_marker "" \
   ".. list-table:: Scheduled offsets at SS, functional mode ([file tail $database], parasitics $parasitics)" \
   "   :header-rows: 1" "" \
-  "   * - Endpoint" "     - Sinks" "     - Serves" "     - Planned (ps)" "     - Achieved (ps)" \
+  "   * - Endpoint" "     - Sinks" "     - Serves" "     - Planned (ps)" "     - Made" "     - Achieved (ps)" \
   "     - Pays" "     - Slack taken (ps)" "     - Paying stage slack (ps)"]
+
+# Offsets that were made come first
+set order {}
+foreach wanted {1 0} {
+  for {set index 0} {$index < [llength $offsets]} {incr index} {
+    if {[dict get [lindex $offsets $index] made] == $wanted} {
+      lappend order $index
+    }
+  }
+}
 set missing 0
-for {set index 0} {$index < [llength $offsets]} {incr index} {
+foreach index $order {
   set entry [lindex $offsets $index]
-  set planned [dict get $entry planned]
+  set made [dict get $entry made]
   set achieved ""
   set taken ""
   set slack ""
@@ -114,23 +126,24 @@ for {set index 0} {$index < [llength $offsets]} {incr index} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
-    set achieved [format %+.0f $mean]
+    set achieved [signed $mean]
     if {round($high) != round($low)} {
-      append achieved [format " (%+.0f to %+.0f)" $low $high]
+      append achieved " ([signed $low] to [signed $high])"
     }
-    set early [expr {$mean < 0}]
+  }
+  if {$made && [llength $sinks]} {
     set taken [format %.0f [expr {abs($mean)}]]
-    set worst [paying_slack [lmap sink $sinks {lindex $sink 0}] $early]
+    set worst [paying_slack [lmap sink $sinks {lindex $sink 0}] [expr {$mean < 0}]]
     if {$worst ne ""} {
       set slack [format %.0f $worst]
     }
-  } else {
+  } elseif {$made} {
     incr missing
     puts "FAIL offset_table: endpoint [dict get $entry endpoint] matches no clock sink"
   }
   lappend lines "   * - ``[dict get $entry endpoint]``" "     - [llength $sinks]" "     - [dict get $entry serves]" \
-    "     - [format %+.0f $planned]" "     - [cell $achieved]" "     - [dict get $entry pays]" \
-    "     - [cell $taken]" "     - [cell $slack]"
+    "     - [signed [dict get $entry planned]]" "     - [expr {$made ? "yes" : "no"}]" "     - [cell $achieved]" \
+    "     - [dict get $entry pays]" "     - [cell $taken]" "     - [cell $slack]"
 }
 
 lassign [hold_buffer_area] hold_count hold_area cell_area
@@ -166,10 +179,13 @@ if {$action eq "write"} {
     }
     set text [string map [list $old $generated] $text]
   } else {
-    set text "Scheduled clock offsets\n=======================\n\n"
-    append text "Each scheduled offset moves one group of clock sinks away from the balanced arrival of its tree. "
-    append text "The table is read from the routed database, and the hold buffers are counted against their budget.\n\n"
-    append text "$generated\n"
+    set text [join [list "Scheduled clock offsets" "=======================" "" \
+      "Every scheduled clock offset is listed below with its endpoint, the path it serves, its planned and\
+      achieved value and the slack it takes from the adjacent stage. Achieved values are measured at SS in\
+      functional mode against the mean arrival of the balanced sinks of the same tree, and an endpoint whose\
+      planned offset was not made stays on that tree. The tables are generated from the routed database by\
+      ``make offset-table``, together with the hold-buffer area against its budget of\
+      [format %.0f $hold_limit]% of the cell area." "" $generated ""] "\n"]
   }
   set file [open $table_path w]
   puts -nonewline $file $text

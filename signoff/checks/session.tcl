@@ -125,46 +125,62 @@ proc sink_arrival {sink period} {
 
 # OFFSET TABLE
 
-# Each line of the planned offsets is a Tcl list: the endpoint (a clock pin, or an instance for
-# all of its clock pins, with * as the only wildcard), the planned offset in ps (negative is
-# early), the path that it serves and the stage that pays for it. Brackets are literal.
+# The clock tree stage writes the planned offsets as a tab-separated table under a header line.
+# Each row names an endpoint (a clock pin, or a register group that stands for the clock pins of
+# its registers), its planned offset in ps (negative is early) and whether the offset was made.
+# Rows that were not made stay on the balanced tree.
+set offset_columns {endpoint clock planned_ps made achieved_at_cts_ps serves served_slack_ps pays paid_slack_ps}
+
 proc read_offsets {path} {
-  set entries {}
   set file [open $path]
-  set number 0
-  while {[gets $file line] >= 0} {
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  if {[lindex $lines 0] ne [join $::offset_columns \t]} {
+    error "$path line 1: expected the header [join $::offset_columns]"
+  }
+  set entries {}
+  set number 1
+  foreach line [lrange $lines 1 end] {
     incr number
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[catch {llength $line} count] || $count != 4} {
-      close $file
-      error "$path line $number: expected endpoint, planned ps, serves and pays"
+    set fields [split $line \t]
+    if {[llength $fields] != [llength $::offset_columns]} {
+      error "$path line $number: expected [llength $::offset_columns] tab-separated fields, found [llength $fields]"
     }
-    lassign $line endpoint planned serves pays
+    lassign $fields endpoint - planned made - serves - pays -
     if {![string is double -strict $planned]} {
-      close $file
       error "$path line $number: planned offset $planned is not a number"
     }
-    lappend entries [dict create endpoint [string map {\\ {}} $endpoint] planned $planned \
-      serves $serves pays $pays]
+    if {$made ni {yes no}} {
+      error "$path line $number: made is $made, not yes or no"
+    }
+    set endpoint [string map {\\ {}} $endpoint]
+    lappend entries [dict create endpoint $endpoint pattern [endpoint_pattern $endpoint] planned $planned \
+      made [expr {$made eq "yes"}] serves $serves pays $pays]
   }
-  close $file
   return $entries
 }
 
+# A register group also matches its registers, whose names add a bit index and the cell type
+# that synthesis appends after a $.
 proc endpoint_pattern {endpoint} {
-  set quoted [regsub -all {[][\\.^$+?(){}|]} $endpoint {\\&}]
-  return "^[string map {* .*} $quoted]$"
+  set quoted [regsub -all {[][\\.^$+?(){}|*]} $endpoint {\\&}]
+  set register_suffix {(\[[0-9]+\])?(\$.*)?$}
+  return "^$quoted$register_suffix"
 }
 
-# True when a sink pin belongs to an offset entry's endpoint.
-proc endpoint_matches {pattern pin_name} {
+# The first entry whose endpoint is this sink pin or its instance, or -1.
+proc offset_entry {offsets pin_name} {
   set pin_name [string map {\\ {}} $pin_name]
-  if {[regexp $pattern $pin_name]} {
-    return 1
-  }
   set instance [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  return [regexp $pattern $instance]
+  set index 0
+  foreach entry $offsets {
+    set pattern [dict get $entry pattern]
+    if {[regexp $pattern $pin_name] || [regexp $pattern $instance]} {
+      return $index
+    }
+    incr index
+  }
+  return -1
 }
 
 # HOLD BUFFERS AND CELL AREA
