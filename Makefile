@@ -125,8 +125,10 @@ handoff: $(HANDOFF)/fiddlehead_bmp_slow.lib
 # SIGN-OFF
 # Both verdicts are printed, and the target fails if either does.
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a run of record.
+SIGNOFF_FLAGS ?=
 signoff: handoff
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/fiddlehead_bmp; verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/fiddlehead_bmp; verdict=$$?; \
 	$(MAKE) --no-print-directory own-checks; checks=$$?; \
 	echo "signoff exit $$verdict, own checks exit $$checks"; \
 	test $$verdict -eq 0 -a $$checks -eq 0

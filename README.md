@@ -59,10 +59,16 @@ and scan check (`make check-floorplan`) and `signoff run --early` on the placed 
 | `make check-floorplan` | utilization, aspect, keep-outs, pin sides and order, macro orientation, routing layers, chains |
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | signoff's function checks on the RTL |
+| `make cts route eco final` | clock trees and scheduled offsets, global and detailed route, the ECO on the routed database, GDS |
+| `make handoff` | hand-off views in build/handoff: GDS, LEF, Liberty at SS and FF (each from a session of its own), netlist, SPEF, SDC of both modes |
+| `make signoff` | everything above from synthesis, then `signoff run` on the whole configuration and the project's own checks, with both verdicts |
+| `make own-checks` | the project's checks of what signoff does not measure: clock skew and insertion per domain and corner, the offset table, SLVT share, hold-buffer area, utilization and aspect, scan shift through every chain, four-state outputs after reset |
+| `make offset-table` | rewrites the generated offset table in doc/offsets.rst from the routed database |
+| `make power-sources` | rewrites the IR feed points in signoff/power_sources.toml from the power grid |
 
 Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3
-with pytest, ImageMagick for the picture.
+with pytest and the klayout module (`$PYTHON_EXE`), ImageMagick for the placed picture.
 
 ## Layout of the repository
 
