@@ -116,7 +116,37 @@ global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
 # DETAILED ROUTE AND FILL
 
-detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+# The router may stop on a pin of an untouched net that finds no access point next to the new
+# cells (DRT-1231). That net loses its wires too, and the route runs again, a few times at most.
+for {set round 1} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$round >= 4 || ![llength $pins]} {
+    error "ECO detailed route stopped: $message"
+  }
+  foreach {- pin} $pins {
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO detailed route stopped on $pin, which names no instance"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} {
+      error "ECO detailed route stopped on $pin, which is on no net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: round $round stopped at $pin; net [$net getName] unrouted"
+  }
+}
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
