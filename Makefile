@@ -35,8 +35,13 @@ $(FLOW_BUILD)/cts.inputs: flow/cts.tcl flow/offsets.tcl flow/reports.tcl flow/li
 	$(digest)
 $(FLOW_BUILD)/route.inputs: flow/route.tcl flow/reports.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
 	$(digest)
+# ECO_REPAIR=0 skips the ECO's repairs; the setting counts as an input of the stage.
+ECO_REPAIR ?= 1
+export ECO_REPAIR
 $(FLOW_BUILD)/eco.inputs: flow/eco.tcl flow/extract.tcl flow/reports.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
-	$(digest)
+	@mkdir -p $(dir $@)
+	@(echo "ECO_REPAIR=$(ECO_REPAIR)"; cat $(filter-out FORCE,$^)) | sha1sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 $(FLOW_BUILD)/final.inputs: flow/final.tcl flow/libraries.tcl FORCE
 	$(digest)
 

@@ -11,6 +11,13 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/reports.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# ECO_REPAIR=0 passes the routed database on unchanged, for a run that goes without the ECO.
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
+  puts "ECO: skipped (ECO_REPAIR=0), the routed database goes on unchanged"
+  file copy -force $build/route.odb $build/eco.odb
+  exit
+}
+
 # Extracted parasitics, read for each corner, stand for the routed wires while the ECO is judged.
 # The database as routed is extracted in a session of its own, so that this one writes its wires
 # unchanged.
