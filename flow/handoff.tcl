@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 
 # The Liberty view of each corner is written in a session of its own, because with several corners
-# loaded the fast view takes the slow clock-to-output. HANDOFF_CORNER picks the corner.
+# loaded the fast view takes the slow clock-to-output. HANDOFF_CORNER picks the corner, the only
+# one loaded.
 set corner $::env(HANDOFF_CORNER)
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set handoff [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
@@ -25,7 +26,7 @@ read_sdc $handoff/func_no_driver.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_timing_model -corner $corner $handoff/fiddlehead_bmp_$corner.lib
+write_timing_model -library_name fiddlehead_bmp_$corner -cell_name fiddlehead_bmp $handoff/fiddlehead_bmp_$corner.lib
 
 # Views that do not depend on the corner come from the slow session.
 if {$corner eq "slow"} {
