@@ -144,3 +144,12 @@ signoff: handoff
 .PHONY: power-sources
 power-sources: $(FLOW_BUILD)/pdn.odb
 	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/power_sources.tcl
+
+# ROUTED PICTURE
+# doc/images/routed.png, rendered from the GDS with KLayout's Python module and reduced to a
+# 64-colour palette with ImageMagick.
+PYTHON_EXE ?= python3
+.PHONY: picture
+picture: $(FLOW_BUILD)/final.gds
+	$(PYTHON_EXE) flow/routed_picture.py $< $(FLOW_BUILD)/routed.png
+	convert $(FLOW_BUILD)/routed.png -resize 50% -depth 8 -colors 64 PNG8:doc/images/routed.png

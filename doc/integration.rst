@@ -134,7 +134,7 @@ For the static IR analysis we take 8 mW for each 256x256 SRAM and 3 mW for each 
 
 The block's static drop is held to 3% per rail (21 mV at 0.7 V) below its feed points. The chip's drop from its bumps down to those points is not part of it and must come out of the chip's own share.
 
-We assume that the chip's bump array reaches the block's M9 mesh at a 60 um checkerboard, VDD and VSS alternating, centred on the core. The core as built is 186.25 x 260.82 um, which gives seven feed points on VDD and eight on VSS. Each bump lands on the nearest M9 strap of its rail. flow/power_sources.tcl computes the points from the power grid (``make power-sources``) and writes them to signoff/power_sources.toml, which the sign-off configuration includes as the IR analysis's sources.
+We assume that the chip's bump array reaches the block's M9 mesh at a 60 um checkerboard, VDD and VSS alternating, centred on the core. The core as built is 186.25 x 260.82 um, which gives seven bumps on VDD and eight on VSS. We take a 16 um square pad for each bump, which reaches every M9 strap of its rail that runs under it (2 um straps every 6 um, so two or three), and feed each such strap at the pad's centre line and 6 um above and below it. flow/power_sources.tcl computes the points from the power grid (``make power-sources``) and writes them to signoff/power_sources.toml, which the sign-off configuration includes as the IR analysis's sources.
 
 If the chip's bumps are sparser over the block, the block's share of the drop grows and the analysis must be run again with the real positions.
 

@@ -88,3 +88,12 @@ for hold, in ps; area is the design area with macros.
      - 0 (signoff drc)
      - as R07; IR drop 18.7%
      - r09_checks_and_eco_trial_on_r07.rst
+   * - R10
+     - make signoff from a clean checkout (run of record)
+     - +4.9 (signoff, SS)
+     - 0.0
+     - +1.6 (signoff, FF)
+     - 0
+     - 0 (signoff drc)
+     - 15,290 of cells, 1,309 of hold cells; IR drop 3.70%
+     - r10_make_signoff_run_of_record.rst
