@@ -15,6 +15,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   puts "ECO: skipped (ECO_REPAIR=0), the routed database goes on unchanged"
   file copy -force $build/route.odb $build/eco.odb
+  file mtime $build/eco.odb [clock seconds]
   exit
 }
 
@@ -48,6 +49,7 @@ set hold_slack [sta::worst_slack_cmd min]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0} {
   puts "ECO: nothing to repair"
   file copy -force $build/route.odb $build/eco.odb
+  file mtime $build/eco.odb [clock seconds]
   exit
 }
 
