@@ -111,7 +111,7 @@
       "+test=join +seed=9",
       "+test=registers +seed=10",
       "+test=lockstep +seed=11",
-      "+test=delay_step_reset_gains +seed=12"
+      "+test=delay_step_after_release +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

@@ -101,8 +101,8 @@ Second review of the plan
    * - 2
      - After the release a member's differential delay changes by less than the window. The change passes to the client ports as skew with no event, because each buffer keeps a fixed delay.
      - Moderate
-     - Open. The window (8 core cycles at reset, about 6 words) bounds the skew that can pass unseen. The fill target is not yet corrected per group.
-     - Partly, and the behaviour is still open. test=ppm_plus raises the sink gains to kp 36, where a delay step settles in about 4,000 cycles without overshoot. A 4-cycle step of member 0's loopback delay moves its markers by 4.2 cycles against the others at the client port (3 to 5 asserted), with no event and no re-acquire. A further 20 cycles gives the window miss of member 0 alone and a re-acquire. test=delay_step_reset_gains makes a 5-cycle step, inside the window of 8, at the reset gains (kp 32, ki 14). Over the next 48 marker groups member 0's markers move by at most 4.4 cycles against the others (3 to 6.5 asserted), with no event and no re-acquire.
+     - The fill target follows each marker group. Once every running member has written the group's marker, each takes its words behind the marker less its release target. The member with the lowest value (its marker moved latest) keeps its release target, and every other member's target rises by its lead on it, so no target falls below the 8 words of the release. A member more than DESKEW_WINDOW words behind the highest value sets its window miss, and a target above 511 words sets that member's overflow instead. Either re-acquires the group. The interface gives the rule under Fill target, with the bound of 2 core cycles.
+     - test=delay_step_after_release, at the reset gains: member 1 (latest) 6 cycles later raises the other targets by 3 words and leaves its own, then member 0 5 cycles later lowers its own by 3. In every marker group after each step the stepped member's markers stay within 0.75 cycles of their offset before it (2 asserted), with no event and no re-acquire. Member 1 then drifts later by a cycle a microsecond with a window of 80, and at 69 cycles member 0's target passes 511, which gives the overflow of member 0 alone and a re-acquire. test=ppm_plus at kp 36: a 4-cycle step of member 0 moves its markers by 0.11 cycles (2 asserted), and a further 20 cycles gives the window miss of member 0 alone and a re-acquire. test=split_ppm now gets its window miss from the arrivals, 35 us after the group runs, with the client markers still together.
    * - 3
      - During a re-acquire the proportional path sees the emptied buffer against the old target. At a target of 400 words it drives ctx_freq about 8,000 ppm off for the whole re-acquire.
      - Serious

@@ -160,12 +160,13 @@ Known limits
 ------------
 
 - Deskew assumes that the members of a group share one frequency, as FlexE group members do. Members at different frequencies give a window miss and a re-acquire at each marker group.
-- After the release, a change of differential delay smaller than the deskew window (8 core cycles at reset, about 6 words) reaches the client ports as skew with no event. The fill target is not corrected per group.
+- After the release, a change of differential delay is taken up by the fill targets at the next marker group. Until then it reaches the client ports, so a member's markers can leave up to the change apart for one marker period (0.16 ms at the 100GBASE-R spacing). A change of more than DESKEW_WINDOW words gives a window miss and a re-acquire.
 - The members leave aligned to the word that holds each marker's first bit. Up to 127 bits of skew within a word remain for the client side to remove.
 - The skew buffer covers about 500 ns (403 words) of differential delay with margin. Above about 502 words the early member overflows while it waits and the group re-acquires.
 - The container input must be aligned to whole bytes.
 - The replacement word is all ones, which a far end sees as a loss of block lock.
 - Marker spacings must be multiples of 33 words and at least 1,056 words.
 - At the reset gains both loops have a damping of 1.0 and a natural frequency of 1.29 kHz.
+- At the reset gains ctx_freqN moves in steps of 256 (20.1 ppm, or 16.2 kHz of word rate) for each word of skew-buffer fill error, because its proportional part is the error shifted up by 32 and divided by 2^24. The fill moves a word at each buffer write and client read, so ctx_freqN can change by 256 from one core cycle to the next with the member on frequency, while the integral part adds one step per 1,024 cycles for each word of error. The specification sets no bound on the step of the frequency word, so the synthesizer must filter it. Each step down of the kp shift halves the step and also halves the damping at the same ki shift. The rate of these steps in traffic has not been measured.
 - The SRAM figures rest on typical-only Liberty with a 10% derate and are estimates.
 - At three members the ports and registers of member 3 are absent and ID reads 0x4642_0003.

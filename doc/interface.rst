@@ -315,7 +315,7 @@ Each member has a skew buffer of 512 words. It writes every member word that com
    * - SEEK (1)
      - Words before the marker row are read and discarded. At the marker row a matching compare stops the reader, and the member is held. A held member's buffer keeps filling. The client port carries the replacement.
    * - RUN (2)
-     - Entered from held only. The client port starts with the word that holds the marker's first bit. The fill at that moment becomes the member's target.
+     - Entered from held only. The client port starts with the word that holds the marker's first bit. The fill at that moment becomes the member's release target and its first fill target.
 
 The marker compare checks the fixed fields of the lane-0 marker at the recorded bit offset, across two rows where the marker straddles them. A mismatch is a deskew error. While a member is held, a write that would overwrite its marker row is an overflow. In RUN, a client word slot with no word in the buffer is an underrun and carries the replacement, and a write onto a row not yet read is an overflow.
 
@@ -339,6 +339,19 @@ After the release no member is held again at a marker. Each later marker group i
 - A member that misses the window sets its window miss event, and the group re-acquires.
 - A running member that is disabled goes to IDLE and leaves the group without a re-acquire. When no member runs any more, the group returns to acquire.
 
+Fill target
+~~~~~~~~~~~
+
+The sink rate loop of each running member holds its skew-buffer fill at a target. The target is first the fill at the member's release (or its join), which is its release target. After that it follows each marker group, so a change of a member's differential delay is taken up by the buffers and does not reach the client ports:
+
+1. A marker group is complete in the cycle after every running member has written its marker into its skew buffer. A joiner that joins while its group is incomplete counts that group's marker as written.
+2. One cycle later each running member takes its change, which is the number of words written behind its marker at that moment less its release target. The changes of one group differ only by how far each member's marker has moved against the others since the release, in words.
+3. Two cycles after that, with L the lowest and H the highest change of the group, a member whose change is more than DESKEW_WINDOW below H (H - change > DESKEW_WINDOW, in words) sets its window miss event, and the group re-acquires.
+4. In the same cycle every running member's target becomes its release target plus its change less L. The member whose marker moved latest keeps its release target, and every other member buffers its lead on it.
+5. A target that would exceed 511 words is not taken. The member sets its overflow event instead, and the group re-acquires.
+
+A target is never below its release target, so the latest member keeps the 8 words of its release. Where the marker spacing is short against the settling time of the sink loops, the targets move before the loops have moved the fills, and a change of up to the window leaves each member's markers within 2 core cycles of their offset against the others before the change, in every marker group after it, with no event. The testbench shows this at a spacing of 1,089 words and sink gains of kp 32 and kp 36. At the 100GBASE-R spacing the loops settle within one marker period, so the markers of the first group after a change can leave up to the change apart before the targets follow; they are expected back together from the next group on, which has not been simulated at that spacing. A sudden step larger than the window is seen at the client ports as a window miss. A slow drift, as from members at different frequencies, is seen at step 3 once the markers have moved more than DESKEW_WINDOW words since the release. A step that delays a member's words by more than its buffer holds runs that buffer empty and sets its underrun event.
+
 Joining
 ~~~~~~~
 
@@ -355,8 +368,6 @@ Any of these events on a running member restarts the group: loss of AM lock, a d
 
 Deskew assumes that the members of a group share one frequency. Members at different frequencies drift apart, and this shows as a window miss or an overflow followed by a re-acquire. No word is lost or repeated on a client port without one of the events above.
 
-After the release a change in a member's differential delay smaller than the window passes to the client ports without an event, because each buffer keeps a fixed delay. A change larger than the window gives a window miss.
-
 Client port and frequency word
 ------------------------------
 
@@ -364,7 +375,7 @@ ctx_validN is high for one cycle on each carry of the member's client NCO, in ev
 
 The client NCO adds NOMINAL_SINK + (ctx_freqN << 24) each cycle, with NOMINAL_SINK = 213,434,610,097,694. The client word rate is therefore 1.0625 GHz x (NOMINAL_SINK + ctx_freqN x 2^24) / 2^48. One step of ctx_freqN is 63.33 Hz of word rate (0.0786 ppm), and ±100 ppm is about ±1,272 steps.
 
-ctx_freqN is round((P + I) / 2^24), saturated to 24 bits, where P = error << kp and I = I + (error << ki) with the gains of SINK_GAINS and error = fill - target in words. Outside RUN the error is forced to 0, so ctx_freqN holds the rounded integrator value through a hold and a re-acquire. The low 24 bits of the increment are always those of NOMINAL_SINK.
+ctx_freqN is round((P + I) / 2^24), saturated to 24 bits, where P = error << kp and I = I + (error << ki) with the gains of SINK_GAINS and error = fill - target in words (the fill target of the deskew section). Outside RUN the error is forced to 0, so ctx_freqN holds the rounded integrator value through a hold and a re-acquire. The low 24 bits of the increment are always those of NOMINAL_SINK.
 
 Register port
 -------------
@@ -488,7 +499,7 @@ The per-member registers of member N start at B = 0x100 + 0x20 x N (0x100, 0x120
      - SKEW_FILL
      - RO
      - 0
-     - 9:0 skew-buffer fill in words, 25:16 target captured at release
+     - 9:0 skew-buffer fill in words, 25:16 fill target
    * - B+0x0F
      - CTX_FREQ
      - RO
@@ -509,7 +520,7 @@ Settings take effect as follows:
 - SRC_GAINS and SINK_GAINS from the next loop update.
 - TX_OHr from the next overhead word of row r. A write in the cycle that the word is built gives the old or the new value, never a mix.
 - MARKER_SPACING from the next expected marker. A change while a member is in AM lock will normally lose the lock, so the spacing is set before traffic starts or while the members are disabled.
-- DESKEW_WINDOW from the next window opening.
+- DESKEW_WINDOW from the next window opening, and for the check of a marker group's changes from its next complete group.
 - MEMBER_ENABLE at once, by the rules of the deskew section.
 
 Resets
@@ -589,3 +600,7 @@ Where requests meet
      - It goes to IDLE and takes no part.
    * - Window miss and a late joiner in the same cycle
      - Both events are set and one re-acquire follows.
+   * - Re-acquire while a marker group's targets are being set
+     - The re-acquire wins and no target changes.
+   * - Window miss at the client ports and at a marker group's changes in the same cycle
+     - The window miss events of both are set and one re-acquire follows.

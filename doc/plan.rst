@@ -82,7 +82,7 @@ Sink, container to client:
 4. ``block_lock`` finds the 66b sync header phase in the payload bit stream in the manner of IEEE 802.3 clause 82 and marks the block starts in each word.
 5. ``am_detect`` finds the lane-0 alignment markers and tags the word that holds the first bit of each expected marker.
 6. ``skew_buffer`` writes the words into one ``fakeram7_256x256``, two words per 256-bit row, records the marker row and bit offset, and reads under the command of ``deskew_control``.
-7. ``sink_rate_loop`` compares the skew-buffer fill with the target captured at release and drives the client NCO and ctx_freqN.
+7. ``sink_rate_loop`` compares the skew-buffer fill with the member's fill target and drives the client NCO and ctx_freqN. The target is the fill at release, raised at each later marker group by the member's lead on the member whose marker moved latest.
 8. ctx_validN, ctx_dataN and ctx_freqN are port registers at the west edge.
 
 Shared units
@@ -164,7 +164,7 @@ At the reset gains (kp shift 32, ki shift 14) one word of error moves the rate b
 
 A member 100 ppm off nominal at the start of RUN is 7.6e-5 words per cycle off. The proportional path holds the fill about 5 words from its set point until the integrator takes over, in about 1 / 2^-17 cycles, or 123 us. The first reset values (ki shift 20) gave a damping of 0.125, and a 5-cycle delay step inside the deskew window then overshot into a window miss, so the reset value was changed to 14.
 
-The sink loop's set point is the fill captured when the member is released, at least 8 words. Its phase error is forced to 0 outside RUN, so ctx_freq holds at the rounded integrator value while a member is held or re-acquired. Its output is rounded to 24 bits before it is added, which makes the increment exactly NOMINAL_SINK + (ctx_freq << 24).
+The sink loop's set point is the fill captured when the member is released, at least 8 words, and from the next marker group on it follows the group as the interface document gives under Fill target. A change of differential delay after the release then moves the targets instead of being pulled back by the loops, so the markers stay together at the client ports. Its phase error is forced to 0 outside RUN, so ctx_freq holds at the rounded integrator value while a member is held or re-acquired. Its output is rounded to 24 bits before it is added, which makes the increment exactly NOMINAL_SINK + (ctx_freq << 24).
 
 Skew buffer
 -----------

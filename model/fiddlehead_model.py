@@ -549,6 +549,29 @@ def deskew(members, cycles, enable=None, window=8, latency=2):
     return [member.output for member in members], events, releases
 
 
+# FILL TARGET PER MARKER GROUP
+
+def group_targets(release_targets, behind, targets, window):
+    """Fill targets after a complete marker group of the running members.
+
+    behind holds the words written behind each member's marker when the group is sampled. Returns
+    the new targets and the members that set a window miss or an overflow.
+    """
+    changes = [b - r for b, r in zip(behind, release_targets)]
+    lowest = min(changes)
+    highest = max(changes)
+    window_miss = [n for n, change in enumerate(changes) if highest - change > window]
+    overflow = []
+    corrected = list(targets)
+    for n, change in enumerate(changes):
+        target = release_targets[n] + change - lowest
+        if target > SKEW_WORDS - 1:
+            overflow.append(n)
+        else:
+            corrected[n] = target
+    return corrected, window_miss, overflow
+
+
 # RATE LOOP ARITHMETIC
 
 def sink_increment(p_term, i_term):

@@ -12,7 +12,12 @@ module deskew_control #(
   input  [MEMBERS-1:0]   overflow,
   input  [MEMBERS-1:0]   underrun,
   input  [MEMBERS*9-1:0] behind,
+  input  [MEMBERS-1:0]   marker_write,
+  input  [MEMBERS*11-1:0] skew_change,
   input  [7:0]           window,
+  output                 group_sample,
+  output [MEMBERS-1:0]   group_apply,
+  output [10:0]          change_floor,
   output [MEMBERS*2-1:0] dk_mode,
   output                 group_running,
   output [MEMBERS-1:0]   running,
@@ -75,7 +80,50 @@ module deskew_control #(
   wire [MEMBERS-1:0] first_pending = (staying & ~marker_exit) | joiner_join;
   wire [MEMBERS-1:0] still_pending = window_pending & ~marker_exit & staying;
   wire               window_end    = window_active & (window_count == window);
-  wire [MEMBERS-1:0] window_miss   = window_end ? still_pending : ((round_start & (window == 8'd0)) ? first_pending : {MEMBERS{1'b0}});
+  wire [MEMBERS-1:0] exit_miss     = window_end ? still_pending : ((round_start & (window == 8'd0)) ? first_pending : {MEMBERS{1'b0}});
+
+  // RUN: ARRIVAL SKEW
+  // Each running member reports its words behind the marker less its release target once every
+  // running member has written the group's marker. The lowest report is the member whose marker
+  // moved latest since the release, and every other member's target rises by its lead on it.
+  reg [MEMBERS-1:0] written;
+  reg [MEMBERS-1:0] sampled;
+  reg               sample;
+  reg               compare;
+  reg               apply;
+  reg [10:0]        lowest_change;
+  reg [10:0]        highest_change;
+
+  // A joiner is held at the group's current marker, which counts as written if the group is open
+  wire [MEMBERS-1:0] written_now   = written | (marker_write & staying) | ((written != {MEMBERS{1'b0}}) ? joiner_join : {MEMBERS{1'b0}});
+  wire               group_written = (staying != {MEMBERS{1'b0}}) & ((staying & ~written_now) == {MEMBERS{1'b0}});
+  wire [MEMBERS-1:0] reported      = sampled & staying;
+
+  reg [10:0] lowest;
+  reg [10:0] highest;
+  reg [MEMBERS-1:0] spread_miss;
+  reg [11:0] lag;
+
+  always @(*) begin
+    lowest  = 11'h3FF;
+    highest = 11'h400;
+    for (index = 0; index < MEMBERS; index = index + 1) begin
+      if (reported[index] & ($signed(skew_change[index*11 +: 11]) < $signed(lowest)))
+        lowest = skew_change[index*11 +: 11];
+      if (reported[index] & ($signed(skew_change[index*11 +: 11]) > $signed(highest)))
+        highest = skew_change[index*11 +: 11];
+    end
+  end
+
+  // Counted in words against the window's value
+  always @(*) begin
+    for (index = 0; index < MEMBERS; index = index + 1) begin
+      lag = {highest_change[10], highest_change} - {skew_change[index*11 + 10], skew_change[index*11 +: 11]};
+      spread_miss[index] = apply & reported[index] & (lag > {4'd0, window});
+    end
+  end
+
+  wire [MEMBERS-1:0] window_miss = exit_miss | spread_miss;
 
   // RUN: FAULTS
   wire run_fault = |(staying & (~am_lock | deskew_error | overflow | underrun));
@@ -154,6 +202,33 @@ module deskew_control #(
     end
   end
 
+  always @(posedge clk) begin
+    if (rst | (group_state != GROUP_RUN) | run_reacquire) begin
+      written <= {MEMBERS{1'b0}};
+      sampled <= {MEMBERS{1'b0}};
+      sample  <= 1'b0;
+      compare <= 1'b0;
+      apply   <= 1'b0;
+    end else begin
+      written <= group_written ? {MEMBERS{1'b0}} : written_now;
+      sample  <= group_written;
+      compare <= sample;
+      apply   <= compare;
+      if (sample)
+        sampled <= staying;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      lowest_change  <= 11'd0;
+      highest_change <= 11'd0;
+    end else if (compare) begin
+      lowest_change  <= lowest;
+      highest_change <= highest;
+    end
+  end
+
   // Every running member must show its marker within the window after the first one
   always @(posedge clk) begin
     if (rst | (group_state != GROUP_RUN) | run_reacquire) begin
@@ -177,6 +252,9 @@ module deskew_control #(
   assign group_running     = (group_state == GROUP_RUN);
   assign running           = running_mask;
   assign window_miss_event = miss_event;
+  assign group_sample      = sample;
+  assign group_apply       = apply ? reported : {MEMBERS{1'b0}};
+  assign change_floor      = lowest_change;
   assign late_join_event   = late_event;
   assign reacquire_event   = flush_event;
 

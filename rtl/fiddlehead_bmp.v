@@ -187,6 +187,11 @@ module fiddlehead_bmp #(
   wire [MEMBERS-1:0] fifo_write_overflow;
   wire [MEMBERS-1:0] marker_exit;
   wire [MEMBERS*9-1:0] behind;
+  wire [MEMBERS-1:0] marker_write;
+  wire [MEMBERS*11-1:0] skew_change;
+  wire group_sample;
+  wire [MEMBERS-1:0] group_apply;
+  wire [10:0] change_floor;
 
   reg_file #(
     .MEMBERS (MEMBERS)
@@ -252,7 +257,12 @@ module fiddlehead_bmp #(
     .overflow          (overflow),
     .underrun          (underrun),
     .behind            (behind),
+    .marker_write      (marker_write),
+    .skew_change       (skew_change),
     .window            (deskew_window),
+    .group_sample      (group_sample),
+    .group_apply       (group_apply),
+    .change_floor      (change_floor),
     .dk_mode           (dk_mode),
     .group_running     (group_running),
     .running           (running),
@@ -301,12 +311,17 @@ module fiddlehead_bmp #(
         .ki_shift        (sink_ki_shift[member*6 +: 6]),
         .bip_clear       (bip_clear[member]),
         .dk_mode         (dk_mode[member*2 +: 2]),
+        .group_sample    (group_sample),
+        .group_apply     (group_apply[member]),
+        .change_floor    (change_floor),
         .held            (held[member]),
         .marker_exit     (marker_exit[member]),
         .deskew_error    (deskew_error[member]),
         .overflow        (overflow[member]),
         .underrun        (underrun[member]),
         .behind          (behind[member*9 +: 9]),
+        .marker_write    (marker_write[member]),
+        .skew_change     (skew_change[member*11 +: 11]),
         .in_frame        (in_frame[member]),
         .block_lock      (block_lock[member]),
         .am_lock         (am_lock[member]),

@@ -1,4 +1,4 @@
-// Client word-rate loop of one member, steering the skew-buffer fill to its value at release.
+// Client word-rate loop of one member, steering the skew-buffer fill to its fill target.
 module sink_rate_loop (
   input         clk,
   input         rst,

@@ -9,6 +9,9 @@ module skew_buffer (
   input  [6:0]   word_mark_bit,
   input  [1:0]   dk_mode,
   input          word_enable,
+  input          group_sample,
+  input          group_apply,
+  input  [10:0]  change_floor,
   output         start_run,
   output         running,
   output         held,
@@ -19,6 +22,8 @@ module skew_buffer (
   output         overflow,
   output         underrun,
   output [8:0]   behind,
+  output         marker_write,
+  output [10:0]  skew_change,
   output [9:0]   fill,
   output [9:0]   fill_target
 );
@@ -317,8 +322,15 @@ module skew_buffer (
   end
 
   // FILL AND TARGET
-  reg [9:0] fill_count;
-  reg [9:0] target;
+  reg  [9:0]  fill_count;
+  reg  [9:0]  target;
+  reg  [9:0]  release_target;
+  reg  [10:0] change;                         // words behind the marker less the release target
+  reg         full_event;
+
+  // A member whose marker now comes earlier than the group's latest mover buffers that much more
+  wire [11:0] corrected   = {2'b00, release_target} + {change[10], change} - {change_floor[10], change_floor};
+  wire        target_full = (corrected[11:9] != 3'd0);
 
   always @(posedge clk) begin
     if (rst | flush)
@@ -335,12 +347,22 @@ module skew_buffer (
 
   always @(posedge clk) begin
     if (rst) begin
-      fill_count <= 10'd0;
-      target     <= 10'd0;
+      fill_count     <= 10'd0;
+      target         <= 10'd0;
+      release_target <= 10'd0;
+      change         <= 11'd0;
+      full_event     <= 1'b0;
     end else begin
       fill_count <= write_pointer - out_pointer;
-      if (start_run)
-        target <= write_pointer - record_word;
+      full_event <= group_apply & target_full;
+      if (start_run) begin
+        target         <= write_pointer - record_word;
+        release_target <= write_pointer - record_word;
+      end else if (group_apply & ~target_full) begin
+        target <= corrected[9:0];
+      end
+      if (group_sample)
+        change <= {2'b00, behind_count} - {1'b0, release_target};
     end
   end
 
@@ -390,9 +412,11 @@ module skew_buffer (
   assign ctx_data     = ctx_data_port;
   assign marker_exit  = marker_exit_event;
   assign deskew_error = error_event;
-  assign overflow     = overflow_event;
+  assign overflow     = overflow_event | full_event;
   assign underrun     = underrun_event;
   assign behind       = behind_count;
+  assign marker_write = pattern_load;
+  assign skew_change  = change;
   assign fill         = fill_count;
   assign fill_target  = target;
 

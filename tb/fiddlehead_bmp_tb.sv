@@ -13,6 +13,8 @@ module fiddlehead_bmp_tb;
   localparam int LAG_LOW = -4;
   localparam int FREEZE_SETTLE = 10;
   localparam int FREEZE_MARGIN = 768;
+  localparam real REALIGN_CYCLES = 2.0;
+  localparam real WORDS_PER_CYCLE = 0.7583;
   localparam int ROW_WORDS = 239;
   localparam int FRAME_WORDS = 956;
   localparam bit [127:0] REPLACEMENT = '1;
@@ -178,6 +180,10 @@ module fiddlehead_bmp_tb;
   int marker_group [MEMBERS][MARKER_RING];
   int marker_offset [MEMBERS][MARKER_RING];
   int marker_count [MEMBERS];
+  longint arrive_next [MEMBERS];
+  longint arrive_at [MEMBERS][MARKER_RING];
+  int arrive_tag [MEMBERS][MARKER_RING];
+  int release_group [MEMBERS];
 
   // loopback
   bit [127:0] loop_data [MEMBERS][RING];
@@ -628,9 +634,56 @@ module fiddlehead_bmp_tb;
     end
     if (src_column[n] == 0)
       check_overhead(n, word);
-    else
+    else begin
       source_payload(n, word);
+      note_arrival(n);
+    end
   endtask
+
+  // Each marker word reaches odu_rx one loopback delay after the source sends it
+  task automatic note_arrival(input int n);
+    int slot;
+    while (src_last[n] >= 0 && arrive_next[n] < marker_count[n] &&
+           marker_word[n][arrive_next[n] % MARKER_RING] <= src_last[n]) begin
+      slot = int'(arrive_next[n] % MARKER_RING);
+      if (marker_word[n][slot] == src_last[n]) begin
+        arrive_at[n][marker_group[n][slot] % MARKER_RING] = cycle + loop_delay[n];
+        arrive_tag[n][marker_group[n][slot] % MARKER_RING] = marker_group[n][slot];
+      end
+      arrive_next[n]++;
+    end
+  endtask
+
+  // Spread of the marker arrivals of the latest group that has reached every member, each
+  // against its own arrival at the release group, in core cycles
+  function automatic longint arrival_drift();
+    longint low;
+    longint high;
+    longint moved;
+    int group;
+    bit all;
+    for (group = latest_group + 4; group > latest_group - MARKER_RING / 2; group--) begin
+      all = group >= 0;
+      for (int n = 0; n < MEMBERS && all; n++)
+        if (arrive_tag[n][group % MARKER_RING] != group || arrive_at[n][group % MARKER_RING] > cycle ||
+            arrive_tag[n][release_group[n] % MARKER_RING] != release_group[n])
+          all = 0;
+      if (all)
+        break;
+    end
+    if (!all)
+      return -1;
+    low = 1 << 40;
+    high = -(1 << 40);
+    for (int n = 0; n < MEMBERS; n++) begin
+      moved = arrive_at[n][group % MARKER_RING] - arrive_at[n][release_group[n] % MARKER_RING];
+      if (moved < low)
+        low = moved;
+      if (moved > high)
+        high = moved;
+    end
+    return high - low;
+  endfunction
 
   // CLIENT CHECKER
   task automatic set_exit_pointer(input int n);
@@ -765,6 +818,7 @@ module fiddlehead_bmp_tb;
             break;
           if (member_word(n, marker_word[n][k % MARKER_RING]) == word) begin
             client_aligned(n, marker_word[n][k % MARKER_RING]);
+            release_group[n] = marker_group[n][k % MARKER_RING];
             marker_exit(n, marker_group[n][k % MARKER_RING]);
             check_exit_pointer[n] = k + 1;
             if (!quiet)
@@ -1488,8 +1542,12 @@ module fiddlehead_bmp_tb;
       src_lag[n] = -1;
       freeze_step[n] = 0;
       freeze_held[n] = 0;
-      for (int k = 0; k < MARKER_RING; k++)
+      arrive_next[n] = 0;
+      release_group[n] = -1;
+      for (int k = 0; k < MARKER_RING; k++) begin
         exit_tag[n][k] = -1;
+        arrive_tag[n][k] = -1;
+      end
       for (int row = 0; row < 4; row++) begin
         tx_overhead[n][row] = 0;
         tx_overhead_old[n][row] = 0;
@@ -1654,10 +1712,10 @@ module fiddlehead_bmp_tb;
     delay_step();
   endtask
 
-  // A step in one member's loopback delay after the release. Each buffer keeps its fill, so the
-  // step passes to the client port as a shift of that member's markers. Within the window it
-  // raises no event, and beyond it the window miss re-acquires. The sink loops run at kp 36
-  // here, which settles a step in about 4,000 cycles without overshoot.
+  // A step in one member's loopback delay after the release. Within the window the fill targets
+  // take up the step at the next marker group, so the markers leave together again with no
+  // event. Beyond it the window miss re-acquires. The sink loops run at kp 36 here, which moves
+  // the fill in about 4,000 cycles, so the step shows briefly before the targets follow.
   task automatic delay_step();
     bit [31:0] count;
     bit [31:0] data;
@@ -1680,8 +1738,10 @@ module fiddlehead_bmp_tb;
     measure_exit_offset(0, 6, offset_end, low, high);
     note($sformatf("after a 4-cycle delay step member 0 markers leave %0.2f cycles after the others (%0.2f to %0.2f)",
                    offset_end, low, high));
-    if (offset_end - offset_start < 3.0 || offset_end - offset_start > 5.0)
-      fail($sformatf("a 4-cycle delay step moved member 0's markers by %0.2f cycles at its client port", offset_end - offset_start));
+    if (offset_end - offset_start > REALIGN_CYCLES || offset_end - offset_start < -REALIGN_CYCLES ||
+        high - offset_start > REALIGN_CYCLES || low - offset_start < -REALIGN_CYCLES)
+      fail($sformatf("a 4-cycle delay step moved member 0's markers by %0.2f cycles (%0.2f to %0.2f) at its client port",
+                     offset_end - offset_start, low - offset_start, high - offset_start));
     expect_reg(DESKEW_EVENTS, 32'hF_FFFF, 0, "deskew events after a delay step within the window");
     expect_reg(REACQUIRE_COUNT, 32'hFFFF, count, "re-acquire after a delay step within the window");
     for (int n = 0; n < MEMBERS; n++)
@@ -1757,13 +1817,13 @@ module fiddlehead_bmp_tb;
   endtask
 
   // Members at different ppm drift apart; the deskew must flag it and re-acquire, never slip a word.
-  // At the reset gains each loop takes about 2^16 cycles to follow its member's rate, so the
-  // buffers absorb the drift at first and the markers reach the window of 2 cycles only after
-  // some 80 us.
+  // The fill targets follow the drift at each marker group, so the client markers stay together,
+  // and the window miss comes once the arrivals have moved more than 2 words since the release.
   task automatic test_split_ppm();
     bit [31:0] data;
     int breaks;
     int violations;
+    longint drift;
     realtime start;
     member_ppm = '{100.0, -100.0, 0.0, 50.0};
     loop_delay = '{30, 60, 90, 120};
@@ -1785,8 +1845,12 @@ module fiddlehead_bmp_tb;
     note($sformatf("DESKEW_EVENTS %h at the first break at split ppm", data));
     if (data[7:4] == 0 && data[11:8] == 0)
       fail($sformatf("DESKEW_EVENTS %h: neither window miss nor overflow at split ppm", data));
-    if (data[7:4] != 0 && window_violations == violations)
-      fail("window miss flagged, but the bench saw every marker inside the window");
+    if (data[7:4] != 0 && window_violations == violations) begin
+      drift = arrival_drift();
+      note($sformatf("marker arrivals moved %0d cycles apart since the release", drift));
+      if (drift < 0 || real'(drift) * WORDS_PER_CYCLE < real'(window - 1))
+        fail("window miss flagged, but neither the client markers nor the marker arrivals moved by the window");
+    end
     reg_read(REACQUIRE_COUNT, data);
     if (data[15:0] == 0)
       fail("no re-acquire at split ppm");
@@ -2712,40 +2776,118 @@ module fiddlehead_bmp_tb;
     compare_held_integrators(1);
   endtask
 
-  // A delay step of 5 cycles, within the window of 8, at the reset sink gains. The loop is
-  // damped there, so the shift at the client port settles near the step and raises no event.
-  task automatic test_delay_step_reset_gains();
-    bit [31:0] data;
-    real offset_start;
+  // Member n's marker offset against the others may move by at most REALIGN_CYCLES from its value
+  // before a delay step, in every marker group after it.
+  task automatic follow_step(input int n, input int groups, input real offset_before, output real peak);
     real offset;
     real low;
     real high;
+    peak = 0.0;
+    for (int k = 0; k < groups && check_state[n] == ALIGNED; k++) begin
+      measure_exit_offset(n, 2, offset, low, high);
+      if (high - offset_before > peak)
+        peak = high - offset_before;
+      if (offset_before - low > peak)
+        peak = offset_before - low;
+    end
+  endtask
+
+  task automatic read_targets(output int target [MEMBERS]);
+    bit [31:0] data;
+    for (int n = 0; n < MEMBERS; n++) begin
+      reg_read(member_base(n) + SKEW_FILL, data);
+      target[n] = int'(data[25:16]);
+    end
+  endtask
+
+  // Delay steps after the release, within the window and at the reset sink gains: the fill
+  // targets take up each step at the next marker group, so the markers keep leaving together
+  // with no event. Then the latest member drifts later until the earliest member's target would
+  // pass the buffer, which must give that member's overflow and a re-acquire.
+  task automatic test_delay_step_after_release();
+    bit [31:0] data;
+    real offset_before;
     real peak;
-    loop_delay = '{0, 45, 90, 135};
+    int target_before [MEMBERS];
+    int target_after [MEMBERS];
+    int rise;
+    realtime start;
+    loop_delay = '{0, 600, 300, 150};
     marker_bit = '{0, 62, 63, 72};
     power_up(0);
     program_group(4'hF);
     wait_stable(4'hF, 30000.0);
-    #(20000.0);
     quiet = 1;
     reg_write(DESKEW_EVENTS, 32'hF_FFFF);
     reg_write(REACQUIRE_COUNT, 0);
-    measure_exit_offset(0, 4, offset_start, low, high);
-    loop_delay[0] += 5;
-    peak = offset_start;
-    for (int k = 0; k < 24 && check_state[0] == ALIGNED; k++) begin
-      measure_exit_offset(0, 2, offset, low, high);
-      if (high > peak)
-        peak = high;
+
+    // latest member 6 cycles later: the others buffer about 4.5 words more
+    read_targets(target_before);
+    measure_exit_offset(1, 4, offset_before, peak, peak);
+    loop_delay[1] += 6;
+    follow_step(1, 12, offset_before, peak);
+    note($sformatf("member 1 markers %0.2f cycles after the others before a 6-cycle step, moved by at most %0.2f after it",
+                   offset_before, peak));
+    if (peak > REALIGN_CYCLES)
+      fail($sformatf("a 6-cycle delay step moved member 1's markers by up to %0.2f cycles at the reset gains", peak));
+    read_targets(target_after);
+    for (int n = 0; n < MEMBERS; n++) begin
+      rise = target_after[n] - target_before[n];
+      note($sformatf("member %0d fill target %0d before the step of member 1, %0d after", n, target_before[n], target_after[n]));
+      if (n == 1 ? (rise < -2 || rise > 2) : (rise < 2 || rise > 7))
+        fail($sformatf("member %0d fill target moved from %0d to %0d after a 6-cycle step of member 1",
+                       n, target_before[n], target_after[n]));
     end
-    note($sformatf("member 0 markers %0.2f cycles after the others before the step, at most %0.2f after it",
-                   offset_start, peak));
-    if (peak - offset_start < 3.0 || peak - offset_start > 6.5)
-      fail($sformatf("a 5-cycle delay step moved member 0's markers by up to %0.2f cycles at the reset gains",
-                     peak - offset_start));
+
+    // earliest member 5 cycles later: member 1 still moved latest, so member 0 alone buffers less
+    target_before = target_after;
+    measure_exit_offset(0, 4, offset_before, peak, peak);
+    loop_delay[0] += 5;
+    follow_step(0, 12, offset_before, peak);
+    note($sformatf("member 0 markers %0.2f cycles after the others before a 5-cycle step, moved by at most %0.2f after it",
+                   offset_before, peak));
+    if (peak > REALIGN_CYCLES)
+      fail($sformatf("a 5-cycle delay step moved member 0's markers by up to %0.2f cycles at the reset gains", peak));
+    read_targets(target_after);
+    for (int n = 0; n < MEMBERS; n++) begin
+      rise = target_after[n] - target_before[n];
+      note($sformatf("member %0d fill target %0d before the step of member 0, %0d after", n, target_before[n], target_after[n]));
+      if (n == 0 ? (rise < -6 || rise > -2) : (rise < -2 || rise > 2))
+        fail($sformatf("member %0d fill target moved from %0d to %0d after a 5-cycle step of member 0",
+                       n, target_before[n], target_after[n]));
+    end
+    expect_reg(DESKEW_EVENTS, 32'hF_FFFF, 0, "deskew events after delay steps within the window");
+    expect_reg(REACQUIRE_COUNT, 32'hFFFF, 0, "re-acquire after delay steps within the window");
+    for (int n = 0; n < MEMBERS; n++)
+      check_member_events(n, 0, 32'h3F);
+
+    // latest member drifting later, one cycle a microsecond, with a window that lets it
+    window = 80;
+    reg_write(DESKEW_WINDOW, window);
+    for (int n = 0; n < MEMBERS; n++)
+      reg_write(member_base(n) + SINK_GAINS, 32'h0000_1424);
+    #(5000.0);
     quiet = 0;
-    expect_reg(DESKEW_EVENTS, 32'hF_FFFF, 0, "deskew events after a 5-cycle delay step at the reset gains");
-    expect_reg(REACQUIRE_COUNT, 32'hFFFF, 0, "re-acquire after a 5-cycle delay step at the reset gains");
+    start = $realtime;
+    while (check_state[0] == ALIGNED && $realtime - start < 100000.0) begin
+      #(1000.0);
+      loop_delay[1] += 1;
+    end
+    note($sformatf("member 0 client stream broke with member 1 %0d cycles later than at the release", loop_delay[1] - 600));
+    reg_read(DESKEW_EVENTS, data);
+    if (data[19:0] != 20'h00100)
+      fail($sformatf("DESKEW_EVENTS %h after the earliest member's target passed the buffer, expected the overflow of member 0 alone", data));
+    reg_read(REACQUIRE_COUNT, data);
+    if (data[15:0] < 1)
+      fail("no re-acquire after the earliest member's target passed the buffer");
+    loop_delay[1] = 600;
+    window = 8;
+    reg_write(DESKEW_WINDOW, window);
+    wait_stable(4'hF, 30000.0, 2500.0);
+    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
+    quiet = 1;
+    trace_fills(4000.0, 4'hF);
+    check_running(4'hF);
   endtask
 
   // MAIN
@@ -2782,7 +2924,7 @@ module fiddlehead_bmp_tb;
       "registers": test_registers();
       "lockstep": test_lockstep();
       "line_cut": test_line_cut();
-      "delay_step_reset_gains": test_delay_step_reset_gains();
+      "delay_step_after_release": test_delay_step_after_release();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     #(200.0);

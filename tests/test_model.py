@@ -171,6 +171,52 @@ def test_client_check_rejects_lost_and_repeated_word(stream):
     assert model.check_client(stream, detail, good[1:]) is not None
 
 
+# FILL TARGET PER MARKER GROUP
+
+RELEASE_TARGETS = [466, 11, 239, 352]
+
+
+def sampled(moved_words):
+    # words behind each marker at the group sample, each member moved later by its entry
+    return [target - 9 - moved for target, moved in zip(RELEASE_TARGETS, moved_words)]
+
+
+def test_group_targets_hold_without_change():
+    targets, miss, overflow = model.group_targets(RELEASE_TARGETS, sampled([0, 0, 0, 0]), RELEASE_TARGETS, 8)
+    assert targets == RELEASE_TARGETS
+    assert miss == [] and overflow == []
+
+
+def test_group_targets_follow_the_latest_mover():
+    targets, miss, overflow = model.group_targets(RELEASE_TARGETS, sampled([0, 5, 0, 0]), RELEASE_TARGETS, 8)
+    assert targets == [466 + 5, 11, 239 + 5, 352 + 5]
+    assert miss == [] and overflow == []
+    targets, _, _ = model.group_targets(RELEASE_TARGETS, sampled([4, 5, 0, 0]), targets, 8)
+    assert targets == [466 + 1, 11, 239 + 5, 352 + 5]
+
+
+def test_group_targets_never_below_release():
+    for moved in ([3, 0, 0, 0], [0, 0, 0, -6], [2, 7, 1, 0]):
+        targets, _, _ = model.group_targets(RELEASE_TARGETS, sampled(moved), RELEASE_TARGETS, 8)
+        assert all(t >= r for t, r in zip(targets, RELEASE_TARGETS))
+        assert min(targets) >= model.RELEASE_BEHIND
+
+
+@pytest.mark.parametrize("moved, missed", [(8, []), (9, [1])])
+def test_group_targets_window_in_words(moved, missed):
+    _, miss, overflow = model.group_targets(RELEASE_TARGETS, sampled([0, moved, 0, 0]), RELEASE_TARGETS, 8)
+    assert miss == missed
+    assert overflow == []
+
+
+@pytest.mark.parametrize("moved, full", [(45, []), (46, [0])])
+def test_group_targets_past_the_buffer(moved, full):
+    targets, miss, overflow = model.group_targets(RELEASE_TARGETS, sampled([0, moved, 0, 0]), RELEASE_TARGETS, 80)
+    assert overflow == full
+    assert miss == []
+    assert targets[0] == (RELEASE_TARGETS[0] if full else RELEASE_TARGETS[0] + moved)
+
+
 # SINK RATE LOOP ROUNDING
 
 def test_increment_low_bits_are_nominal():
