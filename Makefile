@@ -31,7 +31,7 @@ $(FLOW_BUILD)/scan.inputs: flow/scan.tcl FORCE
 	$(digest)
 $(FLOW_BUILD)/place.inputs: flow/place.tcl flow/stitch.tcl flow/libraries.tcl flow/picture.tcl constraints/fiddlehead_bmp.func.sdc FORCE
 	$(digest)
-$(FLOW_BUILD)/cts.inputs: flow/cts.tcl flow/offsets.tcl flow/reports.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
+$(FLOW_BUILD)/cts.inputs: flow/cts.tcl flow/offsets.tcl flow/restitch.tcl flow/reports.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
 	$(digest)
 $(FLOW_BUILD)/route.inputs: flow/route.tcl flow/reports.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
 	$(digest)
@@ -106,26 +106,58 @@ function:
 model:
 	python3 -m pytest -q tests
 
+# SOURCE LOOP LATENCY
+# The unit bench needs the kit's clock-gate model, since the mapper's port register is gated.
+LATENCY_BUILD = build/latency
+LATENCY_FILES = rtl/source_member.v rtl/reset_sync.v rtl/mrx_input.v rtl/src_fifo.v rtl/sync_bit.v \
+                rtl/src_rate_loop.v rtl/nco48.v rtl/odu_mapper.v rtl/clock_gate.v rtl/sram_2p_64x64.v \
+                rtl/models/fakeregfile_64x64.v \
+                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: latency
+latency:
+	mkdir -p $(LATENCY_BUILD)
+	iverilog -g2012 -Wno-timescale -s src_loop_latency_tb -o $(LATENCY_BUILD)/src_loop_latency.vvp \
+	  tb/src_loop_latency_tb.sv $(LATENCY_FILES)
+	vvp -n $(LATENCY_BUILD)/src_loop_latency.vvp | tee $(LATENCY_BUILD)/src_loop_latency.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^PASS' $(LATENCY_BUILD)/src_loop_latency.log
+	! grep -q '^FAIL' $(LATENCY_BUILD)/src_loop_latency.log
+
 # The order puts the quick checks first; each one stops the run when it fails.
 ci:
 	$(MAKE) model
+	$(MAKE) latency
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 # HAND-OFF VIEWS
 
-HANDOFF = build/handoff
+# One session for each corner and mode, each with that corner's libraries alone. The functional
+# session of a corner extracts the corner's SPEF, which its shift session reads, and the slow
+# functional session also writes the LEF, the netlist and the GDS. With make -j2 the two corners
+# run side by side.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_RUN = FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD_RUN)
+HANDOFF_INPUTS = $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/libraries.tcl
 
-$(HANDOFF)/fiddlehead_bmp_slow.lib: $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/libraries.tcl
-	mkdir -p $(HANDOFF)
-	FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/slow.log; test $${PIPESTATUS[0]} -eq 0
-	FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=fast $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/fast.log; test $${PIPESTATUS[0]} -eq 0
+$(HANDOFF_DIR)/fiddlehead_bmp_%_func.lib: $(HANDOFF_INPUTS) constraints/fiddlehead_bmp.func.sdc
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_CORNER=$* HANDOFF_MODE=func $(HANDOFF_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/$*_func.log; test $${PIPESTATUS[0]} -eq 0
+
+$(HANDOFF_DIR)/fiddlehead_bmp_%_shift.lib: $(HANDOFF_DIR)/fiddlehead_bmp_%_func.lib constraints/fiddlehead_bmp.shift.sdc
+	HANDOFF_CORNER=$* HANDOFF_MODE=shift $(HANDOFF_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/$*_shift.log; test $${PIPESTATUS[0]} -eq 0
+
+$(HANDOFF_DIR)/pins.rst: $(FLOW_BUILD)/final.gds flow/pin_table.tcl
+	mkdir -p $(HANDOFF_DIR)
+	PIN_DATABASE=$(FLOW_BUILD)/final.odb PIN_TABLE=$@ PIN_TABLE_MODE=write $(OPENROAD_RUN) flow/pin_table.tcl
+
+HANDOFF_VIEWS = $(foreach corner,slow fast,$(foreach mode,func shift,$(HANDOFF_DIR)/fiddlehead_bmp_$(corner)_$(mode).lib))
 
 .PHONY: handoff signoff
-handoff: $(HANDOFF)/fiddlehead_bmp_slow.lib
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/pins.rst
 
 # SIGN-OFF
 # Both verdicts are printed, and the target fails if either does.

@@ -111,6 +111,9 @@ proc delay_pins {iterms count} {
   global dbu delay_buffers
   lassign [[[lindex $iterms 0] getInst] getLocation] x y
   set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+
+  # insert_buffer stops (EST-0104) while earlier connection changes wait for new parasitics.
+  estimate_parasitics -placement
   for {set i 0} {$i < $count} {incr i} {
     incr delay_buffers
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pins \
@@ -266,14 +269,22 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       if {$error < 0} {
         delay_pins [list $clock_pin] 1
       } elseif {$driver ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+        # Another gate may have taken the delay net as its tap, so every load moves up with this one.
         set delay [$driver getInst]
         set delay_net [$clock_pin getNet]
-        hang $clock_pin [[$delay getFirstInput] getNet]
+        foreach load [loads $delay_net] {
+          hang $load [[$delay getFirstInput] getNet]
+        }
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $delay_net
       } else {
+        # A large gated branch is late through its own subtree, and the taps near its gate may all
+        # be too late for it, so the search widens before the gate is left late.
         lassign [pin_location $clock_pin] x y
-        set tap [nearest_tap $taps $x $y [expr {[arrival $clock_pin] - $error}] 30 $loaded]
+        foreach radius {30 60 120} {
+          set tap [nearest_tap $taps $x $y [expr {[arrival $clock_pin] - $error}] $radius $loaded]
+          if {$tap ne "" && $tap ne [$clock_pin getNet]} break
+        }
         if {$tap eq "" || $tap eq [$clock_pin getNet]} {
           puts [format "CTS: pass %d, %s late by %.1f ps, no earlier tap" $pass [$gate getName] $error]
           continue
@@ -306,6 +317,8 @@ puts "CTS: clock balance done, $delay_buffers delay buffers"
 report_clock_arrivals
 write_offset_table
 
+source flow/restitch.tcl
+
 write_db $build/cts_tree.odb
 
 # TIMING REPAIR
@@ -336,7 +349,8 @@ set area_setup [rsz::design_area]
 # Only hold repair may use the HB delay cells, which the platform's list bars: the design and
 # setup repairs would take them for plain buffers.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 10 -verbose
+# The route stage repairs hold again on global-route wires, so only clear misses are taken here.
+repair_timing -hold -hold_margin 5 -verbose
 set hold_area 0.0
 set hold_count 0
 set hold_masters {}
@@ -375,6 +389,7 @@ foreach inst [$block getInsts] {
 puts [format "CTS: setup repair added %.1f um2, hold repair %d cells, %.1f um2 (%.1f%% of %.0f um2 of cells)" \
   [expr {($area_setup - $area_before) * 1e12}] $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 puts "CTS: hold cells $hold_masters"
+report_hold_classes CTS
 puts [format "CTS: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew capacitance fanout} -digits 1

@@ -30,15 +30,25 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# MACRO GRID
+# MACRO GRIDS
 
 # Both memories have horizontal M4 supply bars across their whole width. M5 straps cross them
 # and reach the M6 straps of the core grid above the macro.
-define_pdn_grid -name memories -macro -cells {fakeram7_256x256 fakeregfile_64x64} -halo {2 2 2 2} \
-  -voltage_domains CORE
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+define_pdn_grid -name srams -macro -cells fakeram7_256x256 -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+# A register file draws 8 mW through an 8.4 um wide footprint at the west edge, and one M7 strap
+# of each rail over it left 7 mV of the drop in the stack from M7 down to its bars. Its grid
+# doubles the M5 straps and adds M7 straps every 2.7 um, which reach the M8 mesh directly.
+define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.46
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.256 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid register_files -layers {M7 M8} -cut_pitch {0.114 0.114}
 
 pdngen
 

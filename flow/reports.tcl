@@ -62,3 +62,75 @@ proc report_port_registers {} {
     puts [format "Clock %-9s port registers within %5.1f ps of the mean arrival" [get_name $clock] $worst]
   }
 }
+
+# The detailed router's violation report: the number of violations and the nets that they name
+proc route_violations {report_file} {
+  set count 0
+  set nets {}
+  if {![file exists $report_file]} {
+    return [list 0 {}]
+  }
+  set report [open $report_file]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type*" $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:(\S+)} $sources] {
+        if {[string match net:* $source]} continue
+        lappend nets $source
+      }
+    }
+  }
+  close $report
+  return [list $count [lsort -unique $nets]]
+}
+
+# Hold cells by the kind of endpoint that their chain of delay cells reaches: shift paths into a
+# scan input, memory inputs, or data inputs of registers of each clock. The HB cells serve only
+# hold repair, so they are the hold cells.
+proc report_hold_classes {stage} {
+  set block [ord::get_db_block]
+  set classes {}
+  foreach inst [$block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    set kinds {}
+    set queue [list [[$inst getFirstOutput] getNet]]
+    set visited 0
+    while {[llength $queue] && $visited < 200} {
+      set queue [lassign $queue net]
+      incr visited
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]]} {
+        lappend kinds "output ports"
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$master isBlock]} {
+          lappend kinds "memory inputs"
+        } elseif {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend kinds "scan shift (SI)"
+          } else {
+            set clocks [get_property [get_pins [$load getName]/CLK] clocks]
+            lappend kinds "[regsub {\d+$} [get_name [lindex $clocks 0]] {}] registers"
+          }
+        } elseif {[string match ICG* [$master getName]]} {
+          lappend kinds "clock gate enables"
+        } else {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend queue [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set kinds [lsort -unique $kinds]
+    dict incr classes [expr {[llength $kinds] == 1 ? [lindex $kinds 0] : [llength $kinds] ? "several kinds" : "no endpoint"}]
+  }
+  dict for {kind count} $classes {
+    puts [format "%s: hold cells %6d  %s" $stage $count $kind]
+  }
+}

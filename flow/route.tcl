@@ -49,15 +49,16 @@ if {$overflow > 0} {
 
 # Wire parasitics from the global route replace the placement estimate, so slew, setup and hold
 # are repaired once more and the changed nets are routed again. The margins cover the step from
-# global-route wires to extracted ones, about 15 ps of setup on the register-file read and 5 ps
-# of hold.
+# global-route wires to extracted ones measured on the first routed database: about 15 ps of
+# setup on the register-file read, hold 7 ps worse at the 1st percentile of the endpoints near
+# zero, and slew 16% higher on the worst net (fanout 112, 282 ps at global route, 327 ps extracted).
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 100
 # Only hold repair may use the HB delay cells, which the platform's list bars: the design and
 # setup repairs would take them for plain buffers.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_incremental.rpt
 estimate_parasitics -global_routing
@@ -86,17 +87,9 @@ check_placement -verbose
 
 # CHECKS
 
-set violations 0
-if {[file exists $build/route_drc.rpt]} {
-  set report [open $build/route_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type*" $line]} {
-      incr violations
-    }
-  }
-  close $report
-}
+set violations [lindex [route_violations $build/route_drc.rpt] 0]
 puts "Route: $violations detailed route violations"
+report_hold_classes Route
 check_antennas
 
 write_db $build/route.odb

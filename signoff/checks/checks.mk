@@ -2,7 +2,7 @@
 
 # Targets that signoff does not measure. Each script prints one PASS or FAIL line per target and
 # fails when it cannot run. The clock checks take the routed database, or the clock tree stage
-# before there is one. The offset table is read from the routed database only.
+# before there is one. The offset table and the pin table are read from the routed database only.
 CHECKS_WORK ?= build/checks
 CHECKS_OPENROAD = openroad -no_splash -no_init -threads 4 -exit
 CHECKS_ROUTED ?= build/flow/final.odb
@@ -11,8 +11,11 @@ CHECKS_LATEST ?= $(firstword $(wildcard $(CHECKS_ROUTED) build/flow/cts.odb) bui
 CHECKS_OFFSETS ?= build/flow/offsets.planned
 CHECKS_SCAN_CHAINS ?= build/flow/scan_chains.txt
 CHECKS_TABLE ?= doc/offsets.rst
+CHECKS_PINS ?= doc/pins.rst
+CHECKS_HANDOFF ?= build/handoff
 
-.PHONY: check-clocks check-offsets offset-table check-cells check-scan check-four-state own-checks
+.PHONY: check-clocks check-offsets offset-table check-cells check-scan check-four-state check-pins pin-table \
+  check-handoff own-checks
 
 check-clocks:
 	CHECK_DATABASE=$(CHECKS_TREE) CHECK_OFFSETS=$(CHECKS_OFFSETS) CHECK_WORK=$(CHECKS_WORK) \
@@ -27,6 +30,17 @@ offset-table:
 	CHECK_DATABASE=$(CHECKS_ROUTED) CHECK_OFFSETS=$(CHECKS_OFFSETS) CHECK_TABLE=$(CHECKS_TABLE) \
 	  CHECK_WORK=$(CHECKS_WORK) CHECK_OFFSET_MODE=write $(CHECKS_OPENROAD) signoff/checks/offset_table.tcl
 
+check-pins:
+	PIN_DATABASE=$(CHECKS_ROUTED) PIN_TABLE=$(CHECKS_PINS) PIN_TABLE_MODE=check $(CHECKS_OPENROAD) flow/pin_table.tcl
+
+# Rewrites the generated pin table from the routed database
+pin-table:
+	PIN_DATABASE=$(CHECKS_ROUTED) PIN_TABLE=$(CHECKS_PINS) PIN_TABLE_MODE=write $(CHECKS_OPENROAD) flow/pin_table.tcl
+
+# The hand-off views of make handoff against each other and the database
+check-handoff:
+	python3 signoff/checks/handoff_views.py $(CHECKS_HANDOFF)
+
 check-cells:
 	CHECK_DATABASE=$(CHECKS_LATEST) $(CHECKS_OPENROAD) signoff/checks/cells.tcl
 
@@ -40,7 +54,7 @@ check-four-state:
 # Every check runs, so that one miss does not hide the others.
 own-checks:
 	@failed=""; \
-	for target in check-four-state check-cells check-scan check-clocks check-offsets; do \
+	for target in check-four-state check-cells check-scan check-clocks check-offsets check-pins check-handoff; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
