@@ -111,9 +111,6 @@ proc delay_pins {iterms count} {
   global dbu delay_buffers
   lassign [[[lindex $iterms 0] getInst] getLocation] x y
   set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-
-  # insert_buffer stops (EST-0104) while earlier connection changes wait for new parasitics.
-  estimate_parasitics -placement
   for {set i 0} {$i < $count} {incr i} {
     incr delay_buffers
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pins \
@@ -259,16 +256,33 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       set target($clock_port) [expr {[mean [lmap iterm $free_sinks {arrival $iterm}]] + 15.0}]
     }
     set taps [tap_arrivals $tree_nets]
-    set loaded {}
+
+    # Every gate is judged on the timing at the start of the pass. Delay buffers go in first,
+    # since insert_buffer stops (EST-0104) once connections have changed without new parasitics.
+    set early {}
+    set late {}
     foreach gate $gates {
       set clock_pin [$gate findITerm CLK]
       lassign [walk [[$gate findITerm GCLK] getNet]] - gated_sinks
       set error [expr {[mean [lmap iterm $gated_sinks {arrival $iterm}]] - $target($clock_port)}]
       if {abs($error) <= $gate_margin} continue
-      set driver [[$clock_pin getNet] getFirstOutput]
       if {$error < 0} {
-        delay_pins [list $clock_pin] 1
-      } elseif {$driver ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+        lappend early $clock_pin
+      } else {
+        lappend late [list $gate $error [arrival $clock_pin]]
+      }
+    }
+    foreach clock_pin $early {
+      delay_pins [list $clock_pin] 1
+      incr changes
+    }
+
+    set loaded {}
+    foreach item $late {
+      lassign $item gate error clock_arrival
+      set clock_pin [$gate findITerm CLK]
+      set driver [[$clock_pin getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
         # Another gate may have taken the delay net as its tap, so every load moves up with this one.
         set delay [$driver getInst]
         set delay_net [$clock_pin getNet]
@@ -282,7 +296,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         # be too late for it, so the search widens before the gate is left late.
         lassign [pin_location $clock_pin] x y
         foreach radius {30 60 120} {
-          set tap [nearest_tap $taps $x $y [expr {[arrival $clock_pin] - $error}] $radius $loaded]
+          set tap [nearest_tap $taps $x $y [expr {$clock_arrival - $error}] $radius $loaded]
           if {$tap ne "" && $tap ne [$clock_pin getNet]} break
         }
         if {$tap eq "" || $tap eq [$clock_pin getNet]} {
