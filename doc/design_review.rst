@@ -69,7 +69,7 @@ First review of the plan
      - Two synchronizer flops and six stages make exactly 8. A test counted from the synchronizer output would pass 9 or 10.
      - Moderate
      - Count from the capture in the first synchronizer flop, with at most six stages after the synchronizer.
-     - Not covered. The increment register is not visible at the ports, and the bench may not reach inside the design. By the RTL the new increment is registered 7 core_clk edges after the first synchronizer flop captures the write pointer, but no test counts them.
+     - The unit testbench tb/src_loop_latency_tb.sv, run by ``make latency`` in CI. Two source members see the same clocks and words, and one misses a single word, so its write pointer steps one behind. The testbench compares the first synchronizer flops, the increment registers and the NCO accumulators of the two and counts core_clk edges from the first flop that differs. In 16 steps, which flip every Gray bit of the write pointer, fall in every quarter of the core period and use three gain settings, the increment register changes at edge 7 and the NCO adds it at edge 8, exactly at the limit of 8. Copies of the RTL with one more register in the synchronizer, between the fill and the loop, inside the loop or in front of the NCO gave 9 and failed it.
    * - DR-12
      - ctx_freqN taken straight from a loop register that may carry up to 150 ps of offset. Signoff holds port registers near the mean arrival (5% or 30 ps in ASAP7), and a late offset over about 70 ps also misses the 50% output budget.
      - Moderate

@@ -130,11 +130,11 @@ The minimum input delay is 0, so the chip may deliver an input as early as the c
 Power
 -----
 
-For the static IR analysis we take 8 mW for each 256x256 SRAM and 3 mW for each 64x64 register file, as the specification gives. That is 56 mW of macros in each block. We plan the grid for 60 mW of logic until the workload run on the final netlist gives the figure, so about 116 mW, or 166 mA at 0.7 V, per block.
+For the static IR analysis signoff adds the specification's 8 mW for each 256x256 SRAM and 3 mW for each 64x64 register file (56 mW) to the macros' own Liberty power, and takes the logic from the workload activity. In R10 that gave 166.5 mW, or 238 mA at 0.7 V per block: 54.8 mW of logic and 111.7 mW of macros. The macro figures are thus counted about twice, and the analysis is pessimistic. If the chip budgets the macros at exactly 8 and 3 mW, about 111 mW per block is the figure to plan for.
 
 The block's static drop is held to 3% per rail (21 mV at 0.7 V) below its feed points. The chip's drop from its bumps down to those points is not part of it and must come out of the chip's own share.
 
-We assume that the chip's bump array reaches the block's M9 mesh at a 60 um checkerboard, VDD and VSS alternating, centred on the core. The core as built is 186.25 x 260.82 um, which gives seven bumps on VDD and eight on VSS. We take a 16 um square pad for each bump, which reaches every M9 strap of its rail that runs under it (2 um straps every 6 um, so two or three), and feed each such strap at the pad's centre line and 6 um above and below it. flow/power_sources.tcl computes the points from the power grid (``make power-sources``) and writes them to signoff/power_sources.toml, which the sign-off configuration includes as the IR analysis's sources.
+We assume that the chip's bump array covers the whole block at a 60 um checkerboard, VDD and VSS alternating. The analysis places as few columns and rows as keep every core edge within half a pitch of one, centred on the core: 4 columns and 5 rows on the core of 188.89 x 264.33 um, the first bump 4.45 um east of the core's west edge and 12.17 um north of its south edge, ten bumps on each rail. We take a 16 um square pad for each bump, which reaches every M9 strap of its rail that runs under it (2 um straps every 6 um, so two or three), and feed each such strap at the pad's centre line and 6 um above and below it. flow/power_sources.tcl computes the points from the power grid (``make power-sources``) and writes them to signoff/power_sources.toml, which the sign-off configuration includes as the IR analysis's sources. The register files at the west edge draw the most current per area, so a bump column within half a pitch of that edge matters most.
 
 If the chip's bumps are sparser over the block, the block's share of the drop grows and the analysis must be run again with the real positions.
 

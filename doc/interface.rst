@@ -260,7 +260,7 @@ The write side drops a member word that arrives while the FIFO holds 64 words by
 
 Between these events the container carries the member words in order, none lost and none repeated. After each return to RUN the stream resumes with a later member word.
 
-The source loop runs only in RUN. Outside RUN its phase error is forced to 0 and its integrator holds, so the container keeps the last good rate. A member reset clears the integrator, and the container then runs at the nominal rate. The loop sets the increment from the fill with the gains of SRC_GAINS (P = error << kp, I = I + (error << ki), both 48-bit two's complement and saturating). The new increment is registered no later than 8 core_clk edges after the first synchronizer flop captures a changed write pointer, and the NCO adds it from the next edge.
+The source loop runs only in RUN. Outside RUN its phase error is forced to 0 and its integrator holds, so the container keeps the last good rate. A member reset clears the integrator, and the container then runs at the nominal rate. The loop sets the increment from the fill with the gains of SRC_GAINS (P = error << kp, I = I + (error << ki), both 48-bit two's complement and saturating). The new increment is registered no later than 7 core_clk edges after the first synchronizer flop captures a changed write pointer, and the NCO adds it from the next edge, 8 cycles after the capture.
 
 Sink side
 ---------

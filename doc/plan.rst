@@ -148,17 +148,19 @@ Both loops have the same structure. The phase error is a fill against a set poin
    * - 2
      - Binary write pointer and fill
    * - 3
-     - Phase error and shifted terms
+     - Phase error
    * - 4
-     - Integrator
+     - Shifted proportional and integral terms
    * - 5
-     - Proportional plus integral
+     - Integrator, and the proportional term delayed to match
    * - 6
-     - Increment register (nominal added)
+     - Correction (proportional plus integral)
    * - 7
-     - Sixth stage, unused
+     - Increment register (nominal added)
+   * - 8
+     - First NCO accumulation with the new increment
 
-The specification allows 8 core cycles from the pointer sample to the new increment, counted from the capture in the first synchronizer flop. That is two synchronizer flops and at most six stages after them, so the increment register changes at edge 7 at the latest and the NCO adds the new increment from edge 8. The plan uses five stages and keeps the sixth for timing.
+The specification allows 8 core cycles from the pointer sample to the new increment, counted from the capture in the first synchronizer flop. That is two synchronizer flops and at most six stages after them, so the increment register changes at edge 7 at the latest and the NCO adds the new increment from edge 8. The loop uses all six stages, so the design sits exactly at the bound. The unit testbench of the source loop (tb/src_loop_latency_tb.sv, ``make latency``) counts the edges and fails above 8.
 
 At the reset gains (kp shift 32, ki shift 14) one word of error moves the rate by 2^32 / 2^48 = 2^-16 words per cycle, which is 20 ppm. The integral gain is 2^-34 per cycle squared. The loop therefore has a natural frequency of 2^-17 rad per cycle, or 1.29 kHz, and a damping of 2^-16 / (2 x 2^-17) = 1.0. The 8-cycle latency costs 8 x 2^-17 rad at that frequency, so the latency bound has a wide margin.
 
@@ -528,7 +530,7 @@ Outline
    * - Height, 1.4 x width
      - 229.4 um
 
-The floorplan script recomputes the outline from the synthesized area, with every flop counted as its scan twin and 8% added for the tree and repair. The die adds a margin of four rows (1.08 um) around the core for the pins.
+The first complete run (R10) showed the 8% growth assumed here to be wrong by about a factor of two. From the scan netlist (13,102 um2) to the routed database (15,476 um2 of cells and taps) the area grew 18%, 8.6 points of it in hold cells. Ordering the scan chains by clock leaf removes about 4 points of those, so the outline now allows 14% and is fixed in the floorplan script at 3,498 sites by 979 rows: a core of 188.89 x 264.33 um (aspect 1.399) and, with a margin of four rows (1.08 um) around it for the pins, a die of 191.05 x 266.49 um, or 50,913 um2 against the goal of at most 52,500 um2. A fixed outline keeps the power grid and the bump feed points in place while the logic changes a little. The floorplan stage computes the utilization that the scan netlist would give at 14% growth and stops if it lies more than 2 points from 56%.
 
 Regions
 ~~~~~~~
@@ -668,29 +670,38 @@ The grid follows the kit's pattern and adds the top layers:
 - M7 vertical straps that connect M6 to the main mesh.
 - M8 horizontal and M9 vertical straps, the main mesh, fed at the bump points given in the integration notes.
 - Macro grids on M5 over each macro, which connect its M4 supply rails to M6 and above. The macro halos keep the cell rails clear of the macro pins.
+- Over each register file, M5 straps at 1.08 um and M7 straps at 2.7 um in a grid of its own, connected down to M4 and up to M8. A register file draws about 8.3 mW in the analysis through a footprint 8.4 um wide at the west edge, and with one M7 strap of each rail over it the stack from M7 to its bars took 7 mV (R11).
+
+The chip's bumps feed the M9 straps from a 60 um checkerboard that covers the whole block: as few columns and rows as keep every core edge within half a pitch of one, centred on the core (4 x 5 bumps). R10's array, centred on the core's middle bump, left the west edge 33 um beyond its outermost column, and 19 of the 25.9 mV at the worst register file was lateral spread in M9 and M8.
 
 Signals route on M1 to M7 only, and M8 and M9 carry power only.
 
-Static IR drop is limited to 3% per rail, 21 mV of the 0.7 V typical supply at which signoff runs the check. We plan the grid for 56 mW of macros (8 mW per skew buffer and 3 mW per register file, as the specification gives) and 60 mW of logic, an estimate until the workload power run gives the figure. The total of 116 mW is 166 mA per rail.
+Static IR drop is limited to 3% per rail, 21 mV of the 0.7 V typical supply at which signoff runs the check. The grid was first planned for 56 mW of macros (8 mW per skew buffer and 3 mW per register file, as the specification gives) and 60 mW of logic, 116 mW in all. The workload power of R10 is 166.5 mW, or 238 mA per rail: 54.8 mW of logic and 111.7 mW of macros. signoff adds the specification's 8 and 3 mW to each macro's own Liberty power (55.7 mW), so the macro share is counted about twice and the analysis is pessimistic. With each macro at exactly 8 or 3 mW, R10's grid would have dropped 1.65% and 1.79% (R11). The budget below is for the measured 166.5 mW.
 
-.. list-table:: IR budget per rail
+.. list-table:: Drop at the worst register file (VDD, lane 0 high half), mV
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
    * - Share
-     - mV
-   * - Feed points through M9 and M8 to M7
-     - 6
-   * - M7 to the M5 and M6 straps
-     - 6
-   * - M2 and M1 rails with their vias
-     - 4
-   * - Macro grid, M5 to the macro's M4 rails
-     - 5
+     - R10 grid and bumps
+     - Budget
+   * - Bump to M9 over the macro, lateral in M9 and M8
+     - 19.0
+     - 14
+   * - M9 down to M7
+     - 0.5
+     - 1
+   * - M7 to M6 and M6 to M5
+     - 3.6
+     - 3
+   * - M5 to the macro's M4 bars
+     - 2.9
+     - 2
    * - Total
-     - 21
+     - 25.9
+     - 20
 
-The rails themselves drop well under 1 mV between straps 5.4 um apart. The macro share is the largest per area, because 11.4 mA enters each skew buffer through its M5 straps. The chip's own drop above the feed points is not in this budget.
+The covering bump array takes the lateral share down and the register-file grid the stack below M7. On R10's layout the two together gave 2.57% on VDD and 2.55% on VSS, about 18 mV (R11). Standard cells and the SRAMs were at 19.2 mV and 11.2 mV with R10's bumps, below the limit. The chip's own drop above the feed points is not in this budget.
 
 Verification
 ------------
