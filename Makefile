@@ -31,7 +31,7 @@ $(FLOW_BUILD)/scan.inputs: flow/scan.tcl FORCE
 	$(digest)
 $(FLOW_BUILD)/place.inputs: flow/place.tcl flow/stitch.tcl flow/libraries.tcl flow/picture.tcl constraints/fiddlehead_bmp.func.sdc FORCE
 	$(digest)
-$(FLOW_BUILD)/cts.inputs: flow/cts.tcl flow/offsets.tcl flow/restitch.tcl flow/reports.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
+$(FLOW_BUILD)/cts.inputs: flow/cts.tcl flow/offsets.tcl flow/clock_trim.tcl flow/restitch.tcl flow/reports.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
 	$(digest)
 $(FLOW_BUILD)/route.inputs: flow/route.tcl flow/reports.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
 	$(digest)

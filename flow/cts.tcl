@@ -82,15 +82,15 @@ proc distance {net x y} {
 }
 
 # The tap within radius um of (x, y) whose arrival is nearest the wanted one; each um of
-# extra wire counts as half a ps.
-proc nearest_tap {taps x y want radius {skip {}}} {
+# extra wire counts as wire_cost ps.
+proc nearest_tap {taps x y want radius {skip {}} {wire_cost 0.5}} {
   set best ""
   set best_cost 1e9
   foreach {net time} $taps {
     if {$net in $skip} continue
     set length [distance $net $x $y]
     if {$length > $radius} continue
-    set cost [expr {abs($time - $want) + 0.5 * $length}]
+    set cost [expr {abs($time - $want) + $wire_cost * $length}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
@@ -293,10 +293,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         odb::dbNet_destroy $delay_net
       } else {
         # A large gated branch is late through its own subtree, and the taps near its gate may all
-        # be too late for it, so the search widens before the gate is left late.
+        # be too late for it, so the search widens before the gate is left late. A gate pin loads
+        # an M5 wire lightly (about 0.15 ps a um over 100 um), so the far taps count their wire so.
         lassign [pin_location $clock_pin] x y
-        foreach radius {30 60 120} {
-          set tap [nearest_tap $taps $x $y [expr {$clock_arrival - $error}] $radius $loaded]
+        foreach {radius wire_cost} {30 0.5 60 0.15 120 0.15} {
+          set tap [nearest_tap $taps $x $y [expr {$clock_arrival - $error}] $radius $loaded $wire_cost]
           if {$tap ne "" && $tap ne [$clock_pin getNet]} break
         }
         if {$tap eq "" || $tap eq [$clock_pin getNet]} {
@@ -324,6 +325,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 }
 report_clock_arrivals
 
+source flow/clock_trim.tcl
 
 detailed_placement
 estimate_parasitics -placement
