@@ -143,9 +143,9 @@ proc unroute {net} {
 
 # The router may stop on a pin of an untouched net that finds no access point next to the new
 # cells (DRT-1231), or end with shorts between a rerouted net and wires that it left in place.
-# The nets named lose their wires and the route runs again. A last round unroutes every signal
-# net and routes the whole block on its guides.
-set rounds 4
+# The nets named lose their wires and the route runs again. On R10's database the same 13 shorts
+# stayed through two such rounds and a route of the whole block, so no more rounds are spent.
+set rounds 3
 for {set round 1} {1} {incr round} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
@@ -153,7 +153,9 @@ for {set round 1} {1} {incr round} {
   if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {$round >= $rounds || ![llength $pins]} {
-      error "ECO detailed route stopped: $message"
+      puts "ECO: detailed route stopped in round $round: $message"
+      set violations "a stopped route and"
+      break
     }
     foreach {- pin} $pins {
       set slash [string last / $pin]
@@ -177,16 +179,6 @@ for {set round 1} {1} {incr round} {
   lassign [route_violations $build/eco_drc.rpt] violations nets
   puts "ECO: round $round left $violations detailed route violations on [llength $nets] nets"
   if {!$violations || $round >= $rounds} break
-  if {$round == $rounds - 1} {
-    set unrouted 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-      unroute $net
-      incr unrouted
-    }
-    puts "ECO: round $round, every signal net unrouted ($unrouted)"
-    continue
-  }
   foreach name $nets {
     set net [find_net_named $name]
     if {$net eq "NULL"} {
@@ -202,7 +194,7 @@ check_placement -verbose
 
 # A database with route violations never goes on. The ECO is then given up, and the routed
 # database goes on unchanged with the misses that it had, for signoff to report.
-if {$violations} {
+if {$violations ne "0"} {
   write_db $build/eco_violations.odb
   puts "ECO: given up, the route left $violations violations (see $build/eco_drc.rpt and eco_violations.odb);"
   puts "ECO: the routed database goes on unchanged"
