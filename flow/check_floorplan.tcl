@@ -17,22 +17,30 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set macros {}
 set cell_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
-  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 
 # UTILIZATION AND ASPECT
 
+# The 56% target is the routed design's. The outline allows the cells to grow by 14% from the scan
+# netlist through the tree, repair and hold cells, so the placed cells are judged with that growth.
+set growth 0.14
 set core_area [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {100.0 * $cell_area / $core_area}]
-puts [format "utilization %.2f%% (target 56 +- 2)" $utilization]
-if {abs($utilization - 56.0) > 2.0} {
-  fail [format "utilization %.2f%%" $utilization]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set projected [expr {100.0 * ($cell_area * (1.0 + $growth) + $macro_area) / $core_area}]
+puts [format "utilization %.2f%% placed, %.2f%% with %.0f%% growth (target 56 +- 2)" $utilization $projected [expr {100.0 * $growth}]]
+if {abs($projected - 56.0) > 2.0} {
+  fail [format "utilization %.2f%% with %.0f%% growth" $projected [expr {100.0 * $growth}]]
 }
 foreach {name box} [list core $core die $die] {
   set aspect [expr {double([$box dy]) / [$box dx]}]
