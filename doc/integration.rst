@@ -138,6 +138,34 @@ We assume that the chip's bump array covers the whole block at a 60 um checkerbo
 
 If the chip's bumps are sparser over the block, the block's share of the drop grows and the analysis must be run again with the real positions.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database into build/handoff, each Liberty view in an OpenROAD session of its own with only that corner's libraries loaded, so that the fast view cannot take the slow clock-to-output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - fiddlehead_bmp.gds
+     - The layout, with the kit's cells merged and the SRAMs as abstracts
+   * - fiddlehead_bmp.lef
+     - Abstract with pins and obstructions, size equal to the die
+   * - fiddlehead_bmp.v
+     - The routed netlist
+   * - fiddlehead_bmp_slow.spef, fiddlehead_bmp_fast.spef
+     - Extracted parasitics of each corner's session (the kit has one extraction model, so both carry the same values)
+   * - fiddlehead_bmp_slow_func.lib, _fast_func.lib, _slow_shift.lib, _fast_shift.lib
+     - Timing models at SS and FF for each mode
+   * - fiddlehead_bmp.func.sdc, fiddlehead_bmp.shift.sdc
+     - The block's constraints as the chip reads them, with the port budgets resolved to their reference pins
+   * - pins.rst
+     - The pin table, the same as doc/pins.rst
+
+The timing models are written from constraints without set_driving_cell, because write_timing_model would otherwise count the port driver into every arc. The chip applies its own drivers. The shift models are timed with test_mode free: OpenSTA passes no rising edge through a clock gate whose SE is held at 1, and with test_mode at 1 the gated registers would have no arcs in the view. Every clock pin of a model carries the insertion delay measured on the database at that corner, which the chip uses to balance its own tree. ``make check-handoff`` holds the views consistent: the LEF's pins, the netlist's ports, every Liberty view's pins, both SPEF files' ports and the pin table are one set, the LEF's size is the die, and each Liberty clock pin's clock-tree path equals the measured insertion delay within 1 ps.
+
 Client PHY synthesizer
 ----------------------
 

@@ -330,7 +330,7 @@ Clock gating and scan
 
 Clock gates from the ``clock_gate`` wrapper sit on the 256-bit write row and read-side registers of the skew buffers, the framer window, the counters and the register file. Each gate's enable is ORed with its domain's reset, so gated registers take their synchronous reset. Its test enable is held on in test mode.
 
-Every flop becomes an SDFH after synthesis, and placement orders the chains. There are 16 chains and none mixes clock domains.
+Every flop becomes an SDFH after synthesis, and placement stitches the chains by location. Once the clock tree is built, each chain keeps its flops and its first and last flop, and the flops between are put in the order of their clock leaves, so that nearly every shift path starts and ends on one leaf (R13: 10,115 changes of leaf along the chains before, 1,255 after). There are 16 chains and none mixes clock domains.
 
 .. list-table:: Scan chains at four members
    :header-rows: 1
@@ -350,6 +350,44 @@ Every flop becomes an SDFH after synthesis, and placement orders the chains. The
      - About 1,160 each, about 12,800 in all
 
 The core chains number 15 minus MEMBERS, so that all 16 scan port pairs carry a chain at either member count. A core chain of 1,160 flops shifts in 11.6 us at 100 MHz. In functional mode test_mode and scan_en are 0 by case analysis, and in shift mode both are 1.
+
+Clock trees
+-----------
+
+Each clock is built by the tree builder from its port, with BUFx16f SLVT at every level (it was offered BUFx4 to BUFx16f and took BUFx16f throughout), register sinks clustered in groups of up to 30 within 25 um, and clock wires estimated at M5's resistance. SLVT keeps a branch balanced at SS balanced at FF too. In R13 core_clk has 1,377 tree buffers. The ungated registers sit eight buffers below the port, and the gated ones five to nine buffers with their gate between.
+
+- Clock gates: 87 ICGx4 SLVT, all on core_clk, each with its own subtree below it. After the tree is built each gate is balanced one by one, so that the mean arrival of its registers lies within 12 ps of the ungated registers' mean plus 15 ps: an early gate takes a BUFx2 SLVT delay buffer in front of its clock pin for each pass, and a late one gives one back or moves to an earlier tap of the tree, searched up to 120 um away.
+- Leaf trim: a leaf whose registers arrive more than 22 ps after the clock's mean moves its buffer to an earlier tap within 80 um, an early leaf takes a delay buffer at its buffer's input, and single registers more than 33 ps from the mean move to the tap that brings them nearest it.
+- Memories: their 20 clock pins are taken off before the tree is built, since the builder would give them a macro tree of their own, and hung back on the register tree, each behind a BUFx16f of its own beside the pin (a memory clock pin loads as much as a leaf of 30 registers). The buffer's input goes on the tap that brings the pin to its wanted arrival.
+- Scheduled offsets (flow/offsets.tcl): a skew-buffer SRAM's clock is made early by choosing an earlier tap for its buffer, and a register-file read clock or a group of loop registers by delay buffers. doc/offsets.rst lists each one from the routed database.
+
+.. list-table:: core_clk at SS, late arrival at the registers
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Insertion
+     - Skew
+   * - R10, tree stage
+     - 267.2 to 332.3 ps
+     - 65.1 ps
+   * - R10, routed
+     - 268.9 to 345.2 ps
+     - 76.2 ps
+   * - R13, tree built
+     - 256.2 to 368.8 ps
+     - 112.6 ps
+   * - R13, gates balanced
+     - 280.2 to 363.0 ps
+     - 82.8 ps
+   * - R13, leaves trimmed
+     - 298.1 to 345.8 ps
+     - 47.7 ps
+   * - R13, routed
+     - 305.2 to 366.1 ps
+     - 60.9 ps
+
+The trim brought the skew well inside 80 ps, but the whole tree came out about 20 ps later than R10's on the slightly larger die, and routing added another 20 ps at the late end, so the insertion of R13 is 16 ps over 350 ps. The late end is a few main-tree leaves that find no earlier tap near them. The remedies not yet tried are fewer levels (larger clusters at the leaves) and wider wires on the trunk.
 
 Timing plan
 -----------
@@ -462,6 +500,47 @@ Hold buffers must stay under 10% of the cell area, which is 800 um2 of the plann
      -
      -
      - About 190 (2.4%)
+
+The estimate above missed by a factor of six. R10 needed 12,827 hold cells (1,309 um2, 8.56% of cell area), three quarters of them on the scan stitch: the chains were stitched by location at placement, before the tree existed, so successive flops often hung on different leaves and each such shift path needed delay for the skew between them. Successive flops on one leaf all had 10 ps of hold slack or more. The tree stage now orders each chain's flops by clock leaf, keeping its first and last flop (flow/restitch.tcl), and the hold margins are set from measured figures: 5 ps at the tree stage and 8 ps at global route, where the extracted hold slack was 7.3 ps below the global-route one at the 1st percentile of the endpoints near zero (R11).
+
+.. list-table:: Hold cells by endpoint class
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - R10 tree stage
+     - R10 routed
+     - R13 tree stage
+   * - Scan shift, into SI
+     - 5,766
+     - 9,743
+     - 619
+   * - core_clk registers
+     - 1,019
+     - 1,336
+     - 1,326
+   * - Memory inputs
+     - 534
+     - 614
+     - 321
+   * - Member-clock registers
+     - 460
+     - 466
+     - 345
+   * - reg_clk registers
+     - 37
+     - 43
+     - 12
+   * - Several kinds
+     - 483
+     - 625
+     - 47
+   * - Total
+     - 8,299
+     - 12,827
+     - 2,670
+
+The route stage of R13 added 368 more at its 8 ps margin, against 4,069 at R10's 15 ps.
 
 The cells are mapped to LVT and RVT, with SLVT only where a path needs it (the read loop and the NCO carries). SLVT stays under 35% of cells by a wide margin.
 
