@@ -177,11 +177,15 @@ signoff: handoff
 power-sources: $(FLOW_BUILD)/pdn.odb
 	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/power_sources.tcl
 
-# ROUTED PICTURE
-# doc/images/routed.png, rendered from the GDS with KLayout's Python module and reduced to a
-# 64-colour palette with ImageMagick.
+# PICTURES
+# doc/images/routed.png (the routing metals) and doc/images/overview.png (SRAMs, register files and
+# the logic's M2), rendered from the GDS with KLayout's Python module and reduced to a small
+# palette with ImageMagick.
 PYTHON_EXE ?= python3
 .PHONY: picture
 picture: $(FLOW_BUILD)/final.gds
 	$(PYTHON_EXE) flow/routed_picture.py $< $(FLOW_BUILD)/routed.png
 	convert $(FLOW_BUILD)/routed.png -resize 50% -depth 8 -colors 64 PNG8:doc/images/routed.png
+	PICTURE_DATABASE=$(FLOW_BUILD)/final.odb PICTURE_BOXES=$(FLOW_BUILD)/macro_boxes.txt $(OPENROAD_RUN) flow/macro_boxes.tcl
+	$(PYTHON_EXE) flow/overview_picture.py $< $(FLOW_BUILD)/macro_boxes.txt $(FLOW_BUILD)/overview.png
+	convert $(FLOW_BUILD)/overview.png -depth 8 -colors 16 PNG8:doc/images/overview.png

@@ -97,3 +97,30 @@ for hold, in ps; area is the design area with macros.
      - 0 (signoff drc)
      - 15,290 of cells, 1,309 of hold cells; IR drop 3.70%
      - r10_make_signoff_run_of_record.rst
+   * - R11
+     - trials on R10's databases (hold classes, slew, ECO route, IR, clock tree)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as R10; IR drop 2.57% with the new grid and bumps (signoff ir on R10's layout)
+     - r11_closure_trials_on_r10.rst
+   * - R12
+     - clock tree (development runs)
+     - -18.5 (placement, ideal clocks)
+     - -109.6
+     - n/a
+     - not routed
+     - not routed
+     - 26,469 placed
+     - r12_development_runs_to_the_tree.rst
+   * - R13
+     - make signoff from a clean checkout at one commit (run of record)
+     - +6.9 (signoff, SS)
+     - 0.0
+     - +3.6 (signoff, FF)
+     - 0
+     - 0 (signoff drc)
+     - 14,522 of cells, 314 of hold cells; IR drop 2.71%
+     - r13_make_signoff_run_of_record.rst
