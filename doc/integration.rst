@@ -220,3 +220,4 @@ Known limits
 - The SRAM figures rest on typical-only Liberty with a 10% derate and are estimates.
 - The read clocks of five of the eight register files (lanes 0, 2 and 3) arrive 21 to 30 ps after core_clk's mean in R17, against a plan of 0 ps and a tolerance of 20 ps. Setup and hold at their pins were met in R16's signoff, with hold buffers at the read addresses, but the offset record does not agree with the plan there and the block is not signed off until it does.
 - At three members the ports and registers of member 3 are absent and ID reads 0x4642_0003.
+- The ECO on the routed database repairs setup only by sizing and by swapping threshold flavours (``repair_timing -skip_buffering -skip_gate_cloning -skip_buffer_removal``). With buffering allowed, the resizer stopped in R17 on ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'place9748/Y' and net 'net9723' at grid (90915, 232845): found route to 1 pins, expected 25``. A setup miss after routing that needs a new buffer is not repaired there, and signoff reports it.

@@ -234,6 +234,7 @@ module fiddlehead_bmp_tb;
   longint check_aligned_at [MEMBERS];
   int check_breaks [MEMBERS];
   int check_releases [MEMBERS];
+  int startup_breaks [MEMBERS];
   int last_exit_group [MEMBERS];
   longint exit_at [MEMBERS][MARKER_RING];
   int exit_tag [MEMBERS][MARKER_RING];
@@ -300,8 +301,10 @@ module fiddlehead_bmp_tb;
         $display("NOTE member %0d ctx_freq agrees with the client cadence at lag%s", n, lags);
     end
     for (int n = 0; n < MEMBERS; n++)
-      $display("NOTE member %0d: %0d source segments, %0d client releases, %0d breaks, %0d tracked cycles",
-               n, src_segments[n], check_releases[n], check_breaks[n], track_cycles[n]);
+      $display("NOTE member %0d: %0d source segments, %0d client releases, %0d breaks%s, %0d tracked cycles",
+               n, src_segments[n], check_releases[n], check_breaks[n],
+               startup_breaks[n] > 0 ? $sformatf(" (%0d expected at the start-up re-acquire)", startup_breaks[n]) : "",
+               track_cycles[n]);
     $display("NOTE %0d marker exit clusters checked, %0d outside the window", clusters_checked, window_violations);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1644,6 +1647,7 @@ module fiddlehead_bmp_tb;
       check_aligned_at[n] = 0;
       check_breaks[n] = 0;
       check_releases[n] = 0;
+      startup_breaks[n] = 0;
       last_exit_group[n] = -1;
       common_start[n] = 1;
       cluster_expected[n] = 0;
@@ -1715,6 +1719,7 @@ module fiddlehead_bmp_tb;
     real odu_low;
     real ctx_low;
     bit [31:0] count;
+    bit [31:0] events;
     loop_delay = '{17, 95, 240, 160};
     byte_offset = '{0, 7, 13, 4};
     marker_bit = '{5, 77, 30, 120};
@@ -1728,8 +1733,19 @@ module fiddlehead_bmp_tb;
       expect_reg(member_base(n) + BIP_ERRORS, 32'hFFFF_FFFF, 0, "BIP-8 errors in clean traffic");
     end
     // staggered lock at start may leave events behind
-    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
+    reg_read(DESKEW_EVENTS, events);
     reg_read(REACQUIRE_COUNT, count);
+    note($sformatf("start-up: DESKEW_EVENTS %h, REACQUIRE_COUNT %0d", events, count[15:0]));
+
+    // A member that runs before the others lock is cut when their late joins re-acquire the
+    // group. Only a re-acquire may break a client stream here.
+    for (int n = 0; n < MEMBERS; n++) begin
+      if (check_breaks[n] > int'(count[15:0]))
+        fail($sformatf("member %0d client stream broke %0d times at start-up with %0d re-acquires",
+                       n, check_breaks[n], count[15:0]));
+      startup_breaks[n] = check_breaks[n];
+    end
+    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
     fork
       measure_rates(40000.0, odu_low, ctx_low, 4'hF);
       trace_fills(39000.0, 4'hF);
