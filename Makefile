@@ -77,12 +77,13 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/scan.odb $(FLOW_BUILD)/place.inputs
 # The stages from the clock tree on read and write the folder named by FLOW_BUILD.
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.inputs
 	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/cts.log; test $${PIPESTATUS[0]} -eq 0
-	SLEW_DATABASE=$@ $(OPENROAD_RUN) flow/clock_slew.tcl 2>&1 | tee $(FLOW_BUILD)/cts_slew.log; test $${PIPESTATUS[0]} -eq 0
+	for corner in slow typ fast; do SLEW_CORNER=$$corner SLEW_DATABASE=$@ $(OPENROAD_RUN) flow/clock_slew.tcl || exit 1; done 2>&1 \
+	  | tee $(FLOW_BUILD)/cts_slew.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/route.inputs
 	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
-	SLEW_DATABASE=$@ SLEW_SPEF=$(FLOW_BUILD)/route.spef $(OPENROAD_RUN) flow/clock_slew.tcl 2>&1 | tee $(FLOW_BUILD)/route_slew.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+	for corner in slow typ fast; do SLEW_CORNER=$$corner SLEW_DATABASE=$@ SLEW_SPEF=$(FLOW_BUILD)/route.spef \
+	  $(OPENROAD_RUN) flow/clock_slew.tcl || exit 1; done 2>&1 | tee $(FLOW_BUILD)/route_slew.log; test $${PIPESTATUS[0]} -eq 0
 
 # The ECO repairs what the extracted parasitics of the routed database still miss.
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs

@@ -13,6 +13,9 @@ set_clock_uncertainty -setup 120 [get_clocks reg_clk]
 
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Every pin of every clock tree, about a tenth of the core period (plan, Clock trees).
+set_max_transition -clock_path 100 [all_clocks]
+
 # MODE
 
 # Clock gates follow their enables and scan flops take D in functional mode.

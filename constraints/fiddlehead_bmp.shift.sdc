@@ -11,6 +11,9 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Every pin of every clock tree, about a tenth of the core period (plan, Clock trees).
+set_max_transition -clock_path 100 [all_clocks]
+
 # MODE
 
 # Test mode holds every clock gate open during shift.

@@ -358,15 +358,18 @@ Each clock is built by the tree builder from its port, with BUFx16f SLVT at ever
 
 - Root: a clock whose loads all lie more than 40 um from its pin gets a BUFx16f beside the pin, since the chip's driver (the SDC's BUFx4) is weak for the trunk. core_clk's trunk runs 95 um from the middle of the east edge to the two roots in the court, one for the register tree and one for the clock gates. The builder puts the register tree behind a split buffer of fanout one beside its root, which is removed, so the port buffer drives both roots.
 - Ungated registers: the port buffer, the register tree's root, five H-tree levels of fanout 2 to 4 and a leaf of up to 30 registers, eight buffers in all.
-- Gated registers: the port buffer, the gate tree's root, one level of fanout 11 to 13 over half the block, a gate-tree leaf of up to 4 gates, the delay buffers of the gate balance, the ICGx4 SLVT beside its registers, and one to three levels of its own subtree.
-- Clock gates: 87, all on core_clk. Each gate is balanced one by one against the mean arrival of the ungated registers. A gated branch may arrive up to 20 ps early or 8 ps late, since the latest register sets the insertion. An early gate takes a BUFx2 SLVT delay buffer in front of its clock pin for each pass (about 22 ps), and a late one gives one back or moves to an earlier tap of the tree, searched up to 120 um away.
+- Gated registers: the port buffer, the gate tree's root, one level of the builder's over half the block, the gate tree levels below, a gate-tree leaf of up to 4 gates, the delay buffers of the gate balance, the ICGx4 SLVT beside its registers, and one to three levels of its own subtree.
+- Gate tree levels: the builder drives the gate tree's leaf buffers from one net for each half of the block, about 220 um across with up to 14 loads, whose edge reached 280 ps at SS in R17. Every tree net whose edge at SS is over 75 ps with placement parasitics (routing added about a fifth in R17) has its loads cut in two at the widest gap across their longer side, each half over 40 um wide once more, and each group gets a BUFx16f halfway from the driver to the group's centre, so that the wire is shared between the two levels. A new net still over 75 ps is split the same way once more.
+- Clock gates: 87, all on core_clk. Each gate is balanced one by one against the mean arrival of the ungated registers. A gated branch may arrive up to 20 ps early or 8 ps late, since the latest register sets the insertion. An early gate takes a BUFx2 SLVT delay buffer in front of its clock pin for each pass (about 22 ps), and a late one gives one back or moves to an earlier tap of the tree, searched up to 120 um away. A tap more than 45 um from the gate drives it through a BUFx16f halfway along the wire. A net that the balance and the trim leave over 75 ps is split once more as above.
 - Leaf trim: a leaf whose registers arrive more than 20 ps before the clock's mean takes a delay buffer at its buffer's input. Late leaves are not moved, because moving a leaf onto an earlier net loads the nets above the late subtree and makes it later still.
 - Registers left by the builder on nets that also drive its buffers get a BUFx4 SLVT of their own beside them, so that none sees the slow edge of an upper net.
 - Memories: their 20 clock pins are taken off before the tree is built, since the builder would give them a macro tree of their own, and hung back on the register tree, each behind a BUFx16f of its own beside the pin (a memory clock pin loads as much as a leaf of 30 registers). The buffer's input goes on the tap that brings the pin to its wanted arrival, once after the tree is built and again after the trim.
 - Scheduled offsets (flow/offsets.tcl): a skew-buffer SRAM's clock is made early by choosing an earlier tap for its buffer, and a group of loop registers late by delay buffers. doc/offsets.rst lists each one from the routed database.
-- The tree stage and the route stage read the slew at every clock-tree pin at TT in a session of their own (flow/clock_slew.tcl), so that a register clock pin over 55 ps shows before GDS. The buffer and gate inputs of the upper nets carry 130 to 230 ps there, which signoff does not judge.
+- The tree stage and the route stage read the slew at every clock-tree pin at SS, TT and FF, each corner in a session of its own (flow/clock_slew.tcl), so that a register clock pin over 55 ps at TT or a tree pin over the SDC's clock-path limit shows before GDS.
 
-No non-default rule is used. ASAP7's M4 to M7 allow only the minimum width or five times it and more (their LEF width tables), so a rule of double width is not legal, and the upper nets are few enough that their wire delay is small beside the buffers.
+Every clock carries ``set_max_transition -clock_path 100`` in both modes. The limit is about a tenth of the core period (941.2 ps). A clock edge slower than that makes the delay of the next buffer or gate depend on the edge more than on the cell, and the flat 5% derate is not meant to cover that. At 100 ps the gate tree needs levels of a few short branches, while the register tree's leaves and the H-tree levels, whose nets span up to about 85 um, meet it as built. It applies at every corner, and SS is where it binds. The own check ``make check-clocks`` reads the slew at every pin of every clock tree (port buffers, tree and delay buffers, clock gates and every sink clock pin) at SS, TT and FF in both modes on the final database and fails on a pin over the SDC's value, or when the SDC sets none. On R17's database it fails at 278.3 ps (lane 3's framer window gate, SS).
+
+No non-default rule is used. ASAP7's M4 to M7 allow only the minimum width or five times it and more (their LEF width tables), so a rule of double width is not legal, and the upper nets are few enough that their wire delay is small beside the buffers. A rule of double spacing at minimum width is legal and would cut the coupling on the trunk and the upper levels. We do not take it in this release, because the sign-off flow has no crosstalk analysis that would show what it gains against the routing tracks it takes, and no routed trial of it has been made. The tree builder's own rule for root nets is off as well (``-apply_ndr none``). The choice is listed in the integration notes' known limits.
 
 .. list-table:: core_clk at SS, late arrival at the registers
    :header-rows: 1
@@ -821,6 +824,8 @@ The runs cover:
 - Markers at every row offset, those that straddle two rows included, and skew at the buffer limit.
 - Split ppm between members, which must raise a window miss and a re-acquire.
 - Register port collisions of the kinds listed in the interface document.
+
+The workload run reports one break on member 0, and it comes from the start-up. Member 0 has the shortest loopback delay, reaches AM lock 78 core cycles before member 1 and, as the only candidate, acquires the group alone (released at cycle 2,996 on marker group 2). Members 1 to 3 lock while it runs and seek as joiners. Each is held at the marker that completed its lock, overflows before the group's next marker and is flushed alone. Each then seeks its next marker, which arrives after member 0's, so none of them is held at member 0's next marker exit. They set their late joiner events, the group re-acquires, and from cycle 4,435 member 0's client port carries the replacement. An overflow of the held members in the next acquire gives a second re-acquire, and all four are released together at cycle 6,092 on marker group 4, with DESKEW_EVENTS at 0x000E0E00 and REACQUIRE_COUNT at 2. This is what the interface document requires. The group waits only for enabled members in AM lock (Acquire), a joiner that is not held at the group's next window opening is late and re-acquires the group (Joining), and the client ports carry the replacement during a re-acquire (Re-acquire). The run therefore prints such a break as expected at the start-up re-acquire, and fails when a member breaks more often than the group re-acquires. Once the four members have stayed aligned for 3 us, any break fails the run.
 
 Unit-level checks step the FIFO write pointer and count the edges to the new source increment, and hold the low 24 bits of the sink increment to the nominal's in every cycle.
 

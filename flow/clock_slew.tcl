@@ -1,9 +1,11 @@
-# CLOCK SLEW AT TT
+# CLOCK SLEW AT ONE CORNER
 
-# signoff limits the slew at every clock-tree pin at TT, a corner that the flow's own sessions
-# do not load, so the clock tree and route stages read it in a session of their own.
+# A pin's slew is the worst over the corners of a session, so each corner (SLEW_CORNER) reads the
+# tree in a session of its own: SS and FF bound the SDC's clock-path limit, and TT is where
+# signoff holds the register clock pins to 60 ps.
 set_thread_count 8
-set library_corners {typ TT}
+set slew_corner $::env(SLEW_CORNER)
+set library_corners [list $slew_corner [dict get {slow SS typ TT fast FF} $slew_corner]]
 source flow/libraries.tcl
 read_db $::env(SLEW_DATABASE)
 set ::clock_tree_built 1
@@ -16,6 +18,12 @@ if {[info exists ::env(SLEW_SPEF)]} {
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
+
+set sdc [open constraints/fiddlehead_bmp.func.sdc]
+if {![regexp -line {^set_max_transition -clock_path ([0-9.]+) } [read $sdc] -> tree_limit]} {
+  error "the SDC sets no clock-path transition limit"
+}
+close $sdc
 
 # Every input pin from the clock ports down through buffers and clock gates
 set block [ord::get_db_block]
@@ -41,9 +49,7 @@ while {[llength $queue]} {
   }
 }
 
-# Clock pins of registers and memories, which signoff judges, and the inputs of the tree's own
-# buffers and gates
-set limit 55.0
+# Clock pins of registers and memories, and the inputs of the tree's own buffers and gates
 set sink_slews {}
 set tree_slews {}
 foreach pin $pins {
@@ -54,12 +60,13 @@ foreach pin $pins {
     lappend tree_slews $item
   }
 }
-foreach {kind slews} [list "clock pins" $sink_slews "tree buffer and gate inputs" $tree_slews] {
+set corner_name [dict get {slow SS typ TT fast FF} $slew_corner]
+foreach {kind slews limit} [list "clock pins" $sink_slews 55.0 "tree buffer and gate inputs" $tree_slews $tree_limit] {
   set slews [lsort -real -decreasing -index 0 $slews]
   set over [llength [lmap item $slews {expr {[lindex $item 0] > $limit ? 1 : [continue]}}]]
-  puts [format "Clock slew at TT, %s: worst %.1f ps at %s, %d of %d over %.0f ps" \
-    $kind {*}[lindex $slews 0] $over [llength $slews] $limit]
+  puts [format "Clock slew at %s, %s: worst %.1f ps at %s, %d of %d over %.0f ps" \
+    $corner_name $kind {*}[lindex $slews 0] $over [llength $slews] $limit]
   foreach item [lrange $slews 1 4] {
-    puts [format "Clock slew at TT, %s: %6.1f ps %s" $kind {*}$item]
+    puts [format "Clock slew at %s, %s: %6.1f ps %s" $corner_name $kind {*}$item]
   }
 }

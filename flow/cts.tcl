@@ -81,9 +81,28 @@ proc distance {net x y} {
   return [expr {$nearest / double($dbu)}]
 }
 
+# A tap may not come to span more than span_limit um with a pin that moves onto it, so that the
+# balancing below does not rebuild the long nets that the gate tree levels take apart.
+set span_limit 90.0
+
+proc span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc net_points {net} {
+  global dbu
+  return [lmap iterm [$net getITerms] {lmap value [pin_location $iterm] {expr {$value / double($dbu)}}}]
+}
+
 # The tap within radius um of (x, y) whose arrival is nearest the wanted one; each um of
-# extra wire counts as wire_cost ps.
-proc nearest_tap {taps x y want radius {skip {}} {wire_cost 0.5}} {
+# extra wire counts as wire_cost ps. No tap may come to span more than span_limit with the pin.
+proc nearest_tap {taps x y want radius {skip {}} {wire_cost 0.5} {max_span ""}} {
+  global dbu span_limit
+  if {$max_span eq ""} {
+    set max_span $span_limit
+  }
   set best ""
   set best_cost 1e9
   foreach {net time} $taps {
@@ -91,10 +110,10 @@ proc nearest_tap {taps x y want radius {skip {}} {wire_cost 0.5}} {
     set length [distance $net $x $y]
     if {$length > $radius} continue
     set cost [expr {abs($time - $want) + $wire_cost * $length}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
+    if {$cost >= $best_cost} continue
+    if {$max_span < 1e9 && [span [concat [net_points $net] [list [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]]] > $max_span} continue
+    set best $net
+    set best_cost $cost
   }
   return $best
 }
@@ -191,9 +210,130 @@ foreach inst [$block getInsts] {
   }
 }
 
+# GATE TREE LEVELS
+
+# The builder drives the gate tree's leaf buffers from one net for each half of the block, about
+# 220 um across with up to 14 loads, whose edge reached 280 ps at SS after routing. A tree net
+# whose edge at SS is over split_slew here (routing added about a fifth) has its loads cut in
+# two at the widest gap across their longer side, and each half wider than group_span once
+# more. Each group is driven by a BUFx16f halfway from the driver to the group's centre (a
+# single load only when it lies more than 20 um from the driver), so that the wire is shared
+# between the two levels: one level more, with up to four short branches in place of one long
+# net. A new net that is still slow is split the same way once more.
+set split_slew 75.0
+set group_span 40.0
+set level_pull 0.5
+set level_buffers 0
+
+# Only the gate tree, the nets above a clock gate as the builder made them and the levels below
+# them, is split. A level in the register tree would make its registers late against the
+# balanced gates, and its nets, up to about 85 um across, met 100 ps after routing in R17. The
+# gate tree is kept by name, since the balance removes buffers that it leaves without loads.
+proc slow_tree_nets {nets} {
+  global split_slew gate_tree
+  sta::worst_slack_cmd max
+  set slow {}
+  foreach net $nets {
+    if {[$net getFirstOutput] eq "NULL" || ![dict exists $gate_tree [$net getName]]} continue
+    foreach iterm [loads $net] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[get_property $pin slew_max] > $split_slew} {
+        lappend slow $net
+        break
+      }
+    }
+  }
+  return $slow
+}
+
+# Loads as {iterm x y}, cut across their longer side at the widest gap between neighbours in
+# the middle half, so that a tight cluster stays whole and neither part is small
+proc halves {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set items [lsort -real -index $axis $items]
+  set count [llength $items]
+  set cut [expr {max(1, $count / 4)}]
+  set widest -1.0
+  for {set index $cut} {$index <= min($count - 1, $count - $count / 4)} {incr index} {
+    set gap [expr {[lindex $items $index $axis] - [lindex $items $index-1 $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [list [lrange $items 0 $cut-1] [lrange $items $cut end]]
+}
+
+proc split_net {net} {
+  global level_buffers dbu group_span level_pull
+  set items [lmap iterm [loads $net] {concat $iterm [lmap value [pin_location $iterm] {expr {$value / double($dbu)}}]}]
+  set groups {}
+  foreach half [halves $items] {
+    if {[llength $half] > 1 && [span [lmap item $half {lrange $item 1 2}]] > $group_span} {
+      lappend groups {*}[halves $half]
+    } else {
+      lappend groups $half
+    }
+  }
+  lassign [pin_location [$net getFirstOutput]] driver_x driver_y
+  set made {}
+  foreach group $groups {
+    lassign [lindex $group 0] - first_x first_y
+    if {[llength $group] < 2 && abs($first_x - double($driver_x) / $dbu) + abs($first_y - double($driver_y) / $dbu) < 20.0} continue
+    set x [expr {double($driver_x) / $dbu + $level_pull * ([mean [lmap item $group {lindex $item 1}]] - double($driver_x) / $dbu)}]
+    set y [expr {double($driver_y) / $dbu + $level_pull * ([mean [lmap item $group {lindex $item 2}]] - double($driver_y) / $dbu)}]
+    set pins [lmap item $group {sta::find_pin "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"}]
+    incr level_buffers
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_level_$level_buffers -net_name clock_level_net_$level_buffers
+    # insert_buffer appends a number to the names it is given, so the new net is found from a load.
+    set level_net [[lindex $group 0 0] getNet]
+    dict set ::gate_tree [$level_net getName] 1
+    lappend made $level_net
+  }
+  return $made
+}
+
+proc clock_tree_nets {} {
+  global block
+  set nets {}
+  foreach clock [get_clocks *] {
+    lassign [walk [[$block findBTerm [get_name [get_property $clock sources]]] getNet]] tree_nets - gates
+    lappend nets {*}$tree_nets
+    foreach gate $gates {
+      lappend nets {*}[lindex [walk [[$gate findITerm GCLK] getNet]] 0]
+    }
+  }
+  return $nets
+}
+
+set gate_tree {}
+foreach net [clock_tree_nets] {
+  if {[llength [lindex [walk $net] 2]]} {
+    dict set gate_tree [$net getName] 1
+  }
+}
+estimate_parasitics -placement
+set split_nets [slow_tree_nets [clock_tree_nets]]
+for {set round 1} {$round <= 2 && [llength $split_nets]} {incr round} {
+  set made {}
+  foreach net $split_nets {
+    set new_nets [split_net $net]
+    puts [format "CTS: level round %d, %s split into %d groups" $round [$net getName] [llength $new_nets]]
+    lappend made {*}$new_nets
+  }
+  estimate_parasitics -placement
+  set split_nets [slow_tree_nets $made]
+}
+foreach net [slow_tree_nets [clock_tree_nets]] {
+  puts "CTS: [$net getName] still over $split_slew ps at SS after the levels"
+}
+
 detailed_placement
 estimate_parasitics -placement
-puts "CTS: tree built"
+puts "CTS: tree built, $level_buffers level buffers"
 report_clock_arrivals
 
 # MEMORY CLOCK PINS BACK ON THE TREE
@@ -204,12 +344,109 @@ proc is_register_load {iterm} {
   return [expr {![$inst isBlock] && ![is_buffer $inst] && ![is_gate $inst]}]
 }
 
+proc nearest_pin {net x y} {
+  set best {}
+  set nearest 1e12
+  foreach iterm [$net getITerms] {
+    lassign [pin_location $iterm] pin_x pin_y
+    set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$length < $nearest} {
+      set nearest $length
+      set best [list $pin_x $pin_y]
+    }
+  }
+  return $best
+}
+
+# Tries the eight likeliest earlier taps for a late memory clock pin and keeps the one that brings
+# it nearest its target, and returns the error left. With level set, a new BUFx16f between the
+# pin's buffer and the tap stands halfway along the wire.
+set read_levels 0
+proc timed_tap {iterm taps mean offset level} {
+  global block dbu span_limit read_levels
+  sta::worst_slack_cmd max
+  set error [expr {[arrival $iterm] - $mean - $offset}]
+  if {$error <= 10.0} {
+    return $error
+  }
+  set start_error $error
+  set input [[[[$iterm getNet] getFirstOutput] getInst] getFirstInput]
+  lassign [pin_location $input] x y
+  set want [expr {[arrival $input] - $error}]
+  if {$level} {
+    incr read_levels
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL \
+      -load_pins [sta::find_pin "[[$input getInst] getName]/[[$input getMTerm] getName]"] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_read_$read_levels -net_name clock_read_net_$read_levels
+    set level_inst [[[$input getNet] getFirstOutput] getInst]
+    set input [$level_inst getFirstInput]
+    set origin [$input getNet]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set want [expr {[arrival $input] - ([arrival $iterm] - $mean - $offset)}]
+  }
+  set reach [expr {$level ? 2 * $span_limit : $span_limit}]
+  set tries {}
+  foreach {net time} $taps {
+    if {$time > $want + 5.0 || $time < $want - 60.0} continue
+    set length [distance $net $x $y]
+    if {$length > $reach} continue
+    lappend tries [list [expr {abs($time - $want) + 0.3 * $length}] $net]
+  }
+  set best [$input getNet]
+  set best_error [expr {[arrival $iterm] - $mean - $offset}]
+  if {$level} {
+    set best_place [lrange [$level_inst getLocation] 0 1]
+  }
+  foreach try [lrange [lsort -real -index 0 $tries] 0 7] {
+    set net [lindex $try 1]
+    if {$level} {
+      lassign [nearest_pin $net $x $y] tap_x tap_y
+      set mid_x [expr {round(($x + $tap_x) / 2.0)}]
+      set mid_y [expr {round(($y + $tap_y) / 2.0)}]
+      set point [list [expr {$mid_x / double($dbu)}] [expr {$mid_y / double($dbu)}]]
+      if {[span [concat [net_points $net] [list $point]]] > $span_limit} continue
+      $level_inst setLocation $mid_x $mid_y
+    } elseif {[span [concat [net_points $net] [list [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]]] > $span_limit} {
+      continue
+    }
+    hang $input $net
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set trial [expr {[arrival $iterm] - $mean - $offset}]
+    if {abs($trial) < abs($best_error)} {
+      set best $net
+      set best_error $trial
+      if {$level} {
+        set best_place [list $mid_x $mid_y]
+      }
+    }
+  }
+  hang $input $best
+  if {$level && abs($best_error) >= abs($start_error)} {
+    set level_net [[$level_inst getFirstOutput] getNet]
+    foreach load [loads $level_net] {
+      hang $load $origin
+    }
+    odb::dbInst_destroy $level_inst
+    odb::dbNet_destroy $level_net
+    set best_error $start_error
+  } elseif {$level} {
+    $level_inst setLocation {*}$best_place
+  }
+  estimate_parasitics -placement
+  puts [format "CTS: %s timed%s tap %s, %.1f ps from its target" \
+    [[$iterm getInst] getName] [expr {$level ? " level" : ""}] [$best getName] $best_error]
+  return $best_error
+}
+
 # A memory clock pin loads 25 fF, as much as a leaf of 30 registers, so each one gets a buffer of
 # its own beside the pin. The buffer input goes on the tap of its clock's tree that brings the pin
 # to its wanted arrival: the mean register arrival, plus the scheduled offset if it has one. Taps
 # are the nets at the ends of the tree (register leaves and the gate tree, whose gates are balanced
 # afterwards) and, for an early pin, the nets above its leaf, which lie near it.
-proc place_clock_pins {pins} {
+proc place_clock_pins {pins {timed 0}} {
   global block
   for {set pass 1} {$pass <= 4} {incr pass} {
     sta::worst_slack_cmd max
@@ -248,6 +485,19 @@ proc place_clock_pins {pins} {
     if {!$changes} break
   }
 
+  # The search above counts wire at 0.15 ps a um, which misjudged taps 60 to 90 um away by up to
+  # 60 ps. A pin still late by more than 10 ps tries the earlier taps one at a time, each timed
+  # with its wire and load, and keeps the best. Where none serves, a BUFx16f of its own halfway
+  # to an earlier tap up to twice span_limit away gives the pin a level of its own.
+  if {$timed} {
+    foreach {iterm clock_port offset} $pins {
+      set error [timed_tap $iterm $taps($clock_port) $means($clock_port) $offset 0]
+      if {$error > 10.0} {
+        timed_tap $iterm $taps($clock_port) $means($clock_port) $offset 1
+      }
+    }
+  }
+
   # A pin that no tap brings late enough takes delay buffers at its buffer's input.
   sta::worst_slack_cmd max
   foreach {iterm clock_port offset} $pins {
@@ -266,7 +516,7 @@ foreach {iterm clock_port} $memory_pins {
     expr {[llength [lmap load [loads $net] {expr {[is_register_load $load] ? $load : [continue]}}]] ? $net : [continue]}
   }]
   lassign [pin_location $iterm] x y
-  hang $iterm [nearest_tap [tap_arrivals $leaves] $x $y [mean [register_arrivals $clock_port]] 1000]
+  hang $iterm [nearest_tap [tap_arrivals $leaves] $x $y [mean [register_arrivals $clock_port]] 1000 {} 0.5 1e9]
 }
 estimate_parasitics -placement
 
@@ -326,6 +576,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     }
 
     set loaded {}
+    set far {}
     foreach item $late {
       lassign $item gate error clock_arrival
       set clock_pin [$gate findITerm CLK]
@@ -343,9 +594,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         # A large gated branch is late through its own subtree, and the taps near its gate may all
         # be too late for it, so the search widens before the gate is left late. A gate pin loads
         # an M5 wire lightly (about 0.15 ps a um over 100 um), so the far taps count their wire so.
+        # A tap more than 45 um away drives the gate through a BUFx16f halfway along, which the
+        # far search allows for, so that no gate hangs at the end of a long wire.
         lassign [pin_location $clock_pin] x y
-        foreach {radius wire_cost} {30 0.5 60 0.15 120 0.15} {
-          set tap [nearest_tap $taps $x $y [expr {$clock_arrival - $error}] $radius $loaded $wire_cost]
+        foreach {radius wire_cost level_delay} {30 0.5 0 60 0.15 0 120 0.15 20} {
+          set tap [nearest_tap $taps $x $y [expr {$clock_arrival - $error - $level_delay}] $radius $loaded $wire_cost 1e9]
           if {$tap ne "" && $tap ne [$clock_pin getNet]} break
         }
         if {$tap eq "" || $tap eq [$clock_pin getNet]} {
@@ -354,8 +607,23 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         }
         hang $clock_pin $tap
         lappend loaded $tap
+        if {[distance $tap $x $y] > 45.0} {
+          lappend far $clock_pin [nearest_pin $tap $x $y]
+        }
       }
       incr changes
+    }
+
+    estimate_parasitics -placement
+    foreach {clock_pin tap_point} $far {
+      lassign [pin_location $clock_pin] x y
+      lassign $tap_point tap_x tap_y
+      incr level_buffers
+      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL \
+        -load_pins [sta::find_pin "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"] \
+        -location [list [expr {($x + $tap_x) / 2.0 / $dbu}] [expr {($y + $tap_y) / 2.0 / $dbu}]] \
+        -buffer_name clock_level_$level_buffers -net_name clock_level_net_$level_buffers
+      dict set gate_tree [[$clock_pin getNet] getName] 1
     }
 
     # A leaf buffer left without loads is removed with its net.
@@ -375,6 +643,13 @@ report_clock_arrivals
 
 source flow/clock_trim.tcl
 
+# The balance and the trim load some nets again, and a net that they leave over split_slew is
+# split once more.
+foreach net [slow_tree_nets [clock_tree_nets]] {
+  puts "CTS: [$net getName] over $split_slew ps at SS after the balance, split into [llength [split_net $net]] groups"
+}
+estimate_parasitics -placement
+
 # The gate balance and the leaf trim move the registers' mean, so the memory clock pins are
 # placed again against it, each at its planned offset.
 set memory_targets {}
@@ -387,12 +662,15 @@ foreach {iterm clock_port -} $memory_places {
   }
   lappend memory_targets $iterm $clock_port $offset
 }
-place_clock_pins $memory_targets
+place_clock_pins $memory_targets 1
 
 detailed_placement
 estimate_parasitics -placement
 puts "CTS: clock balance done, $delay_buffers delay buffers"
 report_clock_arrivals
+foreach net [slow_tree_nets [clock_tree_nets]] {
+  puts "CTS: [$net getName] over $split_slew ps at SS in the balanced tree"
+}
 write_offset_table
 
 source flow/restitch.tcl

@@ -191,8 +191,8 @@ dict for {port tree} $trees {
     result [expr {$worst_slew <= $limit}] [format "%s_tree_slew %s %.1f ps (limit %.0f) at %s over %d pins" \
       $clock $tag $worst_slew $limit $worst_pin [llength [dict get $tree tree_pins]]]
   } else {
-    puts [format "NOTE clock_tree %s %s tree slew %.1f ps at %s; the SDC sets no clock-path transition limit" \
-      $tag $clock $worst_slew $worst_pin]
+    result 0 [format "%s_tree_slew %s %.1f ps at %s, but the SDC sets no clock-path transition limit" \
+      $clock $tag $worst_slew $worst_pin]
   }
 }
 

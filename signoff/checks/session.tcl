@@ -2,7 +2,7 @@ set check_modes {
   func constraints/fiddlehead_bmp.func.sdc
   shift constraints/fiddlehead_bmp.shift.sdc
 }
-set check_corners {slow SS fast FF}
+set check_corners {slow SS typ TT fast FF}
 
 proc required_file {variable} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -23,6 +23,7 @@ proc read_corner_libraries {corner} {
   rename ::read_liberty ::read_liberty_every_corner
   rename ::define_corners ::define_corners_unused
   proc ::define_corners {args} {}
+  set ::library_corners [list $corner [dict get $::check_corners $corner]]
   proc ::read_liberty {option library_corner file} [list \
     if "\$library_corner eq {$corner}" {::read_liberty_every_corner $file}]
   uplevel #0 source flow/libraries.tcl
