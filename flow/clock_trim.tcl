@@ -19,16 +19,18 @@ proc clock_trees {clock_port} {
 
 foreach clock [get_clocks *] {
   set clock_port [get_name [get_property $clock sources]]
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set pass 1} {$pass <= 6} {incr pass} {
     sta::worst_slack_cmd max
     set mean_arrival [mean [register_arrivals $clock]]
 
-    # Nets behind delay buffers carry scheduled offsets or gate balance and stay as they are.
+    # Nets behind delay buffers carry scheduled offsets or gate balance and stay as they are. The
+    # builder's dummy loads (clkload) beside a leaf's registers do not keep it from the trim.
     set early {}
     foreach tree_nets [clock_trees $clock_port] {
       foreach {net time} [tap_arrivals $tree_nets] {
         set registers [lmap load [loads $net] {expr {[is_register_load $load] ? $load : [continue]}}]
-        if {![llength $registers] || [llength $registers] != [llength [loads $net]]} continue
+        set dummies [lmap load [loads $net] {expr {[string match clkload* [[$load getInst] getName]] ? $load : [continue]}}]
+        if {![llength $registers] || [llength [lsort -unique [concat $registers $dummies]]] != [llength [loads $net]]} continue
         set buffer [[$net getFirstOutput] getInst]
         if {[string match clock_delay_* [$buffer getName]]} continue
         if {$mean_arrival - $time > $trim_early} {

@@ -594,8 +594,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         # A large gated branch is late through its own subtree, and the taps near its gate may all
         # be too late for it, so the search widens before the gate is left late. A gate pin loads
         # an M5 wire lightly (about 0.15 ps a um over 100 um), so the far taps count their wire so.
-        # A tap more than 45 um away drives the gate through a BUFx16f halfway along, which the
-        # far search allows for, so that no gate hangs at the end of a long wire.
+        # A tap whose driver lies more than 45 um away drives the gate through a BUFx16f halfway
+        # along, which the far search allows for, so that no gate hangs at the end of a long wire.
+        # The driver counts, not the nearest pin, since gates that moved in the same pass would
+        # otherwise serve as stepping stones (lane 3's window gate once hung 113 um out on a
+        # register-tree net behind another gate, 87 ps at SS).
         lassign [pin_location $clock_pin] x y
         foreach {radius wire_cost level_delay} {30 0.5 0 60 0.15 0 120 0.15 20} {
           set tap [nearest_tap $taps $x $y [expr {$clock_arrival - $error - $level_delay}] $radius $loaded $wire_cost 1e9]
@@ -607,8 +610,9 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         }
         hang $clock_pin $tap
         lappend loaded $tap
-        if {[distance $tap $x $y] > 45.0} {
-          lappend far $clock_pin [nearest_pin $tap $x $y]
+        lassign [pin_location [$tap getFirstOutput]] tap_x tap_y
+        if {abs($tap_x - $x) + abs($tap_y - $y) > 45.0 * $dbu} {
+          lappend far $clock_pin [list $tap_x $tap_y]
         }
       }
       incr changes
