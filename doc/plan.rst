@@ -360,10 +360,10 @@ Each clock is built by the tree builder from its port, with BUFx16f SLVT at ever
 - Ungated registers: the port buffer, the register tree's root, five H-tree levels of fanout 2 to 4 and a leaf of up to 30 registers, eight buffers in all.
 - Gated registers: the port buffer, the gate tree's root, one level of the builder's over half the block, the gate tree levels below, a gate-tree leaf of up to 4 gates, the delay buffers of the gate balance, the ICGx4 SLVT beside its registers, and one to three levels of its own subtree.
 - Gate tree levels: the builder drives the gate tree's leaf buffers from one net for each half of the block, about 220 um across with up to 14 loads, whose edge reached 280 ps at SS in R17. Every tree net whose edge at SS is over 75 ps with placement parasitics (routing added about a fifth in R17) has its loads cut in two at the widest gap across their longer side, each half over 40 um wide once more, and each group gets a BUFx16f halfway from the driver to the group's centre, so that the wire is shared between the two levels. A new net still over 75 ps is split the same way once more.
-- Clock gates: 87, all on core_clk. Each gate is balanced one by one against the mean arrival of the ungated registers. A gated branch may arrive up to 20 ps early or 8 ps late, since the latest register sets the insertion. An early gate takes a BUFx2 SLVT delay buffer in front of its clock pin for each pass (about 22 ps), and a late one gives one back or moves to an earlier tap of the tree, searched up to 120 um away. A tap more than 45 um from the gate drives it through a BUFx16f halfway along the wire. A net that the balance and the trim leave over 75 ps is split once more as above.
-- Leaf trim: a leaf whose registers arrive more than 20 ps before the clock's mean takes a delay buffer at its buffer's input. Late leaves are not moved, because moving a leaf onto an earlier net loads the nets above the late subtree and makes it later still.
+- Clock gates: 87, all on core_clk. Each gate is balanced one by one against the mean arrival of the ungated registers. A gated branch may arrive up to 20 ps early or 8 ps late, since the latest register sets the insertion. An early gate takes a BUFx2 SLVT delay buffer in front of its clock pin for each pass (about 22 ps), and a late one gives one back or moves to an earlier tap of the tree, searched up to 120 um away. A tap whose driver lies more than 45 um from the gate drives it through a BUFx16f halfway along the wire. A gate-tree net that the balance and the trim leave over 75 ps is split once more as above.
+- Leaf trim: a leaf whose registers arrive more than 20 ps before the clock's mean takes a delay buffer at its buffer's input, in up to six passes. The builder's dummy loads (clkload) beside a leaf's registers do not keep it from the trim. Late leaves are not moved, because moving a leaf onto an earlier net loads the nets above the late subtree and makes it later still.
 - Registers left by the builder on nets that also drive its buffers get a BUFx4 SLVT of their own beside them, so that none sees the slow edge of an upper net.
-- Memories: their 20 clock pins are taken off before the tree is built, since the builder would give them a macro tree of their own, and hung back on the register tree, each behind a BUFx16f of its own beside the pin (a memory clock pin loads as much as a leaf of 30 registers). The buffer's input goes on the tap that brings the pin to its wanted arrival, once after the tree is built and again after the trim.
+- Memories: their 20 clock pins are taken off before the tree is built, since the builder would give them a macro tree of their own, and hung back on the register tree, each behind a BUFx16f of its own beside the pin (a memory clock pin loads as much as a leaf of 30 registers). The buffer's input goes on the tap that brings the pin to its wanted arrival, once after the tree is built and again after the trim. The second time, a pin still more than 10 ps late tries the eight likeliest earlier taps one at a time, each timed with its wire and load, and where none brings it within 10 ps it gets a BUFx16f of its own halfway to an earlier tap up to 180 um away (a level of its own). An early pin takes delay buffers.
 - Scheduled offsets (flow/offsets.tcl): a skew-buffer SRAM's clock is made early by choosing an earlier tap for its buffer, and a group of loop registers late by delay buffers. doc/offsets.rst lists each one from the routed database.
 - The tree stage and the route stage read the slew at every clock-tree pin at SS, TT and FF, each corner in a session of its own (flow/clock_slew.tcl), so that a register clock pin over 55 ps at TT or a tree pin over the SDC's clock-path limit shows before GDS.
 
@@ -405,8 +405,19 @@ No non-default rule is used. ASAP7's M4 to M7 allow only the minimum width or fi
    * - R17, routed
      - 236.4 to 303.9 ps
      - 67.5 ps
+   * - R19, gates balanced (gate tree levels)
+     - 237.3 to 301.1 ps
+     - 63.7 ps
+   * - R19, leaves trimmed, memories placed
+     - 243.7 to 295.8 ps
+     - 52.0 ps
+   * - R19, routed
+     - 239.9 to 295.2 ps
+     - 55.3 ps
 
 In R13 the trunk from the south pin and the split buffer took about 60 ps before the register tree's first level, the gated branches were balanced 15 ps after the mean, and the trim moved single registers onto upper nets, where four of them saw 84 ps of slew at TT. The tree of R17 is 51 ps earlier at its late end at the tree stage and 62 ps earlier routed, with 67.5 ps of skew routed (runs R14 to R17 give the attempts that led to it). Routing added 9 ps at the late end and took 9 ps off the early end.
+
+R19 adds the gate tree levels. Its worst tree pin at SS is 84.8 ps routed, a leaf buffer input of the register tree at the west edge, where R17's was 278.3 ps on the gate tree. The levels are about as fast as the long nets they replace, so the tree's late end is 8.7 ps earlier than R17's routed and its skew 12.2 ps smaller (runs R18 and R19).
 
 Timing plan
 -----------
@@ -488,7 +499,7 @@ The early SRAM offset comes from the hold check at the macro inputs. With the de
 
 The register-file read clocks were planned 50 ps early, but the routed timing of R13 showed that they need no offset. Their read data reaches the mapper with over 300 ps of setup slack at SS, and at the tree stage the read address met hold or missed it by at most 17 ps, which hold buffers cover. They now stay on the balanced tree with a plan of 0 ps. The write clocks of the register files also stay balanced, and their 568 input pins take one hold buffer each.
 
-Every entry of the offset record, made or not, must lie within 20 ps of its plan at each of its sinks on the routed database (a plan of 0 ps for an entry that was not made). The tree stage places each memory clock pin to within 6 ps of its plan where a tap allows, and an early pin that no tap can bring late enough takes delay buffers, so the 20 ps cover what the leaf trim and routing change afterwards. ``make check-offsets`` fails on an entry outside it. In R17 five register-file read clocks missed it, 21 to 30 ps late: their buffers sit on level-5 nets at the west edge, and no net earlier by the buffer's own 35 ps lies within the tap search's 50 um (runs R16 and R17).
+Every entry of the offset record, made or not, must lie within 20 ps of its plan at each of its sinks on the routed database (a plan of 0 ps for an entry that was not made). The tree stage places each memory clock pin to within 6 ps of its plan where a tap allows, and an early pin that no tap can bring late enough takes delay buffers, so the 20 ps cover what the leaf trim and routing change afterwards. ``make check-offsets`` fails on an entry outside it. In R17 five register-file read clocks missed it, 21 to 30 ps late: their buffers sat on level-5 nets at the west edge, and no net earlier by the buffer's own 35 ps lay within the tap search's 50 um (runs R16 and R17). The timed tap search and the read clocks' own level brought the eight read clocks within 12 ps of their plan in R19. The entry nearest the tolerance there is lane 3's low write clock on mrx_clk3, at -17 ps.
 
 Hold buffers and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

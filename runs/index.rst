@@ -160,3 +160,21 @@ for hold, in ps; area is the design area with macros.
      - 0 (signoff drc)
      - 14,511 of cells, 308 of hold cells; IR drop 2.71%
      - r17_make_signoff_run_of_record.rst
+   * - R18
+     - clock tree levels and read clocks (tree stage)
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - not recorded
+     - r18_clock_tree_levels_and_read_clocks.rst
+   * - R19
+     - make signoff from a clean checkout of f58579b, tree stage and later redone at ff8d0e9 (run of record, release 1.0)
+     - +15.4 (signoff, SS)
+     - 0.0
+     - -5.9 (signoff, FF, one scan input)
+     - 0
+     - 0 (signoff drc)
+     - 14,498 of cells, 284 of hold cells; IR drop 2.71%
+     - r19_make_signoff_run_of_record.rst

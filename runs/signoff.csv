@@ -6,18 +6,18 @@ fiddlehead_bmp,bench_ctx_freq_step_max_lsb,768
 fiddlehead_bmp,bench_ctx_freq_step_max_ppm,60.369
 fiddlehead_bmp,bench_ctx_freq_step_median_lsb,256
 fiddlehead_bmp,bench_ctx_freq_step_median_ppm,20.123
-fiddlehead_bmp,bench_ctx_gbps,103.123
-fiddlehead_bmp,bench_odu_gbps,103.555
-fiddlehead_bmp,cell_area_um2,14511
+fiddlehead_bmp,bench_ctx_gbps,103.126
+fiddlehead_bmp,bench_odu_gbps,103.558
+fiddlehead_bmp,cell_area_um2,14498.3
 fiddlehead_bmp,core_area_um2,49929.8
 fiddlehead_bmp,die_area_um2,50913.4
 fiddlehead_bmp,excepted_endpoints,660
 fiddlehead_bmp,exceptions,32
-fiddlehead_bmp,hold_slack_ns,0.002847
+fiddlehead_bmp,hold_slack_ns,-0.005935
 fiddlehead_bmp,max_delays_ns,14.9412
 fiddlehead_bmp,period_ns,0.9412
-fiddlehead_bmp,power_mw,166.313
-fiddlehead_bmp,setup_slack_ns,0.007287
+fiddlehead_bmp,power_mw,166.442
+fiddlehead_bmp,setup_slack_ns,0.015352
 fiddlehead_bmp,synth_cells,86588
 fiddlehead_bmp,timed_endpoints,77836
-fiddlehead_bmp,wire_length_um,806896
+fiddlehead_bmp,wire_length_um,807282
