@@ -33,8 +33,9 @@ database pass. The clock-tree slew (84.8 ps at SS, 87.7 ps at FF against 100 ps)
 insertion, the offset plan, SLVT share, hold-buffer area, barred cells, utilization, scan shift
 through all 16 chains, four-state outputs and the hand-off views all pass.
 
-``signoff run signoff/fiddlehead_bmp.toml --release`` is run at this commit on R19's build, and
-runs/r19 records its verdict.
+``signoff run signoff/fiddlehead_bmp.toml --release`` at this commit (5426d56) on R19's build gives
+SIGNOFF FAIL on slack alone, with 28 groups passed, the lock and the record check among them. The
+release bars allow no open row, so the hold row above fails it (runs/r19).
 
 Main figures
 ------------

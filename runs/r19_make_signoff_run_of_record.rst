@@ -30,9 +30,10 @@ The early end was a leaf of lane 1's skew-buffer row gate (29 registers at 206.9
 builder dummy load, a BUFx8 named clkload318, kept it from the leaf trim, which takes only
 leaves of registers. The trim's third and last pass still delayed 15 leaves, so others were left
 early too. The worst tree pin was lane 3's window gate, which the balance had hung on a
-register-tree net 113 um from its driver: lane 3's marker-detect gate had moved onto the same
-net in that pass, and the far-tap rule measured the distance to the nearest pin, which was that
-gate. ff8d0e9 lets the builder's dummy loads stand beside a leaf's registers in the trim, runs
+register-tree net 113 um from its driver. The far-tap rule measured the distance to the tap's
+nearest pin. Lane 3's marker-detect gate hung on the same net 39 um from the window gate, and
+itself 35 um from another load of the net, so neither move counted as far and no halfway buffer
+was added. ff8d0e9 lets the builder's dummy loads stand beside a leaf's registers in the trim, runs
 the trim up to six passes, and measures a far tap from its driver.
 
 Stages
@@ -186,6 +187,16 @@ the comparison can fail.
 Release run
 -----------
 
-``signoff run signoff/fiddlehead_bmp.toml --release`` is run at the release commit in the project
-checkout, where the lock is compared, on this run's build. Its verdict is recorded here by the
-commit that follows.
+``signoff run signoff/fiddlehead_bmp.toml --release`` ran at the release commit 5426d56 in the
+project checkout, where the lock is compared, on this run's build:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   FAIL  slack        32 of 36 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF FAIL fiddlehead_bmp (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars allow nothing open, so the pending row for the scan_in[7] hold miss fails the
+release run as it fails the run of record. The locked limits match, and runs/signoff.csv agrees
+with the release run's figures. CI passed at 5426d56 on a clean clone with an empty HOME (21 min).

@@ -33,7 +33,9 @@ stage, which runs/r19 shows by the stage input digests.
 by 5.9 ps at FF (below). The row now stands in signoff/pending, which R19's commit did not yet
 hold; 26 groups passed. The project's own checks in the same `make signoff` passed except check-offsets, whose table comparison read the R17 table still committed at the run's commit (offset_plan itself passed, all 20 entries within 20 ps); `make check-offsets` and `make check-pins` on R19's final database at the release commit pass. The
 design is therefore **not signed off**, and release 1.0 is declared with that row open.
-`signoff run signoff/fiddlehead_bmp.toml --release` is run at the release commit on R19's build, and runs/r19 records its verdict.
+`signoff run signoff/fiddlehead_bmp.toml --release` at the release commit 5426d56 on R19's build
+gives SIGNOFF FAIL on the same group, slack alone (28 passed, the lock and the record check among
+them), since the release bars allow no open row (runs/r19).
 
 - Closed in R19: the **slew at every clock-tree pin**, now limited to 100 ps by both SDCs, is
   84.8 ps at SS routed (R17: 278.3 ps on the gate tree's upper nets). The gate tree has levels of
