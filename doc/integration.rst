@@ -52,7 +52,7 @@ The setup uncertainty is 3% of each period (28 ps core, 37 ps member, 120 ps reg
 
 The earliest core_clk sinks are the skew-buffer SRAMs with their scheduled offsets. At SS with the 5% derate and the port driver of the constraints, the latest core_clk register is at 304.1 ps in R17. Each clock pin whose loads lie more than 40 um away drives a BUFx16f beside it, so the member clocks and reg_clk arrive about 20 ps later than in R13's views.
 
-In functional mode test_mode and scan_en must be 0. The sixteen scan chains run from scan_in[N] to scan_out[N] on the south edge, shifting at up to 100 MHz with test_mode and scan_en at 1. At four members chains 0 to 3 run on the member clocks (172 flops each), chain 4 on reg_clk (91 flops) and chains 5 to 15 on core_clk (1,564 flops each), 17,983 flops in all in R17. Every scan stage inverts (SDFH has only QN). The order of each chain is written by the flow to scan_chains.txt beside the database.
+In functional mode test_mode and scan_en must be 0. The sixteen scan chains run from scan_in[N] to scan_out[N] on the south edge, shifting at up to 100 MHz with test_mode and scan_en at 1. At four members chains 0 to 3 run on the member clocks (172 flops each), chain 4 on reg_clk (91 flops) and chains 5 to 15 on core_clk (1,564 flops each), 17,983 flops in all in R17. Every scan stage inverts (SDFH has only QN). The placement stage writes the stitched order of each chain to scan_chains.txt beside the database, and the clock tree stage, which orders each chain by clock leaf, writes the final order to cts_scan_chains.txt.
 
 Reset sequencing
 ----------------
@@ -221,5 +221,4 @@ Known limits
 - In R19 one scan input misses hold by 5.9 ps at FF in signoff: scan_in[7] into the first flop of its chain, whose gated clock branch arrives 20.8 ps after the register that the port's budget counts from. The miss is against the port's minimum input delay of 0 ps, so a chip whose scan_in[7] changes at least 6 ps after the block's mean core_clk arrival at FF meets hold there. The row stands open in signoff/pending.
 - At three members the ports and registers of member 3 are absent and ID reads 0x4642_0003.
 - The clock tree is routed with the default rule. A rule of double spacing on the trunk and the upper levels would cut their coupling, but the sign-off flow has no crosstalk analysis to show what it gains, and no routed trial of it has been made (the plan, Clock trees).
-- The clock tree stage rewrites the scan chain listing of the scan stage (build/flow/scan_chains.txt) in place when it orders the chains by clock leaf. A tree stage that is run again in the same build folder therefore reads the reordered listing. The flops and the ends of each chain are the same, and the order between them is made anew, so only ties in distance can differ from a clean run.
 - The ECO on the routed database repairs setup only by sizing and by swapping threshold flavours (``repair_timing -skip_buffering -skip_gate_cloning -skip_buffer_removal``). With buffering allowed, the resizer stopped in R17 on ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'place9748/Y' and net 'net9723' at grid (90915, 232845): found route to 1 pins, expected 25``. A setup miss after routing that needs a new buffer is not repaired there, and signoff reports it.

@@ -463,6 +463,15 @@ Port budgets count from the mean clock arrival at the port registers. Port regis
 
 The tightest port is ctx. A port register takes about 71 ps from clock to output at SS with the late derate, the pin driver and the wire to the edge about 40 ps, and the register may sit 30 ps after the mean arrival. That leaves about 300 ps of the 443 ps.
 
+Hold at the input ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An input's budget counts from one reference register, the one nearest its clock's mean arrival at the corner timed. In a hold check the port's data leaves at that register's early clock arrival and the first register captures at its own late arrival, and the two share no clock path in the timer, so no common-path credit comes back. At FF the reference register's own early and late arrivals lie 27 ps apart (160.5 and 187.5 ps for core_clk in R19), from the 5% derates and the spread of rise and fall through the tree. Every input therefore carries that spread, give or take its first register's branch, against its own path delay and the hold time. In R19 scan_in[7] reached the SI pin of its chain's first flop with too little wire: the flop's early arrival was 6.1 ps before the reference register's, its late arrival 20.8 ps after the reference's early one, and hold missed by 5.9 ps at FF and 1.6 ps at TT in both modes.
+
+The ECO repairs such inputs at the port side: an input whose worst hold slack in any of the six views (func and shift at SS, TT and FF) is under the ECO's hold margin of 5 ps gets HB1 delay cells between the port and its loads, placed at the port, until its slack has risen by the shortfall (flow/eco.tcl). No clock arrival moves, and the scan chains keep their order. Reordering the chains was the other candidate and is not taken: it could only change which flop is first in a scan chain, every flop carries the same spread, and the member, container and register inputs have first registers fixed by the RTL. The repair's cells count with the hold buffers.
+
+The ECO judges each of signoff's six views in a session of its own with one corner loaded, reading the parasitics before the mode's SDC (flow/timing_view.tcl). Up to R19 it timed one session with both corners, the func SDC read before the parasitics, and no shift mode: its reference registers were chosen on a tree without wires, which put the same input at -15.2 ps in one such view and met in the two-corner session, and in shift mode the timer clocked no register behind a clock gate (see the libraries' note in flow/libraries.tcl). The repair session now reads the parasitics of all three corners before the SDC; on R19's routed database it read -6.1 ps at FF and -1.1 ps at TT for this input, against signoff's -5.9 and -1.6 (runs, R20).
+
 The NCO accumulates and wraps in one cycle. A 48-bit sum at SS takes about 250 ps, with 71 ps clock to output and 28 ps uncertainty, which leaves more than half the period. The PI stages have a cycle each.
 
 Scheduled offsets

@@ -1,12 +1,10 @@
 set_thread_count 8
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+# Sign-off judges hold at TT as well as FF, so the repair session loads all three corners.
+set library_corners {slow SS typ TT fast FF}
 source flow/libraries.tcl
 read_db $build/route.odb
 set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-source constraints/fiddlehead_bmp.func.sdc
-unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/reports.tcl
 
@@ -22,15 +20,119 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   exit
 }
 
-# Extracted parasitics, read for each corner, stand for the routed wires while the ECO is judged.
-# The database as routed is extracted in a session of its own, so that this one writes its wires
-# unchanged.
-proc read_extracted {odb name} {
+# The hold margin of the repair, in ps, which the input ports' repair below keeps too.
+set hold_margin 5.0
+
+# EXTRACTION AND VIEWS
+
+# A routed database is extracted in a session of its own, so that this one writes its wires unchanged.
+proc extract {odb name} {
   global build
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$build/$name.spef \
     openroad -no_splash -no_init -exit flow/extract.tcl >$build/$name.log 2>@ stderr
-  read_spef -corner slow $build/$name.spef
-  read_spef -corner fast $build/$name.spef
+}
+
+# The six views that sign-off judges, func and shift at SS, TT and FF, each in a session of its own
+# with one corner, its parasitics read before the mode's SDC (flow/timing_view.tcl). Up to R19 the
+# ECO timed one session with the func SDC read before the parasitics, so the port budgets counted
+# from reference registers chosen on the tree without wires: at FF on R19's database that put
+# scan_in[7] at -15.2 ps in such a view, and the two-corner session reported it met, against -5.9 ps
+# in sign-off (runs, R20). The views run side by side, one thread each.
+set view_list {}
+foreach mode {func shift} {
+  foreach corner {slow typ fast} {
+    lappend view_list $mode $corner
+  }
+}
+proc start_views {odb spef name} {
+  global build view_list
+  set channels {}
+  foreach {mode corner} $view_list {
+    set report $build/${name}_${mode}_$corner.tsv
+    file delete -force $report
+    lappend channels [open "|env VIEW_ODB=$odb VIEW_SPEF=$spef VIEW_CORNER=$corner VIEW_MODE=$mode \
+      VIEW_LIBERTY=$build/liberty VIEW_REPORT=$report VIEW_THREADS=1 openroad -no_splash -no_init -exit flow/timing_view.tcl \
+      >& $build/${name}_${mode}_$corner.log" w]
+  }
+  return $channels
+}
+# Waits for the views and returns their rows; a view that failed or wrote no summary stops the ECO.
+proc finish_views {channels name} {
+  global build view_list
+  foreach channel $channels {
+    close $channel
+  }
+  set rows {}
+  foreach {mode corner} $view_list {
+    set file [open $build/${name}_${mode}_$corner.tsv]
+    set found 0
+    foreach line [split [string trim [read $file] "\n"] "\n"] {
+      set fields [split $line \t]
+      lappend rows $fields
+      if {[lindex $fields 0] eq "worst"} {
+        incr found
+      }
+    }
+    close $file
+    if {$found != 1} {
+      error "view $mode $corner of $name wrote $found summary rows"
+    }
+  }
+  set table [open $build/$name.tsv w]
+  foreach fields $rows {
+    puts $table [join $fields \t]
+  }
+  close $table
+  puts "ECO: views of $name (worst setup and hold in ps, pins over their slew limit)"
+  foreach fields $rows {
+    if {[lindex $fields 0] eq "worst"} {
+      lassign $fields - mode corner setup hold slew
+      puts [format "ECO:   %-5s %-4s setup %7.1f  hold %7.1f  slew misses %d" $mode $corner $setup $hold $slew]
+    }
+  }
+  return $rows
+}
+
+# The worst of the views: {setup hold slew_misses}
+proc view_worst {rows} {
+  set setup 1e9
+  set hold 1e9
+  set slew 0
+  foreach fields $rows {
+    if {[lindex $fields 0] ne "worst"} continue
+    set setup [expr {min($setup, [lindex $fields 3])}]
+    set hold [expr {min($hold, [lindex $fields 4])}]
+    set slew [expr {max($slew, [lindex $fields 5])}]
+  }
+  return [list $setup $hold $slew]
+}
+
+# Input ports whose worst hold slack into their first register, in any view, is under the margin:
+# {port slack}
+proc ports_under {rows margin} {
+  set worst {}
+  foreach fields $rows {
+    if {[lindex $fields 0] ne "port"} continue
+    lassign $fields - mode corner slack port
+    if {![dict exists $worst $port] || $slack < [dict get $worst $port]} {
+      dict set worst $port $slack
+    }
+  }
+  return [dict filter $worst script {port slack} {expr {$slack < $margin}}]
+}
+
+# The repair session reads the same parasitics for each corner before the SDC, so that its port
+# budgets count from registers chosen on the extracted tree, as in the views.
+proc read_parasitics {spef} {
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner $spef
+  }
+}
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  source constraints/fiddlehead_bmp.func.sdc
+  # The scan enable is timed free, so that shift paths are repaired in the same session.
+  unset_case_analysis [get_ports scan_en]
 }
 
 # The clock gates' test enable and the scan enable are timed free, so that their slew counts.
@@ -41,15 +143,21 @@ proc count_slew_misses {} {
   return $misses
 }
 
-read_extracted $build/route.odb eco_before
-puts "ECO: timing on extracted parasitics before the ECO"
+extract $build/route.odb eco_before
+set channels [start_views $build/route.odb $build/eco_before.spef eco_before]
+read_parasitics $build/eco_before.spef
+read_constraints
+puts "ECO: timing of the repair session before the ECO"
 report_corner_slacks
 set slew_misses [count_slew_misses]
 puts "ECO: $slew_misses pins over their slew limit with test_mode free"
+set before_rows [finish_views $channels eco_before]
+lassign [view_worst $before_rows] setup_slack hold_slack view_slew_misses
+set short_ports [ports_under $before_rows $hold_margin]
+puts "ECO: [dict size $short_ports] input ports under the hold margin of $hold_margin ps in some view"
 
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $view_slew_misses == 0
+    && ![dict size $short_ports]} {
   puts "ECO: nothing to repair"
   file copy -force $build/route.odb $build/eco.odb
   file mtime $build/eco.odb [clock seconds]
@@ -83,7 +191,60 @@ if {[catch {repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_clon
 # Only hold repair may use the HB delay cells, which the platform's list bars: the design and
 # setup repairs would take them for plain buffers.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5 -verbose
+
+# INPUT PORTS UNDER THE HOLD MARGIN
+
+# An input's budget counts from its clock's reference register, near the mean arrival; a first
+# register on a later branch of the tree sees the port's data that much earlier (scan_in[7] in
+# R19: 20.8 ps). Each input port under the hold margin in some view gets delay cells on its own
+# side, between the port and its loads and placed at the port, so that no clock arrival moves and
+# the chains keep their order (plan, Hold at the input ports). The cells are added until this
+# session's slack from the port has risen by the margin less the port's worst slack in the views:
+# the session's reference registers can differ from each view's by a few ps, but the rise is the
+# cells' own. The new nets are timed without wires until routed, so the rise is the smaller one.
+proc port_slack {port side} {
+  set paths [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1]
+  if {![llength $paths]} {
+    error "no timed path from input port $port"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set port_cells 0
+dict for {port slack} $short_ports {
+  set need [expr {$hold_margin - $slack}]
+  set start [port_slack $port min]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "input port $port is not in the database"
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - $dbu) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu) / double($dbu)}]
+  set cells 0
+  while {[port_slack $port min] - $start < $need} {
+    if {$cells == 8} {
+      puts "ECO: $port stays short after 8 delay cells"
+      break
+    }
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    incr port_cells
+    incr cells
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+      -buffer_name port_hold_$port_cells -net_name port_hold_net_$port_cells
+  }
+  puts [format "ECO: input %-16s hold %6.1f ps in the views, %d delay cells at the port, %5.1f ps more hold and setup %6.1f ps here" \
+    $port $slack $cells [expr {[port_slack $port min] - $start}] [port_slack $port max]]
+}
+puts "ECO: $port_cells delay cells at [dict size $short_ports] input ports"
+
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Only new and resized cells move in legalisation.
 set locked {}
@@ -204,11 +365,19 @@ file rename -force $build/eco_routed.odb $build/eco.odb
 
 # REPORTS
 
-read_extracted $build/eco.odb eco_after
-puts "ECO: timing on extracted parasitics after the ECO"
+extract $build/eco.odb eco_after
+set channels [start_views $build/eco.odb $build/eco_after.spef eco_after]
+read_parasitics $build/eco_after.spef
+puts "ECO: timing of the repair session after the ECO"
 report_corner_slacks
 puts "ECO: [count_slew_misses] pins over their slew limit with test_mode free"
 report_clock_arrivals
 report_port_registers
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+set after_rows [finish_views $channels eco_after]
+lassign [view_worst $after_rows] setup_slack hold_slack view_slew_misses
+puts [format "ECO: after the ECO, worst of the views: setup %.1f ps, hold %.1f ps, %d slew misses" $setup_slack $hold_slack $view_slew_misses]
+dict for {port slack} [ports_under $after_rows $hold_margin] {
+  puts [format "ECO: input %-16s hold %6.1f ps in the views after the ECO, under the margin" $port $slack]
+}

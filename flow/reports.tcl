@@ -36,7 +36,7 @@ proc report_clock_arrivals {} {
 }
 
 proc report_corner_slacks {} {
-  foreach name {slow fast} {
+  foreach name [dict keys $::library_corners] {
     set scene [sta::find_scene $name]
     puts [format "Corner %-4s setup WNS %7.1f ps TNS %9.1f ps   hold WNS %7.1f ps TNS %9.1f ps" $name \
       [expr {min(0.0, [sta::worst_slack_scene $scene max]) * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \

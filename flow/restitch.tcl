@@ -72,7 +72,7 @@ if {[llength $chains] != 16} {
 
 set leaf_changes_before 0
 set leaf_changes_after 0
-set listing [open $build/scan_chains.txt w]
+set listing [open $build/cts_scan_chains.txt w]
 foreach header $headers flops $chains {
   for {set index 1} {$index < [llength $flops]} {incr index} {
     if {[[[lindex $flops $index] findITerm CLK] getNet] ne [[[lindex $flops $index-1] findITerm CLK] getNet]} {

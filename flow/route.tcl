@@ -4,10 +4,14 @@ source flow/libraries.tcl
 read_db $build/cts.odb
 set block [ord::get_db_block]
 
+# The port budgets count from reference registers chosen on the clock tree as the SDC is read, so
+# the tree's wires are estimated first. The SDC stays ahead of the global route, as in R19, so
+# that the route itself sees the same constraints.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source constraints/fiddlehead_bmp.func.sdc
 unset_case_analysis [get_ports scan_en]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/reports.tcl
 
 # The platform's list and the cells without a scan twin, which each session must set again

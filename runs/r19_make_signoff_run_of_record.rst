@@ -159,9 +159,9 @@ commit the same checks on this run's database pass:
 .. code-block:: text
 
    PASS offset_plan 20 entries within 20 ps of their plan at every sink
-   PASS offset_table doc/offsets.rst matches /var/cache/fiddlehead/rec18/build/flow/final.odb (21 entries)
+   PASS offset_table doc/offsets.rst matches build/flow/final.odb (21 entries)
    PASS pin_order west edge in member order, members 0, 1, 2, 3 north to south (1136 ports)
-   PASS pin_table doc/pins.rst matches /var/cache/fiddlehead/rec18/build/flow/final.odb (2289 ports)
+   PASS pin_table doc/pins.rst matches build/flow/final.odb (2289 ports)
 
 The clock check (168 items), four-state outputs, cells, scan shift through all 16 chains and the
 hand-off views passed in the run itself.
