@@ -8,6 +8,11 @@
         from signoff's per-endpoint slack facts (TIMING_DIR/MODE/CORNER/sta.tsv), with the first
         register and how much later its clock arrives than the budget's reference register.
 
+    timing_table.py compare TIMING_DIR OLD.tsv FUNC_TT.tsv FUNC_FF.tsv SHIFT_TT.tsv SHIFT_FF.tsv
+        signoff's 20 worst hold endpoints in each mode at TT and FF, with the slack that
+        flow/compare_hold.tcl read at each in the ECO's session as it stood up to R19 (OLD, func
+        at FF only) and in the view of that mode and corner.
+
 A missing view, figure or report stops the script with an error.
 """
 import csv
@@ -115,9 +120,49 @@ def ports(views_path, timing_dir, out_path):
             writer.writerow(row)
 
 
+def read_compare(path):
+    slacks = {}
+    for line in Path(path).read_text().splitlines():
+        row = line.split("\t")
+        if row[0] != "ref":
+            slacks[row[0]] = row[1]
+    if not slacks:
+        raise SystemExit(f"{path}: no endpoints")
+    return slacks
+
+
+def compare(timing_dir, old_path, *view_paths):
+    old = read_compare(old_path)
+    views = dict(zip([(mode, process) for mode in MODES for _, process in HOLD_CORNERS],
+                     [read_compare(path) for path in view_paths]))
+    for mode in MODES:
+        for _, process in HOLD_CORNERS:
+            path = Path(timing_dir) / mode / process / "sta.tsv"
+            rows = [line.split("\t") for line in path.read_text().splitlines()
+                    if line.startswith("slack\tmin\thold\t")]
+            if not rows:
+                raise SystemExit(f"{path}: no hold slack rows")
+            rows.sort(key=lambda row: float(row[4]))
+            print(f".. csv-table:: {mode}, {process}: signoff's 20 worst hold endpoints (ps)")
+            print('   :header: "endpoint", "start", "signoff", "view", "ECO session up to R19"')
+            print()
+            for row in rows[:20]:
+                endpoint, start = row[5], row[6]
+                if mode == "func" and process == "FF":
+                    before = old[endpoint]
+                elif mode == "func":
+                    before = "TT not loaded"
+                else:
+                    before = "shift not timed"
+                print(f'   "{endpoint}", "{start}", {float(row[4]) * 1000:.1f}, {views[(mode, process)][endpoint]}, {before}')
+            print()
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "agreement":
         agreement(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) == 8 and sys.argv[1] == "compare":
+        compare(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "ports":
         ports(sys.argv[2], sys.argv[3], sys.argv[4])
     else:

@@ -178,3 +178,12 @@ for hold, in ps; area is the design area with macros.
      - 0 (signoff drc)
      - 14,498 of cells, 284 of hold cells; IR drop 2.71%
      - r19_make_signoff_run_of_record.rst
+   * - R20
+     - the ECO's six views and the inputs' repair, tried on R19's routed database
+     - +15.4 (signoff, SS)
+     - 0.0
+     - +2.6 (signoff, FF)
+     - 0
+     - 0 (router); signoff drc not run
+     - not recorded; 14 delay cells at the inputs
+     - r20_eco_views_on_r19.rst
