@@ -218,7 +218,7 @@ Known limits
 - At the reset gains both loops have a damping of 1.0 and a natural frequency of 1.29 kHz.
 - At the reset gains ctx_freqN moves in steps of 256 (20.1 ppm, or 16.2 kHz of word rate) for each word of skew-buffer fill error, because its proportional part is the error shifted up by 32 and divided by 2^24. The fill moves a word at each buffer write and client read, so ctx_freqN can change by 256 from one core cycle to the next with the member on frequency, and by up to three times that where a two-word buffer write meets a client read. The integral part adds one step per 1,024 cycles for each word of error. In the bench workload each member's ctx_freqN changed 15,591 to 15,665 times in 40 us, about 390 times per microsecond or 460 times per container frame. The step was 256 (20.1 ppm) in 99.7% of the changes and at most 768 (60.4 ppm). The specification sets no bound on the step of the frequency word, so the synthesizer must filter it. Each step down of the kp shift halves the step and also halves the damping at the same ki shift.
 - The SRAM figures rest on typical-only Liberty with a 10% derate and are estimates.
-- In R19 one scan input misses hold by 5.9 ps at FF in signoff: scan_in[7] into the first flop of its chain, whose gated clock branch arrives 20.8 ps after the register that the port's budget counts from. The miss is against the port's minimum input delay of 0 ps, so a chip whose scan_in[7] changes at least 6 ps after the block's mean core_clk arrival at FF meets hold there. The row stands open in signoff/pending.
+- Each input's hold counts from its budget's reference register at that register's early clock arrival, against the first register's late arrival, with no common-path credit, so every input carries the reference's own spread of about 27 ps at FF (the plan, Hold at the input ports). The flow holds every timed input to at least 5 ps of hold in both modes at TT and FF against a minimum input delay of 0 ps: the route stage's hold repair and, for inputs still under 5 ps, delay cells placed at the port by the ECO (three in R21). A chip whose inputs may change before the block's mean clock arrival at FF has only that margin.
 - At three members the ports and registers of member 3 are absent and ID reads 0x4642_0003.
 - The clock tree is routed with the default rule. A rule of double spacing on the trunk and the upper levels would cut their coupling, but the sign-off flow has no crosstalk analysis to show what it gains, and no routed trial of it has been made (the plan, Clock trees).
 - The ECO on the routed database repairs setup only by sizing and by swapping threshold flavours (``repair_timing -skip_buffering -skip_gate_cloning -skip_buffer_removal``). With buffering allowed, the resizer stopped in R17 on ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'place9748/Y' and net 'net9723' at grid (90915, 232845): found route to 1 pins, expected 25``. A setup miss after routing that needs a new buffer is not repaired there, and signoff reports it.

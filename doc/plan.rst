@@ -470,7 +470,7 @@ An input's budget counts from one reference register, the one nearest its clock'
 
 The ECO repairs such inputs at the port side: an input whose worst hold slack in any of the six views (func and shift at SS, TT and FF) is under the ECO's hold margin of 5 ps gets HB1 delay cells between the port and its loads, placed at the port, until its slack has risen by the shortfall (flow/eco.tcl). No clock arrival moves, and the scan chains keep their order. Reordering the chains was the other candidate and is not taken: it could only change which flop is first in a scan chain, every flop carries the same spread, and the member, container and register inputs have first registers fixed by the RTL. The repair's cells count with the hold buffers.
 
-The ECO judges each of signoff's six views in a session of its own with one corner loaded, reading the parasitics before the mode's SDC (flow/timing_view.tcl). Up to R19 it timed one session with both corners, the func SDC read before the parasitics, and no shift mode: its reference registers were chosen on a tree without wires, which put the same input at -15.2 ps in one such view and met in the two-corner session, and in shift mode the timer clocked no register behind a clock gate (see the libraries' note in flow/libraries.tcl). The repair session now reads the parasitics of all three corners before the SDC; on R19's routed database it read -6.1 ps at FF and -1.1 ps at TT for this input, against signoff's -5.9 and -1.6 (runs, R20).
+The ECO judges each of signoff's six views in a session of its own with one corner loaded, reading the parasitics before the mode's SDC (flow/timing_view.tcl). Up to R19 it timed one session with both corners, the func SDC read before the parasitics, and no shift mode: its reference registers were chosen on a tree without wires, which put the same input at -15.2 ps in one such view and met in the two-corner session, and in shift mode the timer clocked no register behind a clock gate (see the libraries' note in flow/libraries.tcl). The repair session now reads the parasitics of all three corners before the SDC; on R19's routed database it read -6.1 ps at FF and -1.1 ps at TT for this input, against signoff's -5.9 and -1.6 (runs, R20). In R21 the ECO's six views equal signoff's worst setup and hold in every mode and corner, and every timed input has at least 6.0 ps of hold at FF (runs, R21).
 
 The NCO accumulates and wraps in one cycle. A 48-bit sum at SS takes about 250 ps, with 71 ps clock to output and 28 ps uncertainty, which leaves more than half the period. The PI stages have a cycle each.
 

@@ -1,5 +1,104 @@
-fiddlehead-bmp release 1.0
-==========================
+fiddlehead-bmp release notes
+============================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the block at the commit that adds this section. Every figure in it comes from
+R21, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 698f3f3 with an empty
+build folder, an empty HOME and the locked limits beside the clone, run from synthesis to its
+verdict without a stop (runs/r21). The release commit changes no input of any stage of R21, which
+runs/r21 shows by the stage input digests.
+
+Sign-off status
+~~~~~~~~~~~~~~~
+
+signoff's verdict in R21 is **SIGNOFF PASS**, 28 groups passed, the lock among them, and no
+pending row. The project's own checks in the same run passed except one: the comparison of the
+generated offset table, which read R19's table still committed at the run's commit (R21's route
+differs from R19's, so ten achieved offsets moved by 1 or 2 ps). At the release commit, which
+holds the table written from R21's final database, ``make check-offsets`` and ``make check-pins``
+on that database pass. One run with every own check passing would take a repeat of R21 at the
+release commit; it has not been run.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+- Hold at the inputs (release 1.0's open row: scan_in[7], -5.9 ps at FF and -1.6 ps at TT). The
+  ECO read the SDC before any parasitics, so the port budgets counted from reference registers
+  chosen on a tree without wires, and it timed two corners of the func mode only. It read every
+  input path 2.5 to 10.5 ps better than signoff and reported the miss met (runs/r20). The ECO now
+  judges signoff's six views, func and shift at SS, TT and FF, each in a session of its own with
+  the parasitics read first, and its repair session reads the parasitics of all three corners
+  before the SDC. On R21's database the views equal signoff's worst setup and hold in all six
+  (runs/r21).
+- Inputs under the ECO's 5 ps hold margin in any view get delay cells between the port and its
+  loads, placed at the port, so that no clock arrival moves (the plan, Hold at the input ports).
+  Every input carries the reference register's early-to-late spread, about 27 ps at FF; R21
+  delayed three inputs, and every timed input now has at least 6.0 ps at FF and 16.4 ps at TT.
+- Shift mode is timed in the flow with run-time copies of the sequential libraries in which the
+  clock gates' falling arc has no condition, since the timer clocks no register behind a clock
+  gate with SE held at 1.
+- The route stage estimates the tree's wires before it reads the SDC, so its hold repair counts
+  from the same kind of reference registers; it covered scan_in[7] (+36.5 ps at FF in R21).
+- The tree stage writes its chain order to cts_scan_chains.txt and leaves the placement stage's
+  scan_chains.txt as it is, so a stage redone in a kept folder reads what a clean run reads.
+- The own check's clock-tree slew at FF above SS is explained: the FF library gives the leaf
+  buffers' inputs 28% more capacitance on the same extracted wire (runs/r20).
+- Records give paths relative to the checkout.
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Specification
+     - R21
+   * - setup at SS (signoff)
+     - met
+     - +15.1 ps
+   * - hold at FF, TT, SS (signoff, func and shift)
+     - met
+     - +5.0, +9.9, +17.1 ps
+   * - core_clk skew and insertion at SS (own check)
+     - 80 ps, 350 ps
+     - 54.4 ps, 295.2 ps
+   * - clock-pin slew at TT (signoff)
+     - 60 ps
+     - 48.5 ps
+   * - clock-tree slew at every tree pin (own check)
+     - 100 ps (SDC)
+     - 83.8 ps at SS, 83.2 ps at TT, 86.7 ps at FF
+   * - port registers from the mean, core_clk at SS (signoff)
+     - 47.1 ps
+     - 30.2 ps
+   * - scheduled offsets (own check)
+     - within 20 ps of the plan
+     - within 17 ps, read clocks within 10 ps
+   * - hold cells (own check)
+     - under 10% of cell area
+     - 1.99% (2,832 cells, 288.9 um2)
+   * - IR drop
+     - 3%
+     - 2.30% VDD, 2.71% VSS
+   * - utilization, die
+     - 56%, at most 52,500 um2
+     - 55.55%, 50,913 um2
+   * - cells
+     - about 50,000
+     - 86,588 synthesized, 91,480 placed
+   * - container and client rate
+     - 103.4 and 103.0 Gb/s
+     - 103.56 and 103.13 Gb/s
+   * - power on the bench workload
+     - no limit
+     - 166.45 mW (an estimate, the SRAMs have typical views only)
+
+Release 1.0
+-----------
 
 Release 1.0 is the block at the commit that adds these notes. It maps four 100GBASE-R FlexE
 members into ODUflex containers and back, with frame alignment, 66b block lock and deskew, in
@@ -10,7 +109,7 @@ release commit changes no input of any stage of R19, which runs/r19 shows by the
 digests.
 
 Sign-off status
----------------
+~~~~~~~~~~~~~~~
 
 The block is **not signed off**. signoff's verdict in R19 is SIGNOFF FAIL on one group, slack,
 with 26 groups passed. One endpoint misses hold, and its row stands in signoff/pending:
@@ -38,7 +137,7 @@ SIGNOFF FAIL on slack alone, with 28 groups passed, the lock and the record chec
 release bars allow no open row, so the hold row above fails it (runs/r19).
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +178,7 @@ Main figures
      - 166.4 mW (an estimate, the SRAMs have typical views only)
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` writes the views from the final database into build/handoff: GDS, LEF, Liberty
 at SS and FF for the func and shift modes (each from a session of its own), the netlist, SPEF of
@@ -87,7 +186,7 @@ each corner, the SDC of both modes and the pin table. The integration notes give
 port budgets, the insertion delays that the Liberty clock pins carry and the known limits.
 
 Changes since R17
------------------
+~~~~~~~~~~~~~~~~~
 
 - The gate tree has levels of a few short branches in place of one net for each half of the
   block, and both SDCs limit every clock-tree pin to 100 ps (the plan, Clock trees). R17's worst

@@ -187,3 +187,12 @@ for hold, in ps; area is the design area with macros.
      - 0 (router); signoff drc not run
      - not recorded; 14 delay cells at the inputs
      - r20_eco_views_on_r19.rst
+   * - R21
+     - make signoff from a clean checkout of 698f3f3, synthesis to verdict without a stop (run of record, release 1.0.1)
+     - +15.1 (signoff, SS)
+     - 0.0
+     - +5.0 (signoff, FF)
+     - 0
+     - 0 (signoff drc)
+     - 14,503 of cells, 288.9 of hold cells; IR drop 2.71%
+     - r21_make_signoff_run_of_record.rst

@@ -8,7 +8,7 @@ two-clock FIFO (two register files) and a 512-word skew buffer (one 256x256 SRAM
 
 ![Overview of the routed block](doc/images/overview.png)
 
-The overview is R19's routed block (`make picture`), with each standard cell coloured by its
+The overview is R21's routed block (`make picture`), with each standard cell coloured by its
 unit: registers keep their RTL hierarchy in their names, and every other cell takes the unit of
 the nearest register it feeds. The member streams enter on the west edge, pass the FIFO register
 files and leave as containers on the east edge. The returning containers are framed in the east
@@ -20,68 +20,68 @@ east edge. The routing metals of the same run are in
 
 ## Status
 
-**Release 1.0** is declared at the commit that adds R19's records, tables and pictures (the
-release notes are doc/release_notes.rst). R19 is the run of record: `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder and an empty HOME, from
-synthesis to GDS with the ECO stage on. It started from commit f58579b, was stopped in global
-routing because its tree missed the skew bar, and after commit ff8d0e9, which changes only the
-tree stage's scripts, the same command in the same folder kept synthesis to placement and redid
-the tree stage and everything after it (runs/r19). The release commit changes no input of any
-stage, which runs/r19 shows by the stage input digests.
+**Release 1.0.1** is declared at the commit that adds R21's records, tables and pictures (the
+release notes are doc/release_notes.rst). R21 is the run of record: `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 698f3f3 with an empty build folder, an empty
+HOME and the locked limits beside it, from synthesis to its verdict without a stop, the ECO stage
+on (runs/r21). The release commit changes no input of any stage, which runs/r21 shows by the
+stage input digests.
 
-**signoff's verdict in R19 is SIGNOFF FAIL on one group, slack**: one scan input misses hold
-by 5.9 ps at FF (below). The row now stands in signoff/pending, which R19's commit did not yet
-hold; 26 groups passed. The project's own checks in the same `make signoff` passed except check-offsets, whose table comparison read the R17 table still committed at the run's commit (offset_plan itself passed, all 20 entries within 20 ps); `make check-offsets` and `make check-pins` on R19's final database at the release commit pass. The
-design is therefore **not signed off**, and release 1.0 is declared with that row open.
-`signoff run signoff/fiddlehead_bmp.toml --release` at the release commit 5426d56 on R19's build
-gives SIGNOFF FAIL on the same group, slack alone (28 passed, the lock and the record check among
-them), since the release bars allow no open row (runs/r19).
+**signoff's verdict in R21 is SIGNOFF PASS**: 28 groups passed, the lock among them, and
+signoff/pending is empty. The design is signed off by signoff in R21. The project's own checks
+in the same run passed except the comparison of the generated offset table, which read R19's
+table still committed at the run's commit; at the release commit, with R21's table,
+`make check-offsets` and `make check-pins` on R21's database pass (every entry within 20 ps of
+its plan passed in the run itself). One run with every own check passing would take a repeat of
+R21 at the release commit, which has not been run.
 
-- Closed in R19: the **slew at every clock-tree pin**, now limited to 100 ps by both SDCs, is
-  84.8 ps at SS routed (R17: 278.3 ps on the gate tree's upper nets). The gate tree has levels of
-  a few short branches in place of one net per half of the block (the plan, Clock trees; runs R18
-  and R19).
-- Closed in R19: the five **register-file read clocks** that were 21 to 30 ps late in R17 are
-  within 12 ps of their plan of 0 ps, by a tap search that times each candidate and a level of
-  their own where no tap serves (`make check-offsets`, doc/offsets.rst).
-- core_clk insertion 295.2 ps and skew 55.3 ps at SS routed (R17: 304.1 and 67.6, own check).
+- Closed in R21: **hold at the inputs**. Release 1.0 missed hold at scan_in[7] by 5.9 ps at FF.
+  The flow's ECO had read the SDC before any parasitics and timed two corners of one mode, so it
+  counted the port budgets from other reference registers than signoff and reported the miss met
+  (runs/r20). It now judges signoff's six views (func and shift at SS, TT and FF), each in a
+  session of its own, and puts delay cells at the port side of every input under its 5 ps hold
+  margin (the plan, Hold at the input ports). On R21's database its views equal signoff's worst
+  setup and hold in all six, and every timed input has at least 6.0 ps of hold at FF
+  (runs/r21_input_hold.csv).
+- Closed in R19: the slew at every clock-tree pin (limit 100 ps in both SDCs) and the register-file
+  read clocks within their plan.
 - The bench's workload run shows one break on member 0. It is the start-up re-acquire that the
-  interface document requires when later members join late; the bench now counts it apart and
-  fails on any other break (the plan, Verification).
+  interface document requires when later members join late; the bench counts it apart and fails
+  on any other break (the plan, Verification).
 
 RTL freeze: commit 82ca5da. One change came after it, for second review case 2 (commit 46879fa,
 the fill targets follow each marker group), with its own bench run; coverage (98.2% of lines,
 97.5% of branches) and mutants (26 of 30) held. R06 to R08 were made from a placement of the RTL
 before the freeze (see their correction).
 
-Figures below are from R19 unless the run column says otherwise; runs are recorded in
-[runs/](runs/), and runs/signoff.csv holds R19's figures for signoff's record check.
+Figures below are from R21 unless the run column says otherwise; runs are recorded in
+[runs/](runs/), and runs/signoff.csv holds R21's figures for signoff's record check.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0625 GHz (941.2 ps) | setup met in func and shift at SS, TT and FF; worst +15.4 ps at SS | R19 |
-| hold | met at the fast corner | **one scan input misses by 5.9 ps at FF** (1.6 ps at TT), scan_in[7] to its chain's first flop, in both modes (open, signoff/pending); every other endpoint met | R19 |
-| cells | about 50,000 (limit 150,000 logic cells) | 86,588 synthesized; 91,433 placed cells routed | R19 |
-| macros | 12 | 12 | R19 |
-| die area (goal) | at most 52,500 um2 | 50,913 um2 (191.05 x 266.49 um) | R19 |
-| utilization | 56% | 55.54% routed | R19 |
-| aspect (height / width) | 1.4 | 1.3994 core | R19 |
-| scan chains | 16, no mixed domains | 4 x 172, 91, 11 x 1,564; shift through all 17,983 flops | R19 |
-| container rate | at least 103.4 Gb/s | 103.56 Gb/s (bench workload) | R19 |
-| client rate | at least 103.0 Gb/s | 103.13 Gb/s (bench workload) | R19 |
-| SLVT share | at most 35% | 7.07% (6,462 of 91,433 cells) | R19 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | R19 |
-| coverage | 90% lines and branches | 98.2% lines, 97.5% branches | R19 |
-| skew | 80 ps per domain | core_clk 55.3 ps at SS (R17: 67.6 ps, own check) | R19 |
-| insertion | 350 ps per domain | core_clk 295.2 ps at SS (R17: 304.1 ps, own check) | R19 |
-| clock slew | 60 ps at TT (signoff) | 49.1 ps (R17: 51.5 ps); port registers within 29.3 ps of the mean (limit 47.1) | R19 |
-| clock-tree slew | 100 ps at every tree pin (SDC, own check) | 84.8 ps at SS, 87.7 ps at FF (R17: 278.3 ps at SS) | R19 |
-| scheduled offsets | within 150 ps, and within 20 ps of the plan | skew-buffer SRAMs 50 to 72 ps early, within 7 ps of plan; read clocks within 12 ps of 0; every entry within 17 ps ([doc/offsets.rst](doc/offsets.rst)) | R19 |
-| hold buffers | under 10% of cell area | 1.96% (2,787 cells, 284.4 um2) | R19 |
-| slew | 320 ps | worst 304.8 ps at FF, 300.3 ps at SS | R19 |
-| power | (no limit) | 166.4 mW on the bench workload, the macros counted about twice (see the plan) | R19 |
-| IR drop | 3% | 2.30% VDD, 2.71% VSS (60 um bump checkerboard over the whole block) | R19 |
-| DRC, LVS | clean | clean (signoff drc on 108 of 540 windows; lvs by traced metal) | R19 |
+| clock | 1.0625 GHz (941.2 ps) | setup met in func and shift at SS, TT and FF; worst +15.1 ps at SS | R21 |
+| hold | met at the fast corner | met in func and shift: +5.0 ps at FF, +9.9 ps at TT, +17.1 ps at SS; every input +6.0 ps or more at FF | R21 |
+| cells | about 50,000 (limit 150,000 logic cells) | 86,588 synthesized; 91,480 placed cells routed | R21 |
+| macros | 12 | 12 | R21 |
+| die area (goal) | at most 52,500 um2 | 50,913 um2 (191.05 x 266.49 um) | R21 |
+| utilization | 56% | 55.55% routed | R21 |
+| aspect (height / width) | 1.4 | 1.3994 core | R21 |
+| scan chains | 16, no mixed domains | 4 x 172, 91, 11 x 1,564; shift through all 17,983 flops | R21 |
+| container rate | at least 103.4 Gb/s | 103.56 Gb/s (bench workload) | R21 |
+| client rate | at least 103.0 Gb/s | 103.13 Gb/s (bench workload) | R21 |
+| SLVT share | at most 35% | 7.06% (6,462 of 91,480 cells) | R21 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | R21 |
+| coverage | 90% lines and branches | 98.2% lines, 97.5% branches | R21 |
+| skew | 80 ps per domain | core_clk 54.4 ps at SS (own check) | R21 |
+| insertion | 350 ps per domain | core_clk 295.2 ps at SS (own check) | R21 |
+| clock slew | 60 ps at TT (signoff) | 48.5 ps; core_clk port registers within 30.2 ps of the mean (limit 47.1) | R21 |
+| clock-tree slew | 100 ps at every tree pin (SDC, own check) | 83.8 ps at SS, 83.2 ps at TT, 86.7 ps at FF | R21 |
+| scheduled offsets | within 150 ps, and within 20 ps of the plan | skew-buffer SRAMs 50 to 71 ps early, within 8 ps of plan; read clocks within 10 ps of 0; every entry within 17 ps ([doc/offsets.rst](doc/offsets.rst)) | R21 |
+| hold buffers | under 10% of cell area | 1.99% (2,832 cells, 288.9 um2) | R21 |
+| slew | 320 ps | worst 314.4 ps at FF, 309.2 ps at SS | R21 |
+| power | (no limit) | 166.45 mW on the bench workload, the macros counted about twice (see the plan) | R21 |
+| IR drop | 3% | 2.30% VDD, 2.71% VSS (60 um bump checkerboard over the whole block) | R21 |
+| DRC, LVS | clean | clean (signoff drc on 108 of 540 windows; lvs by traced metal) | R21 |
 | loop latency (DR-11) | at most 8 core cycles | 8 (`make latency`) | CI |
 
 ## Build and test
@@ -98,7 +98,7 @@ placement (`make place`), the floorplan and scan check (`make check-floorplan`) 
 | `make check-floorplan` | utilization, aspect, keep-outs, pin sides and order, macro orientation, routing layers, chains |
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | signoff's function checks on the RTL |
-| `make cts route eco final` | clock trees and scheduled offsets, global and detailed route, the ECO on the routed database, GDS |
+| `make cts route eco final` | clock trees and scheduled offsets, global and detailed route, the ECO on the routed database (judged in signoff's six timing views, flow/timing_view.tcl), GDS |
 | `make handoff` | hand-off views in build/handoff: GDS, LEF, Liberty at SS and FF for func and shift (each from a session of its own), netlist, SPEF of each corner, SDC of both modes, the pin table |
 | `make signoff` | everything above from synthesis, then `signoff run` on the whole configuration and the project's own checks, with both verdicts |
 | `make own-checks` | the project's checks of what signoff does not measure: clock skew and insertion per domain and corner, the slew at every clock-tree pin against the SDC's clock-path limit at SS, TT and FF, the offset table and each offset within 20 ps of its plan, the pin table, the hand-off views' consistency, SLVT share, hold-buffer area, barred cell masters, utilization and aspect, scan shift through every chain, four-state outputs after reset |
