@@ -21,6 +21,10 @@ holds the table written from R21's final database, ``make check-offsets`` and ``
 on that database pass. One run with every own check passing would take a repeat of R21 at the
 release commit; it has not been run.
 
+``signoff run signoff/fiddlehead_bmp.toml --release`` at the release commit (b88846b) on R21's
+build gives **SIGNOFF PASS**, 29 groups passed, the lock and the record check among them
+(runs/r21).
+
 Changes since 1.0
 ~~~~~~~~~~~~~~~~~
 

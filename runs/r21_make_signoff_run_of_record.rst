@@ -210,3 +210,20 @@ folder that held the run's digest files, equal the run's (first 12 digits):
    pdn.inputs fc5e59faaa49 equal        route.inputs 62e267fcebfd equal
    scan.inputs ee8fcf73c21f equal       eco.inputs 3fa9987ba432 equal
                                         final.inputs 9e9bc4905312 equal
+
+Release run
+-----------
+
+``signoff run signoff/fiddlehead_bmp.toml --release`` ran at the release commit b88846b in the
+project checkout, where the lock is compared, on this run's build, with its own --out:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS fiddlehead_bmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars allow nothing open, and nothing is: the locked limits match, and
+runs/signoff.csv agrees with the release run's figures. CI passed at b88846b on a clean clone
+with an empty HOME (17 min).

@@ -34,6 +34,8 @@ table still committed at the run's commit; at the release commit, with R21's tab
 `make check-offsets` and `make check-pins` on R21's database pass (every entry within 20 ps of
 its plan passed in the run itself). One run with every own check passing would take a repeat of
 R21 at the release commit, which has not been run.
+`signoff run signoff/fiddlehead_bmp.toml --release` at the release commit b88846b on R21's build
+gives SIGNOFF PASS, 29 groups passed, the lock and the record check among them (runs/r21).
 
 - Closed in R21: **hold at the inputs**. Release 1.0 missed hold at scan_in[7] by 5.9 ps at FF.
   The flow's ECO had read the SDC before any parasitics and timed two corners of one mode, so it
