@@ -1,7 +1,7 @@
 fiddlehead-bmp design review
 ============================
 
-The plan was reviewed twice by reviewers who had only the specification and the plan. They worked concrete cases through it and reported the faults they could show. The first review of the plan gave DR-1 to DR-13 and the second review of the plan gave cases 1 to 5. The fixes below are in the plan and the interface document.
+The plan was reviewed twice by reviewers who had only the specification and the plan. They worked concrete cases through it and reported the faults they could show. The first review of the plan gave DR-1 to DR-13 and the second review of the plan gave cases 1 to 5. The fixes below are in the plan and the interface document. The plan of the fill watermark ECO of release 1.1 had a review of its own, by a reviewer with no part in that plan, before its patch was written (ECO-1 to ECO-4).
 
 First review of the plan
 ------------------------
@@ -120,3 +120,36 @@ Second review of the plan
      - test=member_reset stops mrx_clk0 for 300 ns with no reset. The FIFO must read FILL with the underrun event set, and odu_tx0 must resume with the next member word once 32 to 44 words are written behind it. The same run then takes member 1 out of the group and runs mrx_clk1 2,000 ppm fast with the source gains at 0. The read side must skip exactly 32 words twice with no other word lost or repeated, FIFO_FILL must never read above 56 (55 in the run), and of the FIFO events only the overflow is set. Member 1 then returns to 0 ppm and the reset gains and rejoins the group.
 
 Every run of the testbench passes on the design as it stands, and test=line_cut runs as an extra bench beside the twelve runs of the bench's list.
+
+Review of the fill watermark ECO
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 27 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The [frozen] exceptions named the member_stage registers and the timing ECO's cells. Signoff compares placement only for start cells and the clock tree by its sinks and buffers, so neither changes a kept item, and an exception that matches no change fails. A resized start cell that the timing ECO moves in legalization fails placement, and its name cannot be listed in advance, so the goal of at most P moved cells could not hold beside the kept placement.
+     - Serious
+     - The only exception is the new flops, under the one name pattern that the functional stage gives them. The goal on moved cells is 0.
+     - The frozen and goals checks of the ECO configuration on the ECO database.
+   * - ECO-2
+     - A new flop stitched after its neighbour with SI on the neighbour's QN strands any hold cell already on that link. 707 of the 17,983 SI pins of the 1.0.1 database are fed through a cell, for example lane 3's odu_tx_data[43] to fill[0] through hold17968, so about two dead cells were expected over 56 insertions.
+     - Moderate
+     - The new flop goes in at the following flop's SI pin, after the hold cells on the link, and that flop's SI takes the new flop's QN.
+     - The structure check (no unloaded cell) and the scan shift check with the ECO's chain listing.
+   * - ECO-3
+     - The plan put the member_stage registers in the north channel at 11% density. They lie in the court at 58%, the north channel is at 35%, and the fill and state registers of members 1 to 3 lie up to 50 um apart, so a mean location can fall on a skew-buffer macro.
+     - Minor
+     - The plan quotes the measured densities and distances. The legalizer moves cells off the macros, and the long wires rest on the design repair and the views' slack.
+     - The functional stage's largest legalization move and the setup of the six views on the ECO database.
+   * - ECO-4
+     - The interface document had no B+0x11 row, no outcome for a clear that meets a RUN-cycle update, and nothing on the watermark under a member reset.
+     - Minor
+     - The register's row, a row under Where requests meet, and the member reset's effect in the interface document.
+     - test=watermark, which checks a clear in a RUN cycle, a clear outside RUN and a member reset.

@@ -254,7 +254,7 @@ Each member has a FIFO of 64 words from mrx_clkN into core_clk. Its read side ha
 
 The read side enters FLUSH on a core reset and on a reset of its member, and stays there while the member reset is held. If the member clock is stopped, the acknowledge does not come and FLUSH lasts until the clock returns.
 
-In RUN a payload column that finds the FIFO empty is an underrun. That column carries the replacement, the FIFO underrun event is set and the read side goes to FILL. A fill of 56 or more is an overflow. The read side sees the write pointer two synchronizer stages late, and the write side stops at 64 by its own late copy of the read pointer, so 56 is the fullest fill that the read side can be sure to see. The read pointer then skips 32 words, the FIFO overflow event is set and the read side goes to FILL.
+In RUN a payload column that finds the FIFO empty is an underrun. That column carries the replacement, the FIFO underrun event is set and the read side goes to FILL. A fill of 56 or more is an overflow. The read side sees the write pointer two synchronizer stages late, and the write side stops at 64 by its own late copy of the read pointer, so 56 is the fullest fill that the read side can be sure to see. The read pointer then skips 32 words, the FIFO overflow event is set and the read side goes to FILL. Apart from that skip and a flush, FIFO_FILL moves by at most one word in a core cycle, because member words arrive more slowly than core cycles. The first RUN cycle after FILL therefore sees a fill of 32 or 33, and an overflow is seen at a fill of exactly 56.
 
 The write side drops a member word that arrives while the FIFO holds 64 words by its own view of the read pointer, and sets the FIFO write overflow event. Member words that arrive during a member reset, or before the write side has seen its first flush request after one, are not written.
 
@@ -510,10 +510,17 @@ The per-member registers of member N start at B = 0x100 + 0x20 x N (0x100, 0x120
      - RO
      - 0
      - 31:0 bits 47:16 of the source loop integrator
+   * - B+0x11
+     - FIFO_WATERMARK
+     - RO, write clears
+     - 0x0000_007F
+     - 6:0 lowest and 22:16 highest FIFO_FILL since the last clear (from release 1.1)
 
 Gain shifts from 0 to 37 are supported. Larger values are accepted, and the block keeps the increment within 48 bits, but the loop behaviour is then not specified.
 
 An RW1C bit is set by its event and cleared by writing 1 to it. Writing 0 has no effect. A write-clear counter is cleared by any write, whatever the data.
+
+FIFO_WATERMARK is present from release 1.1, and release 1.0.1 reads 0 at B+0x11. In each core cycle in which the member's source FIFO read side is in RUN, the lowest field takes that cycle's FIFO_FILL if it is lower and the highest field takes it if it is higher. Outside RUN both fields hold. A clear, by any write whatever the data, sets the lowest field to 127 and the highest to 0, as a core reset does, so the first RUN cycle after it sets both.
 
 Settings take effect as follows:
 
@@ -542,7 +549,7 @@ Each reset port is asynchronous and active low. Its release is synchronized insi
      - During reset odu_tx_validN, ctx_validN, ctx_dataN, ctx_freqN and odu_tx_dataN are 0, and odu_rx is ignored. Afterwards the container starts at row 0 of frame 0 with replacement payload, and the client ports send the replacement at their cadence with ctx_freqN at 0.
    * - mrx_rst_nN
      - 16 mrx_clkN cycles
-     - The write side of member N's FIFO and its input register are reset. The read side is held in FLUSH and the source loop integrator of member N is cleared, so its container runs at the nominal rate until the FIFO is back in RUN. Other members and the whole sink side are not disturbed.
+     - The write side of member N's FIFO and its input register are reset. The read side is held in FLUSH and the source loop integrator of member N is cleared, so its container runs at the nominal rate until the FIFO is back in RUN. FIFO_WATERMARK of member N is not reset and holds while the read side is out of RUN. Other members and the whole sink side are not disturbed.
      - mrx words of member N are ignored. odu_txN keeps its cadence and carries replacement payload until the FIFO returns to RUN.
    * - reg_rst_n
      - 8 reg_clk cycles
@@ -568,6 +575,8 @@ Where requests meet
      - The counter holds that cycle's increment, 0 if there is none.
    * - Counter at its limit and a further increment
      - It stays at the limit.
+   * - FIFO_WATERMARK clear and a RUN cycle in the same cycle
+     - Both fields take that cycle's FIFO_FILL. A clear outside RUN gives 0x0000_007F.
    * - Register request during a core reset
      - Not acknowledged during the reset. It is served once the core logic leaves reset, so a write lands on top of the reset values and a read returns the value after reset.
    * - Core reset while a request is in progress

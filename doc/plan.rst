@@ -861,3 +861,72 @@ Signoff's mutant check leaves four survivors in its draw over all modules and on
 - The REQUEST case of ``reg_port`` matched in every phase for reg_ack. reg_ack then also rises in IDLE whenever the synchronized acknowledge is high, and in IDLE it is always low. A transfer leaves DONE only after the acknowledge has fallen, and the core side drops it within a few core_clk cycles of the request falling, which a reset of reg_port at its minimum of 8 reg_clk cycles outlasts. Only a reg_rst_n pulse of one or two reg_clk cycles could end with the acknowledge still high.
 - The seek mismatch no longer clearing check_pending (``skew_buffer``, member 3). In SEEK the marker row is compared when the reader reaches it and in every cycle while the member is held. Its fixed fields are the ones that ``am_detect`` matched before it tagged the word, so the row matches unless it has been overwritten. A held marker row is overwritten only by a write 256 rows on, which raises the overflow. ``deskew_control`` then sets the member IDLE in the cycle that compares the overwritten row, and the flush clears check_pending anyway.
 - In the control draw, ``reg_port`` taking reg_we, reg_addr and reg_wdata in every phase instead of in IDLE only. The core side captures them once, a few core_clk cycles after the request crosses, and the requester must hold them until reg_ack is high, so a requester that keeps the handshake cannot see the difference.
+
+Fill watermark ECO
+------------------
+
+Release 1.1 adds one read-only register to each member's block, FIFO_WATERMARK at B+0x11, so that the source loop's fill excursion can be read in a system. Its fields are the lowest (6:0) and highest (22:16) FIFO_FILL seen since the last clear, and it resets to 0x0000_007F. In every core cycle in which the member's FIFO read side is in RUN, both fields follow that cycle's FIFO_FILL. Outside RUN they hold. Any write clears the register, as for BIP_ERRORS, and a write in a RUN cycle counts that cycle's fill, so both fields then hold it. The change is made on the signed-off 1.0.1 database, as an ECO, and nothing else in the block changes.
+
+RTL and configuration
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0.1 RTL, testbench and scripts stay as they are, so ``make`` still rebuilds the 1.0.1 database and its configuration still passes. The RTL, model and testbench changes are a patch in eco/, which make applies to a copy under build/. The copy is synthesized by the same flow settings, and that netlist is what signoff's equivalence check compares the ECO database with. The ECO has its own signoff configuration, which includes the same locked limits and has a [frozen] table against the 1.0.1 routed database.
+
+In ``reg_file`` each member gains two 7-bit registers on the free core_clk, their next-state logic and one case of the member read mux. The clear is decoded as the other member writes are (write access, member region, member select, offset 0x11).
+
+Logic in the database
+~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the ECO's logic is written once more in terms of the registers that the database already has, synthesized alone with the flow's cells and dont-use list, and instanced into the database by script. Register names match between the database and the new netlist, and the equivalence check proves the result against the synthesized RTL copy.
+
+- Watermark, for each member: the two registers (14 SDFH), two 7-bit compares against the base value (127 or 0 after a clear, else the register) and a select. The inputs are the FIFO's fill and state registers (their QN), the core reset and the clear.
+- Clear: access_we, access_addr[15:5] for the member and access_addr[4:0] = 0x11, ANDed with access. The read stage's clock gate is enabled by access or reset, a NAND2 of not access and not reset, and its input that is off the reset tree is the patch's not access.
+- Reset: the core reset tree reaches the register file about 830 ps after the clock edge at SS in the 1.0.1 database, so the reset enters each watermark register only at the last gate of its next state. The patch keeps the next-state and clear wires (Yosys keep), so that ABC cannot move the reset deeper. A first mapping that took the gate's enable (access or reset) for the clear put the reset eight gates deep and missed setup by 855 ps.
+- Read: the 1.0.1 mux gives 0 at offset 0x11 (its default), so the new next state of member_stage bits 6:0 and 22:16 of each member is the old one ORed with the field bit, ANDed with the decode of offset 0x11 and not reset. This is one AO21 for each of the 56 bits in front of the register's D pin, and one decode for all members. The old mux stays in place.
+
+The sizes below were estimated from a synthesis of one member's watermark alone (ABC, SS RVT cells). The patch as the functional stage maps it for the 1.0.1 database has 550 cells, 56 of them flops, and that count P sets the [frozen] bounds below.
+
+.. list-table:: Patch size estimate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Cells
+   * - Watermark, per member (14 flops)
+     - About 100
+   * - Clear decode, per member
+     - About 4
+   * - Read, 56 AO21 and the shared decode
+     - About 60
+   * - Patch, four members
+     - About 480
+
+The patch is then repaired in the functional stage for slew, capacitance and setup, with its wires estimated from placement. Only the patch's 112 endpoints (the new flops and the 56 member_stage registers) are timed there, since the estimate would show misses on routed paths that meet, and the timing ECO judges every path on the routed database afterwards. On the 1.0.1 database the repair took the patch's estimated worst setup from -452.1 to +21.3 ps with 52 buffers and 86 resized cells.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fill is taken out first. Each new cell then starts at the mean location of the cells it connects (the driver of a tapped net, and every other cell on a new net), refined over six passes, and is legalized by detailed placement with every cell of the start database locked, so that only new cells move. The member_stage registers lie in the court between the skew-buffer columns, where the cells take 58% of the area free of macros, and the north channel above them is at 35%. Each member's fill and state registers lie in its band, up to 50 um apart for members 1 to 3 and about 150 um south of the read stage for member 3. A mean location can fall on a macro, and the legalizer then moves the cell to the nearest free site.
+
+Each new flop is clocked from the nearest leaf net of the ungated register tree of core_clk (the leaf of up to 30 registers). A leaf counts as ungated when no clock gate lies between it and the port. At most four new flops go onto one leaf, so that no leaf's arrival moves by more than a few ps. Each new flop is an SDFH and is stitched into the core_clk chain of its nearest core_clk flop, directly ahead of it: the new flop's SI takes the net on that flop's SI pin, after any hold cells already on the link, and that flop's SI takes the new flop's QN. The first flop of a chain is never chosen, so each chain keeps its first flop. SE takes the scan enable net of that flop. No chain changes domain, and the chain listing that the scan shift check reads is rewritten with the new lengths.
+
+The nets of the new and changed pins lose their wires and are routed by incremental global and detailed route. The release flow's timing ECO (six views, hold margin 5 ps, port delay cells) then runs on the result, and the final stage writes fill, GDS and the hand-off views.
+
+Hazards
+~~~~~~~
+
+- Setup on the read: the member_stage D path gains one AO21 level. Setup on the watermark: the fill registers lie in the member's band, so either the compare or the 14 watermark outputs run the long wire. The timing ECO's setup repair only resizes cells, so long wires rest on the design repair (slew and capacitance) and on the slack of the views.
+- Hold on the new flops: each shift path starts at its chain neighbour on the same or a nearby leaf, so it needs delay, which the timing ECO's hold repair gives.
+- A clear that meets an update gives both fields that cycle's fill. A clear outside RUN gives 127 and 0. A member reset holds the FIFO read side in FLUSH, so the fields hold, and only a core reset restores 0x0000_007F.
+
+[frozen] bounds
+~~~~~~~~~~~~~~~
+
+The ECO configuration keeps ports, pins, pin order, outline, placement and the clock tree of the 1.0.1 routed database. Signoff compares placement only for cells of the start database and the clock tree by its sinks and buffers, and an exception that matches no change fails. The only exceptions are therefore the new flops, which are new sinks of the register tree. The patch's gates, the timing ECO's hold cells and the member_stage registers (whose D pins change but not their place or clock) are seen by no kept item. The timing ECO legalizes only new and resized cells, so a resized start cell could move, and no name for it can be given in advance: the goal on moved cells is 0, and a run that moves one fails it.
+
+The goals bound the change by the patch's synthesized size P, which the functional stage prints (550 cells on the 1.0.1 database):
+
+- Cells added at most 2 P (1,100): the patch, its repair buffers, and hold cells for about 112 new shift links and the new read and watermark paths. In R21 the timing ECO added 67 cells on its own.
+- Cells removed at most 0.1 P (55): nothing in the change removes a cell, and fill is physical and not counted.
+- Cells moved: 0. A repair that makes a start cell wider keeps it only where it still fits in its place, and otherwise gives it its old master back (flow/keep_places.tcl, in both ECO stages).
+- Nets rerouted at most 4 P (2,200): about three nets for each new cell and the tapped nets that gain pins. In R21 the timing ECO changed about 2.1 nets for each cell it added, and no clock net.

@@ -7,6 +7,7 @@ read_db $build/route.odb
 set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/reports.tcl
+source flow/keep_places.tcl
 
 # The platform's list and the cells without a scan twin, which each session must set again
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -246,21 +247,13 @@ puts "ECO: $port_cells delay cells at [dict size $short_ports] input ports"
 
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# Only new and resized cells move in legalisation.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+# Start cells keep their places (flow/keep_places.tcl).
+set start_masters {}
+foreach name [array names before] {
+  dict set start_masters $name [lindex $before($name) 1]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+lassign [keep_start_places $start_masters] widened restored
+puts "ECO: $widened start cells made wider, $restored of them given their old master back"
 report_hold_classes ECO
 
 # Nets whose pins were added, moved or changed lose their wires and are routed again.

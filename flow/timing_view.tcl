@@ -1,26 +1,7 @@
-# One timing view of a routed database: one mode, one corner loaded, its parasitics read before the
-# mode's SDC, so that the port budgets' reference registers are chosen on the extracted clock tree
-# at that corner alone, as sign-off times each mode and corner in a session of its own.
-#
-#   VIEW_ODB       the database
-#   VIEW_SPEF      the parasitics of that database
-#   VIEW_CORNER    slow, typ or fast (SS, TT, FF)
-#   VIEW_MODE      func or shift
-#   VIEW_LIBERTY   the folder of the sequential libraries' run-time copies
-#   VIEW_REPORT    the file that the view writes (tab-separated rows, read by flow/eco.tcl and the record)
-#   VIEW_ORDER     spef_first (default) or sdc_first, the order that the ECO used up to R19, kept to show the difference
-#   VIEW_THREADS   threads (default 4)
-#
-# Rows:  worst  MODE CORNER setup_ps hold_ps slew_misses
-#        ref    MODE CORNER clock reference_pin early_ps late_ps mean_ps
-#        hold   MODE CORNER slack_ps endpoint startpoint            (the 20 worst hold endpoints)
-#        port   MODE CORNER slack_ps port endpoint clock early_ps late_ps branch_ps exposure_ps
-#               (every timed input port's worst hold slack; within 50 ps of a miss, its first
-#               register, the early and late arrival at that register's clock pin, and each less the
-#               reference register's early arrival)
 set_thread_count [expr {[info exists ::env(VIEW_THREADS)] ? $::env(VIEW_THREADS) : 4}]
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
+# sdc_first is the order that the ECO used up to R19, kept to show the difference.
 set order [expr {[info exists ::env(VIEW_ORDER)] ? $::env(VIEW_ORDER) : "spef_first"}]
 if {$order ni {spef_first sdc_first}} {
   error "VIEW_ORDER must be spef_first or sdc_first, not $order"
@@ -28,6 +9,7 @@ if {$order ni {spef_first sdc_first}} {
 if {$mode ni {func shift}} {
   error "VIEW_MODE must be func or shift, not $mode"
 }
+# One corner alone, as signoff times each mode and corner in a session of its own
 set library_corners [list $corner [dict get {slow SS typ TT fast FF} $corner]]
 # The clock gates keep their rising arc in shift mode with the run-time copies of the sequential
 # libraries (flow/libraries.tcl), which both modes read, in the folder VIEW_LIBERTY.
@@ -48,6 +30,7 @@ if {$order eq "sdc_first"} {
   read_mode
 }
 
+# Tab-separated rows for flow/eco.tcl and the run records: worst, ref, hold and port
 set out [open $::env(VIEW_REPORT) w]
 proc row {args} {
   global out
@@ -80,7 +63,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_p
 }
 
 # Each input port's worst hold slack is its pin's; a port within 50 ps of a miss is traced to its
-# first register.
+# first register, with the early and late arrival at that register's clock pin.
 foreach port [all_inputs -no_clocks] {
   if {[get_name $port] in {scan_en test_mode}} continue
   set slack [get_property [sta::find_pin [get_name $port]] slack_min]

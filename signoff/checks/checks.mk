@@ -15,6 +15,7 @@ CHECKS_SCAN_CHAINS ?= build/flow/cts_scan_chains.txt
 CHECKS_TABLE ?= doc/offsets.rst
 CHECKS_PINS ?= doc/pins.rst
 CHECKS_HANDOFF ?= build/handoff
+CHECKS_DESIGN ?= design.json
 
 .PHONY: check-clocks check-offsets offset-table check-cells check-scan check-four-state check-pins pin-table \
   check-handoff own-checks
@@ -51,7 +52,7 @@ check-scan:
 	  python3 signoff/checks/scan_shift.py
 
 check-four-state:
-	CHECK_WORK=$(CHECKS_WORK) signoff/checks/four_state.sh
+	CHECK_WORK=$(CHECKS_WORK) CHECK_DESIGN=$(CHECKS_DESIGN) signoff/checks/four_state.sh
 
 # Every check runs, so that one miss does not hide the others.
 own-checks:

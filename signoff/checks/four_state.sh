@@ -12,9 +12,10 @@ fail() {
 # SOURCES
 
 # The design's own file list, with plain models of the memories and the clock gate.
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || fail "design.json cannot be read"
-[ ${#sources[@]} -gt 0 ] || fail "design.json lists no files"
+design=${CHECK_DESIGN:-design.json}
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "$design cannot be read"
+[ ${#sources[@]} -gt 0 ] || fail "$design lists no files"
 sources+=(rtl/models/fakeregfile_64x64.v signoff/checks/fakeram7_256x256.v signoff/checks/icg_cell.v
   signoff/checks/four_state_tb.v)
 
