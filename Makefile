@@ -43,7 +43,7 @@ $(FLOW_BUILD)/route.inputs: flow/route.tcl flow/reports.tcl flow/clock_slew.tcl 
 # ECO_REPAIR=0 skips the ECO's repairs; the setting counts as an input of the stage.
 ECO_REPAIR ?= 1
 export ECO_REPAIR
-$(FLOW_BUILD)/eco.inputs: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/timing_view.tcl flow/reports.tcl flow/libraries.tcl \
+$(FLOW_BUILD)/eco.inputs: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/timing_view.tcl flow/reports.tcl flow/libraries.tcl flow/keep_places.tcl \
   constraints/fiddlehead_bmp.func.sdc constraints/fiddlehead_bmp.shift.sdc FORCE
 	@mkdir -p $(dir $@)
 	@(echo "ECO_REPAIR=$(ECO_REPAIR)"; cat $(filter-out FORCE,$^)) | sha1sum > $@.new
@@ -231,7 +231,8 @@ $(ECO_BUILD)/synth.v: $(ECO_SOURCE)/design.json flow/config.mk constraints/fiddl
 	  VERILOG_FILES="$(abspath $(ECO_VERILOG))" DONT_USE_CELLS="$(SCAN_DONT_USE_CELLS)" NUM_CORES=8 synth
 	cp $(ECO_BUILD)/synth/results/asap7/fiddlehead_bmp/base/1_2_yosys.v $@
 
-$(ECO_BUILD)/patch.inputs: eco/watermark.tcl eco/watermark_logic.v eco/watermark_logic.tcl flow/libraries.tcl FORCE
+$(ECO_BUILD)/patch.inputs: eco/watermark.tcl eco/watermark_logic.v eco/watermark_logic.tcl flow/libraries.tcl flow/keep_places.tcl \
+  flow/eco_route.tcl flow/reports.tcl constraints/fiddlehead_bmp.func.sdc FORCE
 	$(digest)
 
 $(ECO_BUILD)/route.odb: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/synth.v $(ECO_BUILD)/patch.inputs

@@ -272,6 +272,14 @@ dict for {bit net} $bit_net {
 foreach inst $new_cells {
   set place([$inst getName]) $centre
 }
+# The read cells stay beside the member_stage register that they feed, since the old next state
+# arrives late in the cycle.
+set anchored {}
+foreach flop $stage_flops {
+  set driver [[[pin_net $flop D] getFirstOutput] getInst]
+  dict set anchored [$driver getName] 1
+  set place([$driver getName]) [location $flop]
+}
 proc position {inst} {
   global place
   if {[info exists place([$inst getName])]} {
@@ -281,6 +289,7 @@ proc position {inst} {
 }
 for {set pass 0} {$pass < 6} {incr pass} {
   foreach inst $new_cells {
+    if {[dict exists $anchored [$inst getName]]} continue
     set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -462,7 +471,9 @@ puts "Watermark: chain lengths [join $lengths { }]"
 # REPAIR
 # The patch's decode nets reach all four members and its watermark outputs run from each member's
 # band to the read stage, so the patch is repaired here for slew, capacitance and setup, with the
-# wires estimated from placement. Start cells keep their places (flow/keep_places.tcl).
+# wires estimated from placement. The setup margin is 50 ps, since on R21's database the patch's
+# worst path read +21.3 ps so estimated and -27.8 ps routed. Start cells keep their places
+# (flow/keep_places.tcl).
 set ::clock_tree_built 1
 source constraints/fiddlehead_bmp.func.sdc
 
@@ -490,7 +501,7 @@ puts "Watermark: $timed patch endpoints timed, [llength $other_endpoints] others
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 repair_design -verbose
-repair_timing -setup -setup_margin 20 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 50 -skip_buffer_removal -verbose
 lassign [keep_start_places $start_cells] widened restored
 puts "Watermark: $widened start cells made wider by the repair, $restored of them given their old master back"
 set new_cells [lmap inst [$block getInsts] {expr {[dict exists $start_cells [$inst getName]] ? [continue] : $inst}}]
