@@ -52,7 +52,12 @@ The setup uncertainty is 3% of each period (28 ps core, 37 ps member, 120 ps reg
 
 The earliest core_clk sinks are the skew-buffer SRAMs with their scheduled offsets. At SS with the 5% derate and the port driver of the constraints, the latest core_clk register is at 304.1 ps in R17. Each clock pin whose loads lie more than 40 um away drives a BUFx16f beside it, so the member clocks and reg_clk arrive about 20 ps later than in R13's views.
 
-In functional mode test_mode and scan_en must be 0. The sixteen scan chains run from scan_in[N] to scan_out[N] on the south edge, shifting at up to 100 MHz with test_mode and scan_en at 1. At four members chains 0 to 3 run on the member clocks (172 flops each), chain 4 on reg_clk (91 flops) and chains 5 to 15 on core_clk (1,564 flops each), 17,983 flops in all in R17. Every scan stage inverts (SDFH has only QN). The placement stage writes the stitched order of each chain to scan_chains.txt beside the database, and the clock tree stage, which orders each chain by clock leaf, writes the final order to cts_scan_chains.txt.
+In functional mode test_mode and scan_en must be 0. The sixteen scan chains run from scan_in[N] to scan_out[N] on the south edge, shifting at up to 100 MHz with test_mode and scan_en at 1. At four members chains 0 to 3 run on the member clocks (172 flops each), chain 4 on reg_clk (91 flops) and chains 5 to 15 on core_clk (1,564 flops each), 17,983 flops in all in R17. Every scan stage inverts (SDFH has only QN). The placement stage writes the stitched order of each chain to scan_chains.txt beside the database, and the clock tree stage, which orders each chain by clock leaf, writes the final order to cts_scan_chains.txt. The release 1.1 ECO adds the 56 watermark flops to the core_clk chains nearest them, so three of those chains grow (to 1,591, 1,577 and 1,580 flops in the development run R23), and writes its own cts_scan_chains.txt beside the ECO database.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register to each member's block, FIFO_WATERMARK at B+0x11, which holds the lowest and highest FIFO_FILL seen in RUN since the last clear (the interface document). Nothing else changes at the ports or in the other registers, and the timing targets are those of 1.0.1. The change is made as an ECO on the 1.0.1 routed database, so the outline, the pins and the clock tree keep their 1.0.1 places and the 1.0.1 views of pins and die stay valid. The hand-off views of 1.1 (GDS, LEF, Liberty, netlist, SPEF, SDC) come from the ECO database, in build/watermark/handoff (``make eco-handoff``).
 
 Reset sequencing
 ----------------

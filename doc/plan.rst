@@ -901,7 +901,7 @@ The sizes below were estimated from a synthesis of one member's watermark alone 
    * - Patch, four members
      - About 480
 
-The patch is then repaired in the functional stage for slew, capacitance and setup, with its wires estimated from placement. Only the patch's 112 endpoints (the new flops and the 56 member_stage registers) are timed there, since the estimate would show misses on routed paths that meet, and the timing ECO judges every path on the routed database afterwards. On the 1.0.1 database the repair took the patch's estimated worst setup from -452.1 to +21.3 ps with 52 buffers and 86 resized cells.
+The patch is then repaired in the functional stage for slew, capacitance and setup, with its wires estimated from placement. Only the patch's 112 endpoints (the new flops and the 56 member_stage registers) are timed there, since the estimate would show misses on routed paths that meet, and the timing ECO judges every path on the routed database afterwards. The read cells stay at the member_stage registers that they feed, since the old next state arrives late, and the margin is 50 ps. On R21's database a first attempt with the read cells at the mean of their pins and a margin of 20 ps came out at +21.3 ps so estimated and -1.6 ps at SS in signoff (runs, R23). With both changes the repair took the patch's estimated worst setup from -473.3 to +48.7 ps with 63 buffers and 36 resized cells.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -196,3 +196,12 @@ for hold, in ps; area is the design area with macros.
      - 0 (signoff drc)
      - 14,503 of cells, 288.9 of hold cells; IR drop 2.71%
      - r21_make_signoff_run_of_record.rst
+   * - R22
+     - make signoff from a clean checkout of 5ef41e2, synthesis to verdict without a stop (1.0.1 with every own check)
+     - +15.1 (signoff, SS)
+     - 0.0
+     - +5.0 (signoff, FF)
+     - 0
+     - 0 (signoff drc)
+     - as R21; every own check passed
+     - r22_make_signoff_run_of_record.rst

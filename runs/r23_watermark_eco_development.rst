@@ -1,0 +1,79 @@
+R23 fill watermark ECO: development runs on R21's routed database
+=================================================================
+
+The release 1.1 ECO (the plan, Fill watermark ECO) was developed on R21's routed database, which
+equals R22's in every figure. Each attempt ran the functional stage (eco/watermark.tcl) into a
+build folder of its own, then the release flow's timing ECO (flow/eco.tcl) and final stage on that
+folder. None of these is a run of record: the stages were started by hand, not by make, and the
+patched RTL's synthesis was made by ``make eco-synth`` in the development checkout.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - patch's worst setup, estimated
+     - views after the timing ECO
+     - outcome
+   * - 1
+     - clear from the read gate's enable (access or reset), no repair in the functional stage
+     - -890.8 ps at SS in the timing ECO's first view, 170 slew misses
+     - not reached
+     - stopped: the reset tree reaches the register file at about 830 ps at SS, and the mapping put it eight gates deep in the clear; a 56-load decode net drove the read cells unbuffered
+   * - 2
+     - design repair in the functional stage
+     - -855.3 ps
+     - not reached
+     - stopped: the same reset path
+   * - 3
+     - not-access from the enable's NAND2, reset at the last gate (kept wires), only the patch's 112 endpoints repaired, margin 20 ps
+     - -452.1 before, +21.3 ps after the repair
+     - setup -1.6 ps (func SS), hold +5.0 ps (FF); the first timing ECO was killed by the kernel for memory beside R22 and gave the database up, the second completed
+     - signoff ran in full (below); slack fails by 1.6 ps
+   * - 4
+     - read cells anchored at their member_stage registers, margin 50 ps
+     - -473.3 before, +48.7 ps after the repair
+     - see below
+     - the first functional stage was killed by the kernel for memory; the second completed
+
+Attempt 3 in signoff
+--------------------
+
+``signoff run signoff/fiddlehead_bmp_watermark.toml`` on attempt 3's final database:
+
+.. code-block:: text
+
+   PASS  structure, design, bench 20 of 20, equiv 6 of 6, coverage, frozen 7 of 7, placement, lvs,
+         crossings, drc, rtl, macros, ir, gatesim 24 of 24, constrained, clocks 40 of 40,
+         exceptions, sdc, routing, goals 7 of 7, faults 5 of 5, mutants, power, electrical, corners
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.001571 ns (at least 0), registers.access_addr[1]$_SDFF_PP0_/QN to
+           registers.member_stage[37]$_SDFF_PP0_/D; 1 of 37853 endpoints miss, by 0.001571 ns in all
+   ERROR record       runs/signoff.csv has no row for fiddlehead_bmp-watermark
+   SIGNOFF FAIL fiddlehead_bmp-watermark (not signed off): 29 passed; failed: slack, record
+
+   frozen figures: cells_added 611, cells_removed 0, cells_moved 0, cells_resized 32, nets_rerouted 954
+   hold +5.0 ps at FF; 92,091 placed cells, utilization 55.71%; IR drop 2.71%; power 166.63 mW
+   coverage 98.2% of lines, 97.5% of branches; mutants 26 of 30 and 18 of 20
+
+The miss is the 1.0.1 member read mux path (access_addr through the decode buffers, OA22, two AND4
+and AOI21) with the new AO21 after it. The functional stage had placed that AO21 at the mean of its
+pins, between the member_stage register and the watermark register, so both its input and its
+output wire were long (8.6 and 8.1 fF). Attempt 4 places each read cell at its register and repairs
+with a margin of 50 ps, since attempt 3's estimate from placement (+21.3 ps) was 49 ps better than
+its routed view before the timing ECO (-27.8 ps).
+
+The record check needs a row of the ECO configuration in runs/signoff.csv, which only a run with
+``--record`` writes. The run of record does.
+
+Memory
+------
+
+The functional stage's detailed route and the timing ECO each take about 20 GB, and R22 ran beside
+them on the same 47 GB. The kernel killed the ECO's processes twice (they ran with a raised OOM
+score so that R22 would not be hit). The timing ECO then gave the database up and passed the routed
+database on unchanged, as it does for any stopped route. ``make -j2 signoff`` runs at most the
+ECO's stages beside the 1.0.1 sign-off (about 12 GB), which fits.

@@ -28,14 +28,35 @@ on (runs/r21). The release commit changes no input of any stage, which runs/r21 
 stage input digests.
 
 **signoff's verdict in R21 is SIGNOFF PASS**: 28 groups passed, the lock among them, and
-signoff/pending is empty. The design is signed off by signoff in R21. The project's own checks
-in the same run passed except the comparison of the generated offset table, which read R19's
-table still committed at the run's commit; at the release commit, with R21's table,
-`make check-offsets` and `make check-pins` on R21's database pass (every entry within 20 ps of
-its plan passed in the run itself). One run with every own check passing would take a repeat of
-R21 at the release commit, which has not been run.
+signoff/pending is empty. The design is signed off by signoff in R21. In R21 the project's own
+checks passed except the comparison of the generated offset table, which read R19's table still
+committed at that run's commit.
 `signoff run signoff/fiddlehead_bmp.toml --release` at the release commit b88846b on R21's build
 gives SIGNOFF PASS, 29 groups passed, the lock and the record check among them (runs/r21).
+
+**R22 repeats R21 with every own check passing**: `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of 5ef41e2 (the release and its record, no stage input changed), empty build folder and HOME,
+locked limits beside it, without a stop. signoff gives SIGNOFF PASS with 28 groups, and every own
+check passes in the same run, the offset and pin table comparisons among them. Its figures equal
+R21's (runs/r22).
+
+**Release 1.1 is not declared yet.** It adds FIFO_WATERMARK (B+0x11) to each member's registers as
+an ECO on the 1.0.1 routed database: the RTL, model and bench changes are eco/watermark.patch,
+applied to a copy under build/watermark; eco/watermark.tcl instances the change into the routed
+database; the release flow's timing ECO, final stage and hand-off views then run on it; and
+signoff/fiddlehead_bmp_watermark.toml judges it with the same locked limits, a [frozen] table and
+its own goals (the plan, Fill watermark ECO). The state at the time of writing:
+
+- The ECO configuration's lock, design, bench, mutants, coverage (98.2% of lines, 97.5% of
+  branches) and faults (5 of 5 watermark mutants caught) pass on the patched RTL.
+- On R21's database, a development run (R23) of the ECO with a setup margin of 20 ps in its
+  functional stage passed every signoff group of the ECO configuration that had run when this was
+  written but slack, which missed setup by 1.6 ps at SS on the new read path
+  (access_addr to member_stage through the new AO21). The functional stage now places the read
+  cells beside their registers and repairs with a margin of 50 ps; its figures are in runs/r23.
+- Not run yet: the run of record (one `make signoff SIGNOFF_FLAGS=--record` from synthesis through
+  both databases), the ECO database's committed offset and pin tables, and `signoff run --release`
+  on both configurations.
 
 - Closed in R21: **hold at the inputs**. Release 1.0 missed hold at scan_in[7] by 5.9 ps at FF.
   The flow's ECO had read the SDC before any parasitics and timed two corners of one mode, so it
@@ -90,8 +111,9 @@ Figures below are from R21 unless the run column says otherwise; runs are record
 
 The test command is `make ci`. It runs the model's tests, the source loop's latency bench
 (`make latency`), `signoff run --only lock,design,bench,mutants,coverage`, the flow through
-placement (`make place`), the floorplan and scan check (`make check-floorplan`) and `signoff run
---early` on the placed database.
+placement (`make place`), the floorplan and scan check (`make check-floorplan`), `signoff run
+--early` on the placed database, and for the release 1.1 ECO the patched model's tests and
+`signoff run signoff/fiddlehead_bmp_watermark.toml --only lock,design,bench` (`make eco-ci`).
 
 | target | what it does |
 |---|---|
@@ -102,7 +124,11 @@ placement (`make place`), the floorplan and scan check (`make check-floorplan`) 
 | `make function` | signoff's function checks on the RTL |
 | `make cts route eco final` | clock trees and scheduled offsets, global and detailed route, the ECO on the routed database (judged in signoff's six timing views, flow/timing_view.tcl), GDS |
 | `make handoff` | hand-off views in build/handoff: GDS, LEF, Liberty at SS and FF for func and shift (each from a session of its own), netlist, SPEF of each corner, SDC of both modes, the pin table |
-| `make signoff` | everything above from synthesis, then `signoff run` on the whole configuration and the project's own checks, with both verdicts |
+| `make signoff` | everything above from synthesis and the release 1.1 ECO below, then `signoff run` and the project's own checks on the 1.0.1 database and on the ECO database, with all four verdicts (`make -j2` runs the ECO's stages beside the 1.0.1 sign-off) |
+| `make eco-source eco-synth` | the patched copy of the sources in build/watermark/source, and its synthesis for the ECO's equivalence check |
+| `make eco-patch eco-final eco-handoff` | the ECO's functional stage on the 1.0.1 routed database (eco/watermark.tcl), then the timing ECO, final stage and hand-off views in build/watermark |
+| `make eco-function` | signoff's function checks on the patched RTL |
+| `make eco-checks eco-tables` | the own checks on the ECO database, and its generated offset and pin tables (doc/offsets_watermark.rst, doc/pins_watermark.rst) |
 | `make own-checks` | the project's checks of what signoff does not measure: clock skew and insertion per domain and corner, the slew at every clock-tree pin against the SDC's clock-path limit at SS, TT and FF, the offset table and each offset within 20 ps of its plan, the pin table, the hand-off views' consistency, SLVT share, hold-buffer area, barred cell masters, utilization and aspect, scan shift through every chain, four-state outputs after reset |
 | `make offset-table` | rewrites the generated offset table in doc/offsets.rst from the routed database |
 | `make pin-table` | rewrites the generated pin table in doc/pins.rst from the routed database |
@@ -123,6 +149,7 @@ with pytest and the klayout module (`$PYTHON_EXE`), ImageMagick for the pictures
 | model/, tests/ | the Python reference model and its tests |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS synthesis settings and the project's OpenROAD stages |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations (1.0.1 and the release 1.1 ECO), the locked limits and the pending list |
+| eco/ | the release 1.1 ECO: the RTL, model and bench patch, the functional stage and the patch's logic on the 1.0.1 registers |
 | doc/ | the plan (specification), the interface, the design review, integration notes |
 | runs/ | the run table and records |
