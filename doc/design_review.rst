@@ -137,19 +137,19 @@ Review of the fill watermark ECO
      - The [frozen] exceptions named the member_stage registers and the timing ECO's cells. Signoff compares placement only for start cells and the clock tree by its sinks and buffers, so neither changes a kept item, and an exception that matches no change fails. A resized start cell that the timing ECO moves in legalization fails placement, and its name cannot be listed in advance, so the goal of at most P moved cells could not hold beside the kept placement.
      - Serious
      - The only exception is the new flops, under the one name pattern that the functional stage gives them. The goal on moved cells is 0.
-     - The frozen and goals checks of the ECO configuration on the ECO database.
+     - The frozen and goals checks of the ECO configuration. In the development run R23 (attempt 3) frozen passed 7 of 7 items with 56 excepted clock-tree changes, and goals 7 of 7 with 611 cells added and none removed or moved.
    * - ECO-2
      - A new flop stitched after its neighbour with SI on the neighbour's QN strands any hold cell already on that link. 707 of the 17,983 SI pins of the 1.0.1 database are fed through a cell, for example lane 3's odu_tx_data[43] to fill[0] through hold17968, so about two dead cells were expected over 56 insertions.
      - Moderate
      - The new flop goes in at the following flop's SI pin, after the hold cells on the link, and that flop's SI takes the new flop's QN.
-     - The structure check (no unloaded cell) and the scan shift check with the ECO's chain listing.
+     - The structure check (no unloaded cell), which passed in R23, and the scan shift check with the ECO's chain listing.
    * - ECO-3
      - The plan put the member_stage registers in the north channel at 11% density. They lie in the court at 58%, the north channel is at 35%, and the fill and state registers of members 1 to 3 lie up to 50 um apart, so a mean location can fall on a skew-buffer macro.
      - Minor
      - The plan quotes the measured densities and distances. The legalizer moves cells off the macros, and the long wires rest on the design repair and the views' slack.
-     - The functional stage's largest legalization move and the setup of the six views on the ECO database.
+     - The functional stage's largest legalization move (19.3 um in R23, attempt 4) and the setup of the six views on the ECO database (+14.7 ps at SS there).
    * - ECO-4
      - The interface document had no B+0x11 row, no outcome for a clear that meets a RUN-cycle update, and nothing on the watermark under a member reset.
      - Minor
      - The register's row, a row under Where requests meet, and the member reset's effect in the interface document.
-     - test=watermark, which checks a clear in a RUN cycle, a clear outside RUN and a member reset.
+     - test=watermark, which checks clears in RUN, a clear outside RUN (0x0000_007F) and a member reset (the fields hold), and the watermark checks of test=registers. That a clear keeps its own cycle's fill is not seen at the ports, and rests on the model's test and the RTL (the plan, Fill watermark ECO).

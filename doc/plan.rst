@@ -919,6 +919,13 @@ Hazards
 - Hold on the new flops: each shift path starts at its chain neighbour on the same or a nearby leaf, so it needs delay, which the timing ECO's hold repair gives.
 - A clear that meets an update gives both fields that cycle's fill. A clear outside RUN gives 127 and 0. A member reset holds the FIFO read side in FLUSH, so the fields hold, and only a core reset restores 0x0000_007F.
 
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model gains the register, with tests of its reset, clear and update rule. The bench's new run test=watermark reads FIFO_FILL, STATUS and FIFO_WATERMARK through the register port in mid-traffic: a member reset, a stop of every member clock (underrun, FILL, then RUN again), a member clock stepped to +10,000 ppm with the gains at 0 (overflow), clears in RUN and in FILL, a member reset, a core reset and a register-port reset each alone, and an access in the first cycle after each reset. Every watermark read must cover the fill reads in RUN since the last clear and never move back without a clear. That run is an extra bench, which signoff's bench check does not run, so test=registers, one of the design's twelve runs, checks the register exactly with members held in reset, and the five faults of the ECO configuration (a one-bit change each in the new logic) are caught there.
+
+One rule is not seen at the ports: a clear keeps the fill of its own cycle. A clear in RUN meets an update in every case, and the register differs from a clear that drops that cycle's fill only if RUN ends in the next cycle, which the bench cannot place from the ports, since the clear's core cycle follows the register port's crossing. A fault that drops the fill of the clear cycle passes the bench on four seeds. The rule rests on the model's test and on the RTL, where a clear only replaces the base of the compares.
+
 [frozen] bounds
 ~~~~~~~~~~~~~~~
 

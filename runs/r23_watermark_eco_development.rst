@@ -36,8 +36,8 @@ Attempts
    * - 4
      - read cells anchored at their member_stage registers, margin 50 ps
      - -473.3 before, +48.7 ps after the repair
-     - see below
-     - the first functional stage was killed by the kernel for memory; the second completed
+     - setup +14.7 ps (func SS), hold +5.0 ps (FF), no slew miss, in both modes
+     - the first functional stage was killed by the kernel for memory; the second completed (below)
 
 Attempt 3 in signoff
 --------------------
@@ -65,6 +65,34 @@ pins, between the member_stage register and the watermark register, so both its 
 output wire were long (8.6 and 8.1 fF). Attempt 4 places each read cell at its register and repairs
 with a margin of 50 ps, since attempt 3's estimate from placement (+21.3 ps) was 49 ps better than
 its routed view before the timing ECO (-27.8 ps).
+
+Attempt 4
+---------
+
+The functional stage mapped the patch to 550 cells (56 flops), legalized them at most 19.3 um from
+their mean locations, hung the 56 flops on 17 leaves of the ungated register tree at most 18.5 um
+from the leaf buffer, and stitched them ahead of their nearest core_clk flops, so chains 11, 12 and
+13 grew to 1,591, 1,577 and 1,580 flops. Its repair, timing only the patch's 112 endpoints, added 63
+buffers and resized 36 cells, none of them made wider; 807 nets were routed with no violation.
+
+The timing ECO's views before and after its repair:
+
+.. code-block:: text
+
+   before  func  slow setup    14.7  hold    -5.2      after  func  slow setup    14.7  hold    16.5
+           func  typ  setup   149.3  hold   -17.1             func  typ  setup   149.3  hold     9.4
+           func  fast setup   205.3  hold   -25.8             func  fast setup   205.3  hold     5.0
+           (shift mode the same, setup +4307 ps and more)
+
+   ECO: 0 start cells made wider, 0 of them given their old master back
+   ECO: 21 new cells, 0 moved or resized, 0 nets unrouted for rerouting
+   ECO: round 1 left 0 detailed route violations on 0 nets
+
+The hold misses before the repair were all at scan inputs, of the new flops and of the flops that
+now follow them (the worst -25.8 ps at FF, lane 2's watermark_lowest[2]/SI from registers.window[2]),
+since a new flop often hangs on another leaf than its chain neighbour. 21 hold cells closed them to
+the ECO's margin of 5 ps. Setup at SS is +14.7 ps against the 1.0.1 database's
++15.1 ps.
 
 The record check needs a row of the ECO configuration in runs/signoff.csv, which only a run with
 ``--record`` writes. The run of record does.
