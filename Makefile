@@ -240,7 +240,8 @@ $(ECO_BUILD)/route.odb: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/synth.v $(ECO_BUILD
 	  | tee $(ECO_BUILD)/watermark.log; test $${PIPESTATUS[0]} -eq 0
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
-	FLOW_BUILD=$(ECO_BUILD) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	FLOW_BUILD=$(ECO_BUILD) ECO_KEEP_PLACES=1 $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/eco.odb $(FLOW_BUILD)/final.inputs
 	FLOW_BUILD=$(ECO_BUILD) $(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0

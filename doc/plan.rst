@@ -935,5 +935,5 @@ The goals bound the change by the patch's synthesized size P, which the function
 
 - Cells added at most 2 P (1,100): the patch, its repair buffers, and hold cells for about 112 new shift links and the new read and watermark paths. In R21 the timing ECO added 67 cells on its own.
 - Cells removed at most 0.1 P (55): nothing in the change removes a cell, and fill is physical and not counted.
-- Cells moved: 0. A repair that makes a start cell wider keeps it only where it still fits in its place, and otherwise gives it its old master back (flow/keep_places.tcl, in both ECO stages).
+- Cells moved: 0. In the functional stage and in the timing ECO on the ECO database (ECO_KEEP_PLACES=1), a repair that makes a start cell wider keeps it only where it still fits in its place, and otherwise gives it its old master back (flow/keep_places.tcl). The 1.0.1 flow's timing ECO still lets resized cells move, so that make rebuilds the 1.0.1 database as it was signed off.
 - Nets rerouted at most 4 P (2,200): about three nets for each new cell and the tapped nets that gain pins. In R21 the timing ECO changed about 2.1 nets for each cell it added, and no clock net.

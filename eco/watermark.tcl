@@ -324,7 +324,7 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
-keep_start_places $start_cells
+keep_start_places $start_cells 1
 set moved 0
 foreach inst $new_cells {
   lassign $place([$inst getName]) x y
@@ -502,7 +502,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 repair_design -verbose
 repair_timing -setup -setup_margin 50 -skip_buffer_removal -verbose
-lassign [keep_start_places $start_cells] widened restored
+lassign [keep_start_places $start_cells 1] widened restored
 puts "Watermark: $widened start cells made wider by the repair, $restored of them given their old master back"
 set new_cells [lmap inst [$block getInsts] {expr {[dict exists $start_cells [$inst getName]] ? [continue] : $inst}}]
 puts "Watermark: [llength $new_cells] new cells after the repair"

@@ -247,13 +247,17 @@ puts "ECO: $port_cells delay cells at [dict size $short_ports] input ports"
 
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# Start cells keep their places (flow/keep_places.tcl).
+# Only new and resized cells move in legalisation, and with ECO_KEEP_PLACES=1 (the release 1.1 ECO,
+# whose [frozen] table keeps every start cell's place) only new cells (flow/keep_places.tcl).
 set start_masters {}
 foreach name [array names before] {
   dict set start_masters $name [lindex $before($name) 1]
 }
-lassign [keep_start_places $start_masters] widened restored
-puts "ECO: $widened start cells made wider, $restored of them given their old master back"
+set keep [expr {[info exists ::env(ECO_KEEP_PLACES)] && $::env(ECO_KEEP_PLACES) eq "1"}]
+lassign [keep_start_places $start_masters $keep] widened restored
+if {$keep} {
+  puts "ECO: $widened start cells made wider, $restored of them given their old master back"
+}
 report_hold_classes ECO
 
 # Nets whose pins were added, moved or changed lose their wires and are routed again.

@@ -1,7 +1,8 @@
-# Start cells keep their places in an ECO, so that only new cells move in legalisation. A start cell
-# that a repair made wider and that now overlaps another start cell or leaves the core takes its old
-# master back. masters holds the start cells' masters by instance name; returns {widened restored}.
-proc keep_start_places {masters} {
+# Legalisation after an ECO's repairs. masters holds the start cells' masters by instance name, and
+# returns {widened restored}. With keep 1 every start cell keeps its place, so that only new cells
+# move: a start cell that a repair made wider and that now overlaps another start cell or leaves the
+# core takes its old master back. With keep 0, as in the 1.0.1 flow, resized start cells move too.
+proc keep_start_places {masters keep} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set start_boxes {}
@@ -15,6 +16,9 @@ proc keep_start_places {masters} {
     if {[[$inst getMaster] getWidth] > [$old_master getWidth]} {
       lappend widened [list $inst $old_master]
     }
+  }
+  if {!$keep} {
+    set widened {}
   }
   set restored 0
   foreach pair $widened {
@@ -36,7 +40,9 @@ proc keep_start_places {masters} {
 
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [$inst getPlacementStatus] eq "PLACED"
+        && ($keep || [dict get $masters $name] eq [[$inst getMaster] getName])} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -48,15 +48,18 @@ signoff/fiddlehead_bmp_watermark.toml judges it with the same locked limits, a [
 its own goals (the plan, Fill watermark ECO). The state at the time of writing:
 
 - The ECO configuration's lock, design, bench, mutants, coverage (98.2% of lines, 97.5% of
-  branches) and faults (5 of 5 watermark mutants caught) pass on the patched RTL.
-- On R21's database, a development run (R23) of the ECO with a setup margin of 20 ps in its
-  functional stage passed every signoff group of the ECO configuration that had run when this was
-  written but slack, which missed setup by 1.6 ps at SS on the new read path
-  (access_addr to member_stage through the new AO21). The functional stage now places the read
-  cells beside their registers and repairs with a margin of 50 ps; its figures are in runs/r23.
-- Not run yet: the run of record (one `make signoff SIGNOFF_FLAGS=--record` from synthesis through
-  both databases), the ECO database's committed offset and pin tables, and `signoff run --release`
-  on both configurations.
+  branches) and faults (5 of 5 watermark mutants caught) pass on the patched RTL. One rule, that a
+  clear keeps the fill of its own cycle, cannot be seen at the ports and rests on the model's test
+  and the RTL (the plan, Fill watermark ECO).
+- Development runs of the ECO on R21's database (runs/r23, not runs of record). Attempt 3 passed
+  every signoff group of the ECO configuration but slack (-1.6 ps at SS on the new read path) and
+  record (no row yet). Attempt 4, with the read cells at their registers and a 50 ps margin in the
+  functional stage, gives setup +14.7 ps at SS and hold +5.0 ps at FF in the timing ECO's six views,
+  with 56 new flops, 634 cells added in all and no start cell moved. Its signoff and own checks
+  are in runs/r23. The ECO database's offset and pin tables committed in doc/ come from it.
+- Not run yet: the run of record (one `make -j2 signoff SIGNOFF_FLAGS=--record` from synthesis
+  through both databases, about 5 h 30 min) and `signoff run --release` on both configurations.
+  The ECO configuration's record check needs the rows that the run of record writes.
 
 - Closed in R21: **hold at the inputs**. Release 1.0 missed hold at scan_in[7] by 5.9 ps at FF.
   The flow's ECO had read the SDC before any parasitics and timed two corners of one mode, so it
@@ -113,7 +116,10 @@ The test command is `make ci`. It runs the model's tests, the source loop's late
 (`make latency`), `signoff run --only lock,design,bench,mutants,coverage`, the flow through
 placement (`make place`), the floorplan and scan check (`make check-floorplan`), `signoff run
 --early` on the placed database, and for the release 1.1 ECO the patched model's tests and
-`signoff run signoff/fiddlehead_bmp_watermark.toml --only lock,design,bench` (`make eco-ci`).
+`signoff run signoff/fiddlehead_bmp_watermark.toml --only lock,design,bench` (`make eco-ci`). At
+commit 58fabe4, on a clean clone with an empty HOME, `.ci/run` took 21.8 minutes while two flow
+runs loaded the machine, 1.8 minutes over the aim of 20; the ECO's steps took about one minute of
+it. Earlier runs of CI on an idle machine took 15 to 17 minutes.
 
 | target | what it does |
 |---|---|
