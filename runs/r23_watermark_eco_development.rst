@@ -94,6 +94,38 @@ since a new flop often hangs on another leaf than its chain neighbour. 21 hold c
 the ECO's margin of 5 ps. Setup at SS is +14.7 ps against the 1.0.1 database's
 +15.1 ps.
 
+Attempt 4 in signoff and the own checks
+---------------------------------------
+
+``signoff run signoff/fiddlehead_bmp_watermark.toml -D layout=build/watermark_b/final`` (the
+development folder of attempt 4) and ``make eco-checks`` on the same database, with its hand-off
+views (``make eco-handoff``) and the offset and pin tables that ``make eco-tables`` wrote from it:
+
+.. code-block:: text
+
+   PASS  size, structure, design, bench 20 of 20, equiv, coverage, frozen 7 of 7, placement, lvs,
+         crossings, parasitics, slack 36 of 36, corners, power, grid, mutants, drc, rtl, ir, macros,
+         gatesim 24 of 24, clocks 40 of 40, constrained, exceptions, sdc, routing, goals 7 of 7
+   (faults and record had not reported when this was written; record needs the run of record's row)
+
+   own checks: 256 PASS, 0 FAIL
+   PASS core_clk_skew SS/func 55.1 ps (limit 80)
+   PASS core_clk_insertion SS/func 296.2 ps (limit 350)
+   PASS core_clk_tree_slew SS/func 83.8 ps, TT 83.2 ps, FF 86.7 ps (limit 100)
+   PASS hold_area 2.00% of cell area (limit 10%), 2853 buffers
+   PASS utilization 55.72% (target 56 +- 2)
+   PASS scan_shift chained flops 18039 of 18039, every chain shifted with 0 mismatches
+   PASS offset_plan 20 entries within 20 ps of their plan at every sink
+   PASS offset_table doc/offsets_watermark.rst matches build/watermark_b/final.odb (21 entries)
+   PASS pin_table doc/pins_watermark.rst matches build/watermark_b/final.odb (2289 ports)
+   handoff_views: 44 items, 0 failed
+
+Against release 1.1's targets on this development database: setup +14.7 ps at SS (at least +10),
+hold met in both modes at SS, TT and FF, core_clk skew 55.1 ps (at most 70) and insertion 296.2 ps
+(at most 330) at SS, every clock-tree pin at most 86.7 ps, hold buffers 2.00% of cell area,
+utilization 55.72%, scan shift through every chain with the new flops. The run of record must
+show them again from synthesis.
+
 The record check needs a row of the ECO configuration in runs/signoff.csv, which only a run with
 ``--record`` writes. The run of record does.
 

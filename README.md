@@ -55,8 +55,11 @@ its own goals (the plan, Fill watermark ECO). The state at the time of writing:
   every signoff group of the ECO configuration but slack (-1.6 ps at SS on the new read path) and
   record (no row yet). Attempt 4, with the read cells at their registers and a 50 ps margin in the
   functional stage, gives setup +14.7 ps at SS and hold +5.0 ps at FF in the timing ECO's six views,
-  with 56 new flops, 634 cells added in all and no start cell moved. Its signoff and own checks
-  are in runs/r23. The ECO database's offset and pin tables committed in doc/ come from it.
+  with 56 new flops, 634 cells added in all and no start cell moved. In signoff every group of the
+  ECO configuration that had reported passed, slack 36 of 36 among them, and every own check on its
+  database passed (core_clk skew 55.1 ps and insertion 296.2 ps at SS, scan shift through every
+  chain with the new flops), runs/r23. The ECO database's offset and pin tables committed in doc/
+  come from it.
 - Not run yet: the run of record (one `make -j2 signoff SIGNOFF_FLAGS=--record` from synthesis
   through both databases, about 5 h 30 min) and `signoff run --release` on both configurations.
   The ECO configuration's record check needs the rows that the run of record writes.
@@ -116,10 +119,11 @@ The test command is `make ci`. It runs the model's tests, the source loop's late
 (`make latency`), `signoff run --only lock,design,bench,mutants,coverage`, the flow through
 placement (`make place`), the floorplan and scan check (`make check-floorplan`), `signoff run
 --early` on the placed database, and for the release 1.1 ECO the patched model's tests and
-`signoff run signoff/fiddlehead_bmp_watermark.toml --only lock,design,bench` (`make eco-ci`). At
-commit 58fabe4, on a clean clone with an empty HOME, `.ci/run` took 21.8 minutes while two flow
-runs loaded the machine, 1.8 minutes over the aim of 20; the ECO's steps took about one minute of
-it. Earlier runs of CI on an idle machine took 15 to 17 minutes.
+`signoff run signoff/fiddlehead_bmp_watermark.toml --only lock,design,bench` (`make eco-ci`). On a
+clean clone with an empty HOME, `.ci/run` passed at commit 58fabe4 in 21.8 minutes and at 90755d9 in
+25.9 minutes, both while flow and signoff runs loaded the machine, so 1.8 and 5.9 minutes over the
+aim of 20. The ECO's steps take about one minute of it. Earlier runs of CI on an idle machine took
+15 to 17 minutes.
 
 | target | what it does |
 |---|---|
