@@ -105,8 +105,10 @@ views (``make eco-handoff``) and the offset and pin tables that ``make eco-table
 
    PASS  size, structure, design, bench 20 of 20, equiv, coverage, frozen 7 of 7, placement, lvs,
          crossings, parasitics, slack 36 of 36, corners, power, grid, mutants, drc, rtl, ir, macros,
-         gatesim 24 of 24, clocks 40 of 40, constrained, exceptions, sdc, routing, goals 7 of 7
-   (faults and record had not reported when this was written; record needs the run of record's row)
+         gatesim 24 of 24, clocks 40 of 40, constrained, exceptions, sdc, routing, goals 7 of 7,
+         faults 5 of 5
+   ERROR record       runs/signoff.csv has no row for fiddlehead_bmp-watermark
+   SIGNOFF FAIL fiddlehead_bmp-watermark (not signed off): 30 passed; failed: record
 
    own checks: 256 PASS, 0 FAIL
    PASS core_clk_skew SS/func 55.1 ps (limit 80)

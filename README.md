@@ -55,9 +55,9 @@ its own goals (the plan, Fill watermark ECO). The state at the time of writing:
   every signoff group of the ECO configuration but slack (-1.6 ps at SS on the new read path) and
   record (no row yet). Attempt 4, with the read cells at their registers and a 50 ps margin in the
   functional stage, gives setup +14.7 ps at SS and hold +5.0 ps at FF in the timing ECO's six views,
-  with 56 new flops, 634 cells added in all and no start cell moved. In signoff every group of the
-  ECO configuration that had reported passed, slack 36 of 36 among them, and every own check on its
-  database passed (core_clk skew 55.1 ps and insertion 296.2 ps at SS, scan shift through every
+  with 56 new flops, 634 cells added in all and no start cell moved. In signoff 30 groups of the
+  ECO configuration passed, slack 36 of 36 among them, and only record failed, for want of the row
+  that a run with --record writes; every own check on its database passed (core_clk skew 55.1 ps and insertion 296.2 ps at SS, scan shift through every
   chain with the new flops), runs/r23. The ECO database's offset and pin tables committed in doc/
   come from it.
 - Not run yet: the run of record (one `make -j2 signoff SIGNOFF_FLAGS=--record` from synthesis
