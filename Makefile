@@ -215,7 +215,7 @@ ECO_SOURCE = $(ECO_BUILD)/source
 ECO_CONFIG = signoff/fiddlehead_bmp_watermark.toml
 ECO_VERILOG = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(filter-out rtl/models/%,$(wildcard rtl/*.v)))
 
-$(ECO_BUILD)/source.inputs: eco/watermark.patch design.json $(wildcard rtl/*.v rtl/models/*.v tb/*.sv model/*.py tests/*.py) FORCE
+$(ECO_BUILD)/source.inputs: eco/watermark.patch eco/design_json.py design.json $(wildcard rtl/*.v rtl/models/*.v tb/*.sv model/*.py tests/*.py) FORCE
 	$(digest)
 
 $(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.inputs

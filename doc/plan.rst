@@ -922,7 +922,7 @@ Hazards
 Verification of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model gains the register, with tests of its reset, clear and update rule. The bench's new run test=watermark reads FIFO_FILL, STATUS and FIFO_WATERMARK through the register port in mid-traffic: a member reset, a stop of every member clock (underrun, FILL, then RUN again), a member clock stepped to +10,000 ppm with the gains at 0 (overflow), clears in RUN and in FILL, a member reset, a core reset and a register-port reset each alone, and an access in the first cycle after each reset. Every watermark read must cover the fill reads in RUN since the last clear and never move back without a clear. That run is an extra bench, which signoff's bench check does not run, so test=registers, one of the design's twelve runs, checks the register exactly with members held in reset, and the five faults of the ECO configuration (a one-bit change each in the new logic) are caught there.
+The model gains the register, with tests of its reset, clear and update rule. The bench's new run test=watermark reads FIFO_FILL, STATUS and FIFO_WATERMARK through the register port in mid-traffic: a member reset, a stop of every member clock (underrun, FILL, then RUN again), a member clock stepped to +10,000 ppm with the gains at 0 (overflow), clears in RUN and in FILL, a member reset, a core reset and a register-port reset each alone, and an access in the first cycle after each reset. Every watermark read must cover the fill reads in RUN since the last clear and never move back without a clear. test=watermark +seed=15 is one of the patched design's own runs, so the bench check and the gate-level simulations of the ECO configuration run it, and at a release it counts for coverage and mutants. The bench holds twelve runs at most and 1.0.1 uses all twelve, so in the patched design it takes the place of test=ppm_minus (eco/design_json.py writes the list). ppm_minus stays one of 1.0.1's own runs, on logic that the patch leaves alone, and the ECO configuration keeps it as an extra bench, which counts for coverage and mutants outside a release only. Together the patched design's twelve runs took 19 s of the 40 s that the bench allows (the watermark run 0.6 s), so the time stays as 1.0.1 gives it. test=registers also checks the register exactly with members held in reset, and the five faults of the ECO configuration (a one-bit change each in the new logic) are caught there.
 
 One rule is not seen at the ports: a clear keeps the fill of its own cycle. A clear in RUN meets an update in every case, and the register differs from a clear that drops that cycle's fill only if RUN ends in the next cycle, which the bench cannot place from the ports, since the clear's core cycle follows the register port's crossing. A fault that drops the fill of the clear cycle passes the bench on four seeds. The rule rests on the model's test and on the RTL, where a clear only replaces the base of the compares.
 

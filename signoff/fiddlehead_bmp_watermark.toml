@@ -18,15 +18,18 @@ top = "fiddlehead_bmp_tb"
 files = ["build/watermark/source/tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=line_cut +seed=13"]
 
+# The watermark run is one of the design's own runs (eco/design_json.py). It takes the place of
+# test=ppm_minus, since the bench holds twelve runs at most; ppm_minus is judged in the 1.0.1
+# configuration and counts here, outside a release, for coverage and mutants.
 [[extra_bench]]
 top = "fiddlehead_bmp_tb"
 files = ["build/watermark/source/tb/fiddlehead_bmp_tb.sv"]
-plusargs = ["+test=watermark +seed=15"]
+plusargs = ["+test=ppm_minus +seed=3"]
 
 # FAULTS
 # One-bit mutants of the watermark logic in the patched copy, which signoff's own draw may miss.
-# The bench check runs only the design's own runs, so each fault is caught by the watermark
-# checks of the registers run. The watermark run catches them too, but it is an extra bench.
+# Each is caught by the exact watermark checks of the registers run; the watermark run catches
+# them too.
 
 [[fault]]
 patch = "tests/faults/watermark_clear_ignored.patch"
