@@ -21,3 +21,25 @@ fiddlehead_bmp,setup_slack_ns,0.015119
 fiddlehead_bmp,synth_cells,86588
 fiddlehead_bmp,timed_endpoints,77836
 fiddlehead_bmp,wire_length_um,807399
+fiddlehead_bmp-watermark,bench_ctx_freq_changes,15665
+fiddlehead_bmp-watermark,bench_ctx_freq_changes_per_frame,462.757
+fiddlehead_bmp-watermark,bench_ctx_freq_changes_per_us,391.624
+fiddlehead_bmp-watermark,bench_ctx_freq_step_max_lsb,768
+fiddlehead_bmp-watermark,bench_ctx_freq_step_max_ppm,60.369
+fiddlehead_bmp-watermark,bench_ctx_freq_step_median_lsb,256
+fiddlehead_bmp-watermark,bench_ctx_freq_step_median_ppm,20.123
+fiddlehead_bmp-watermark,bench_ctx_gbps,103.126
+fiddlehead_bmp-watermark,bench_odu_gbps,103.558
+fiddlehead_bmp-watermark,cell_area_um2,14585.3
+fiddlehead_bmp-watermark,core_area_um2,49929.8
+fiddlehead_bmp-watermark,die_area_um2,50913.4
+fiddlehead_bmp-watermark,excepted_endpoints,660
+fiddlehead_bmp-watermark,exceptions,32
+fiddlehead_bmp-watermark,hold_slack_ns,0.005041
+fiddlehead_bmp-watermark,max_delays_ns,14.9412
+fiddlehead_bmp-watermark,period_ns,0.9412
+fiddlehead_bmp-watermark,power_mw,166.616
+fiddlehead_bmp-watermark,setup_slack_ns,0.014741
+fiddlehead_bmp-watermark,synth_cells,87609
+fiddlehead_bmp-watermark,timed_endpoints,78060
+fiddlehead_bmp-watermark,wire_length_um,819124
