@@ -1,6 +1,191 @@
 fiddlehead-bmp release notes
 ============================
 
+Release 1.1
+-----------
+
+Release 1.1 is the block at the commit that adds this section. Every figure in it comes from R24,
+``make -j2 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 52f0abf with an empty build
+folder, an empty HOME and the locked limits beside the clone, 8 threads a stage, run from synthesis
+through the 1.0.1 database and the ECO to all four verdicts without a stop (runs/r24). The release
+commit changes no input of any stage of R24, which runs/r24 shows by the stage input digests.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- One register in each member's block, FIFO_WATERMARK at B+0x11: the lowest (6:0) and highest
+  (22:16) FIFO_FILL seen in RUN since the last clear, reset 0x0000_007F, cleared by any write, so
+  that the source loop's fill excursion can be read in a system (the interface document, the plan,
+  Fill watermark ECO). Release 1.0.1 reads 0 there. Nothing else changes at the ports or in the
+  other registers, and the timing targets are those of 1.0.1.
+- The change is an ECO on the 1.0.1 routed database, so that the outline, the pins, the placement
+  and the clock tree of the signed-off block stay as they are. eco/watermark.patch holds the RTL,
+  model and bench changes, applied to a copy of the sources under build/watermark; the copy's
+  synthesis is what the equivalence check compares. eco/watermark.tcl instances the patch's logic
+  (eco/watermark_logic.v, mapped by Yosys with the flow's cells) into the routed database: the 56
+  new flops hang on the nearest ungated core_clk leaves, at most four a leaf, and are stitched
+  into the core_clk scan chains ahead of their nearest flops; only the patch's 112 endpoints are
+  repaired there, with a 50 ps margin, and its nets are routed incrementally. The release flow's
+  timing ECO (signoff's six views), final stage and hand-off views then run on that database, with
+  every start cell kept in its place.
+- The ECO has its own configuration, signoff/fiddlehead_bmp_watermark.toml (fiddlehead_bmp-watermark):
+  the same locked limits, a [frozen] table against the 1.0.1 routed database, goals from the
+  patch's size, five faults in the new logic, and test=watermark +seed=15 among the patched
+  design's twelve runs in place of test=ppm_minus (kept as an extra bench there, and one of
+  1.0.1's own runs).
+- The 1.0.1 flow rebuilds the 1.0.1 database as it was signed off: R24's 1.0.1 part gives R21's
+  figures and matches the committed 1.0.1 tables.
+
+Sign-off status
+~~~~~~~~~~~~~~~
+
+signoff's verdicts in R24 are **SIGNOFF PASS** for fiddlehead_bmp-watermark (30 groups passed,
+frozen, goals and the five faults among them; antenna, rebuilt, levels and record not applicable,
+the record because the run wrote the rows) and **SIGNOFF PASS** for fiddlehead_bmp (28 groups). The
+project's own checks passed on both databases in the same run, the committed offset and pin tables
+of both among them (doc/offsets.rst, doc/pins.rst, doc/offsets_watermark.rst,
+doc/pins_watermark.rst). signoff/pending is empty.
+
+``signoff run --release`` on both configurations at d0ce9c1 (R24's csv rows, no stage input
+changed) on R24's build was running at the time of writing; runs/r24 records its verdicts.
+
+[frozen] figures and goals
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO configuration keeps the ports, pins, pin order, outline, placement and clock tree of the
+1.0.1 routed database, with the 56 new flops as the only exception (new sinks of the core_clk
+register tree). The goals bound the change by the patch's synthesized size, P = 550 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Bound
+     - R24
+   * - ports, pins, pin order, outline, placement
+     - no change
+     - 0 changes each
+   * - clock tree
+     - no change but the new flops
+     - 56 new sinks, no other change
+   * - cells added
+     - at most 2 P (1,100)
+     - 634 (613 in the functional stage, 21 in the timing ECO)
+   * - cells removed
+     - at most 0.1 P (55)
+     - 0
+   * - cells moved
+     - 0
+     - 0 (7 resized in place)
+   * - nets rerouted
+     - at most 4 P (2,200)
+     - 946
+   * - faults in the new logic
+     - each caught
+     - 5 of 5, by test=registers
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Specification
+     - 1.1 (R24)
+     - 1.0.1 (R24)
+   * - setup at SS, TT, FF (signoff, func)
+     - met
+     - +14.7, +149.3, +205.3 ps
+     - +15.1, +150.0, +206.6 ps
+   * - hold at FF, TT, SS (signoff, func and shift)
+     - met
+     - +5.0, +9.4, +16.5 ps
+     - +5.0, +9.9, +17.1 ps
+   * - core_clk skew and insertion at SS (own check)
+     - 80 ps, 350 ps
+     - 55.1 ps, 296.2 ps
+     - 54.4 ps, 295.2 ps
+   * - clock-pin slew at TT (signoff)
+     - 60 ps
+     - 48.5 ps
+     - 48.5 ps
+   * - clock-tree slew at every tree pin (own check)
+     - 100 ps (SDC)
+     - 83.8 ps at SS, 83.2 ps at TT, 86.7 ps at FF
+     - the same
+   * - port registers from the mean, core_clk at SS (signoff)
+     - 47.1 ps
+     - 29.4 ps
+     - 30.2 ps
+   * - scheduled offsets (own check)
+     - within 20 ps of the plan
+     - every entry within 20 ps
+     - every entry within 20 ps
+   * - hold cells (own check)
+     - under 10% of cell area
+     - 2.00% (2,853 cells, 291.0 um2)
+     - 1.99% (2,832 cells, 288.9 um2)
+   * - slew (signoff)
+     - 320 ps
+     - 318.0 ps at SS (a patch cell), 314.4 ps at FF
+     - 309.2 ps at SS, 314.4 ps at FF
+   * - IR drop
+     - 3%
+     - 2.30% VDD, 2.71% VSS
+     - 2.30% VDD, 2.71% VSS
+   * - utilization, die
+     - 56%, at most 52,500 um2
+     - 55.72%, 50,913 um2
+     - 55.55%, 50,913 um2
+   * - cells
+     - about 50,000
+     - 87,609 synthesized, 92,114 placed, 18,039 registers
+     - 86,588 synthesized, 91,480 placed, 17,983 registers
+   * - scan chains (own check, shift through every chain)
+     - 16, no mixed domains
+     - 4 x 172, 91, 8 x 1,564, 1,591, 1,577, 1,580
+     - 4 x 172, 91, 11 x 1,564
+   * - SLVT share
+     - at most 35%
+     - 7.05%
+     - 7.06%
+   * - coverage, mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 98.2% and 97.5%; 26 of 30 and 18 of 20
+     - 98.2% and 97.5%; 26 of 30 and 19 of 20
+   * - container and client rate
+     - 103.4 and 103.0 Gb/s
+     - 103.56 and 103.13 Gb/s
+     - 103.56 and 103.13 Gb/s
+   * - power on the bench workload
+     - no limit
+     - 166.62 mW (an estimate, the SRAMs have typical views only)
+     - 166.45 mW
+
+Hand-off
+~~~~~~~~
+
+``make eco-handoff`` writes the 1.1 views from the ECO's final database into build/watermark/handoff:
+GDS, LEF, Liberty at SS and FF for the func and shift modes (each from a session of its own), the
+netlist, SPEF of each corner, the SDC of both modes and the pin table. The own check of the views
+passed (44 items): the Liberty clock pins carry the measured core_clk insertion, 165.9 to 294.7 ps
+at SS and 117.0 to 223.0 ps at FF. The pins, the die and the LEF of 1.1 are those of 1.0.1.
+
+Known limits
+~~~~~~~~~~~~
+
+- A clear keeps the fill of its own cycle; that is not seen at the ports, and rests on the model's
+  test and the RTL (the plan, Fill watermark ECO).
+- test=ppm_minus is not among the ECO configuration's own runs (the bench holds twelve), so the
+  1.1 netlist's gate-level simulation does not run it; it runs on the 1.0.1 netlist, and the
+  equivalence check proves the 1.1 netlist against the patched RTL.
+- Neither configuration's mutant draw hit the watermark logic; the five faults cover it.
+- The worst slew, 318.0 ps at SS against 320 ps, is on a patch cell's input.
+
+
 Release 1.0.1
 -------------
 

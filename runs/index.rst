@@ -205,3 +205,21 @@ for hold, in ps; area is the design area with macros.
      - 0 (signoff drc)
      - as R21; every own check passed
      - r22_make_signoff_run_of_record.rst
+   * - R23
+     - watermark ECO development on R21's database, stages started by hand (not a run of record)
+     - +14.7 (signoff, SS, attempt 4)
+     - 0.0
+     - +5.0 (signoff, FF)
+     - 0
+     - 0 (signoff drc)
+     - 634 cells added; signoff 30 groups passed, record not yet
+     - r23_watermark_eco_development.rst
+   * - R24
+     - make -j2 signoff from a clean checkout of 52f0abf, synthesis through the 1.0.1 database and the watermark ECO to all four verdicts without a stop (run of record, releases 1.0.1 and 1.1)
+     - +14.7 (signoff, SS, 1.1); +15.1 (1.0.1)
+     - 0.0
+     - +5.0 (signoff, FF, both)
+     - 0
+     - 0 (signoff drc, both)
+     - 1.1: 14,585 of cells, 291.0 of hold cells, 634 cells added; 1.0.1 as R21
+     - r24_make_signoff_run_of_record.rst

@@ -8,110 +8,78 @@ two-clock FIFO (two register files) and a 512-word skew buffer (one 256x256 SRAM
 
 ![Overview of the routed block](doc/images/overview.png)
 
-The overview is R21's routed block (`make picture`), with each standard cell coloured by its
-unit: registers keep their RTL hierarchy in their names, and every other cell takes the unit of
-the nearest register it feeds. The member streams enter on the west edge, pass the FIFO register
-files and leave as containers on the east edge. The returning containers are framed in the east
-region, deskewed in the court between the two columns of skew-buffer SRAMs (whose pins face the
-court), and sent back out to the west as client streams. core_clk enters at the middle of the
-east edge. The routing metals of the same run are in
+The overview is the release 1.1 database of R24 (`make picture`, drawn from build/watermark), with
+each standard cell coloured by its unit: registers keep their RTL hierarchy in their names, and
+every other cell takes the unit of the nearest register it feeds. The member streams enter on the
+west edge, pass the FIFO register files and leave as containers on the east edge. The returning
+containers are framed in the east region, deskewed in the court between the two columns of
+skew-buffer SRAMs (whose pins face the court), and sent back out to the west as client streams.
+core_clk enters at the middle of the east edge. The routing metals of the same database are in
 [doc/images/routed.png](doc/images/routed.png), and the placed picture of R04 is
 [doc/images/placed.png](doc/images/placed.png).
 
 ## Status
 
-**Release 1.0.1** is declared at the commit that adds R21's records, tables and pictures (the
-release notes are doc/release_notes.rst). R21 is the run of record: `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit 698f3f3 with an empty build folder, an empty
-HOME and the locked limits beside it, from synthesis to its verdict without a stop, the ECO stage
-on (runs/r21). The release commit changes no input of any stage, which runs/r21 shows by the
-stage input digests.
+| release | what it is | signed off by | at commit | release run |
+|---|---|---|---|---|
+| 1.1 | 1.0.1 with FIFO_WATERMARK (B+0x11) in each member's registers, made as an ECO on the 1.0.1 routed database (signoff/fiddlehead_bmp_watermark.toml) | R24: SIGNOFF PASS, 30 groups, and every own check on its database | 52f0abf | d0ce9c1 on R24's build: running at the time of writing |
+| 1.0.1 | the block (signoff/fiddlehead_bmp.toml) | R21: SIGNOFF PASS, 28 groups; R22 and R24 repeat it with every own check passing | 698f3f3 (R21), 52f0abf (R24) | b88846b on R21's build; d0ce9c1 on R24's build: running at the time of writing |
 
-**signoff's verdict in R21 is SIGNOFF PASS**: 28 groups passed, the lock among them, and
-signoff/pending is empty. The design is signed off by signoff in R21. In R21 the project's own
-checks passed except the comparison of the generated offset table, which read R19's table still
-committed at that run's commit.
-`signoff run signoff/fiddlehead_bmp.toml --release` at the release commit b88846b on R21's build
-gives SIGNOFF PASS, 29 groups passed, the lock and the record check among them (runs/r21).
+R24 is one `make -j2 signoff SIGNOFF_FLAGS=--record` in a fresh clone of 52f0abf with an empty
+build folder, an empty HOME and the locked limits beside it, from synthesis through the 1.0.1
+database, the ECO and both sign-offs to every own check, without a stop (runs/r24). The release
+commit changes no stage input of R24, which runs/r24 shows by the stage input digests. The release
+notes (doc/release_notes.rst) give each release's changes and figures, and runs/ the history of
+earlier runs. signoff/pending is empty.
 
-**R22 repeats R21 with every own check passing**: `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of 5ef41e2 (the release and its record, no stage input changed), empty build folder and HOME,
-locked limits beside it, without a stop. signoff gives SIGNOFF PASS with 28 groups, and every own
-check passes in the same run, the offset and pin table comparisons among them. Its figures equal
-R21's (runs/r22).
+Open, and known limits of what was checked:
 
-**Release 1.1 is not declared yet.** It adds FIFO_WATERMARK (B+0x11) to each member's registers as
-an ECO on the 1.0.1 routed database: the RTL, model and bench changes are eco/watermark.patch,
-applied to a copy under build/watermark; eco/watermark.tcl instances the change into the routed
-database; the release flow's timing ECO, final stage and hand-off views then run on it; and
-signoff/fiddlehead_bmp_watermark.toml judges it with the same locked limits, a [frozen] table and
-its own goals (the plan, Fill watermark ECO). The state at the time of writing:
+- A FIFO_WATERMARK clear keeps the fill of its own cycle. That is not seen at the ports, and rests
+  on the model's test and the RTL (the plan, Fill watermark ECO).
+- In the ECO configuration test=watermark took the place of test=ppm_minus among the bench's twelve
+  runs; ppm_minus is judged in the 1.0.1 configuration on the same logic outside the register file,
+  and not by the gate-level simulation of the 1.1 netlist.
+- signoff's drc ran the deck on 108 of the die's 540 windows in each configuration, and lvs traces
+  metal to the cells' pins (the kit has no LVS deck). The SRAMs and register files have typical
+  views only, so power and IR drop are estimates.
+- The worst slew in 1.1 is 318 ps at SS on a patch cell's input (watermark_469/C), against the
+  limit of 320 ps; 1.0.1's worst is 314.4 ps at FF.
 
-- The ECO configuration's lock, design, bench, mutants, coverage (98.2% of lines, 97.5% of
-  branches) and faults (5 of 5 watermark mutants caught) pass on the patched RTL. One rule, that a
-  clear keeps the fill of its own cycle, cannot be seen at the ports and rests on the model's test
-  and the RTL (the plan, Fill watermark ECO).
-- Development runs of the ECO on R21's database (runs/r23, not runs of record). Attempt 3 passed
-  every signoff group of the ECO configuration but slack (-1.6 ps at SS on the new read path) and
-  record (no row yet). Attempt 4, with the read cells at their registers and a 50 ps margin in the
-  functional stage, gives setup +14.7 ps at SS and hold +5.0 ps at FF in the timing ECO's six views,
-  with 56 new flops, 634 cells added in all and no start cell moved. In signoff 30 groups of the
-  ECO configuration passed, slack 36 of 36 among them, and only record failed, for want of the row
-  that a run with --record writes; every own check on its database passed (core_clk skew 55.1 ps and insertion 296.2 ps at SS, scan shift through every
-  chain with the new flops), runs/r23. The ECO database's offset and pin tables committed in doc/
-  come from it.
-- Not run yet: the run of record (one `make -j2 signoff SIGNOFF_FLAGS=--record` from synthesis
-  through both databases, about 5 h 30 min) and `signoff run --release` on both configurations.
-  The ECO configuration's record check needs the rows that the run of record writes.
-
-- Closed in R21: **hold at the inputs**. Release 1.0 missed hold at scan_in[7] by 5.9 ps at FF.
-  The flow's ECO had read the SDC before any parasitics and timed two corners of one mode, so it
-  counted the port budgets from other reference registers than signoff and reported the miss met
-  (runs/r20). It now judges signoff's six views (func and shift at SS, TT and FF), each in a
-  session of its own, and puts delay cells at the port side of every input under its 5 ps hold
-  margin (the plan, Hold at the input ports). On R21's database its views equal signoff's worst
-  setup and hold in all six, and every timed input has at least 6.0 ps of hold at FF
-  (runs/r21_input_hold.csv).
-- Closed in R19: the slew at every clock-tree pin (limit 100 ps in both SDCs) and the register-file
-  read clocks within their plan.
-- The bench's workload run shows one break on member 0. It is the start-up re-acquire that the
-  interface document requires when later members join late; the bench counts it apart and fails
-  on any other break (the plan, Verification).
-
-RTL freeze: commit 82ca5da. One change came after it, for second review case 2 (commit 46879fa,
-the fill targets follow each marker group), with its own bench run; coverage (98.2% of lines,
-97.5% of branches) and mutants (26 of 30) held. R06 to R08 were made from a placement of the RTL
-before the freeze (see their correction).
-
-Figures below are from R21 unless the run column says otherwise; runs are recorded in
-[runs/](runs/), and runs/signoff.csv holds R21's figures for signoff's record check.
+Figures below are from the release 1.1 database of R24 unless the run column says otherwise; runs
+are recorded in [runs/](runs/), and runs/signoff.csv holds R24's figures of both configurations for
+signoff's record check.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0625 GHz (941.2 ps) | setup met in func and shift at SS, TT and FF; worst +15.1 ps at SS | R21 |
-| hold | met at the fast corner | met in func and shift: +5.0 ps at FF, +9.9 ps at TT, +17.1 ps at SS; every input +6.0 ps or more at FF | R21 |
-| cells | about 50,000 (limit 150,000 logic cells) | 86,588 synthesized; 91,480 placed cells routed | R21 |
-| macros | 12 | 12 | R21 |
-| die area (goal) | at most 52,500 um2 | 50,913 um2 (191.05 x 266.49 um) | R21 |
-| utilization | 56% | 55.55% routed | R21 |
-| aspect (height / width) | 1.4 | 1.3994 core | R21 |
-| scan chains | 16, no mixed domains | 4 x 172, 91, 11 x 1,564; shift through all 17,983 flops | R21 |
-| container rate | at least 103.4 Gb/s | 103.56 Gb/s (bench workload) | R21 |
-| client rate | at least 103.0 Gb/s | 103.13 Gb/s (bench workload) | R21 |
-| SLVT share | at most 35% | 7.06% (6,462 of 91,480 cells) | R21 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | R21 |
-| coverage | 90% lines and branches | 98.2% lines, 97.5% branches | R21 |
-| skew | 80 ps per domain | core_clk 54.4 ps at SS (own check) | R21 |
-| insertion | 350 ps per domain | core_clk 295.2 ps at SS (own check) | R21 |
-| clock slew | 60 ps at TT (signoff) | 48.5 ps; core_clk port registers within 30.2 ps of the mean (limit 47.1) | R21 |
-| clock-tree slew | 100 ps at every tree pin (SDC, own check) | 83.8 ps at SS, 83.2 ps at TT, 86.7 ps at FF | R21 |
-| scheduled offsets | within 150 ps, and within 20 ps of the plan | skew-buffer SRAMs 50 to 71 ps early, within 8 ps of plan; read clocks within 10 ps of 0; every entry within 17 ps ([doc/offsets.rst](doc/offsets.rst)) | R21 |
-| hold buffers | under 10% of cell area | 1.99% (2,832 cells, 288.9 um2) | R21 |
-| slew | 320 ps | worst 314.4 ps at FF, 309.2 ps at SS | R21 |
-| power | (no limit) | 166.45 mW on the bench workload, the macros counted about twice (see the plan) | R21 |
-| IR drop | 3% | 2.30% VDD, 2.71% VSS (60 um bump checkerboard over the whole block) | R21 |
-| DRC, LVS | clean | clean (signoff drc on 108 of 540 windows; lvs by traced metal) | R21 |
+| clock | 1.0625 GHz (941.2 ps) | setup met in func and shift at SS, TT and FF; worst +14.7 ps at SS | R24, 1.1 |
+| hold | met at the fast corner | met in func and shift: +5.0 ps at FF, +9.4 ps at TT, +16.5 ps at SS | R24, 1.1 |
+| cells | about 50,000 (limit 150,000 logic cells) | 87,609 synthesized; 92,114 placed cells routed | R24, 1.1 |
+| macros | 12 | 12 | R24, 1.1 |
+| die area (goal) | at most 52,500 um2 | 50,913 um2 (191.05 x 266.49 um) | R24, 1.1 |
+| utilization | 56% | 55.72% routed | R24, 1.1 |
+| aspect (height / width) | 1.4 | 1.3994 core | R24, 1.1 |
+| scan chains | 16, no mixed domains | 4 x 172, 91, 8 x 1,564, 1,591, 1,577, 1,580; shift through all 18,039 flops | R24, 1.1 |
+| container rate | at least 103.4 Gb/s | 103.56 Gb/s (bench workload) | R24, 1.1 |
+| client rate | at least 103.0 Gb/s | 103.13 Gb/s (bench workload) | R24, 1.1 |
+| SLVT share | at most 35% | 7.05% (6,492 of 92,114 cells) | R24, 1.1 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | R24, 1.1 |
+| coverage | 90% lines and branches | 98.2% lines, 97.5% branches | R24, 1.1 |
+| skew | 80 ps per domain | core_clk 55.1 ps at SS (own check) | R24, 1.1 |
+| insertion | 350 ps per domain | core_clk 296.2 ps at SS (own check) | R24, 1.1 |
+| clock slew | 60 ps at TT (signoff) | 48.5 ps; core_clk port registers within 29.4 ps of the mean (limit 47.1) | R24, 1.1 |
+| clock-tree slew | 100 ps at every tree pin (SDC, own check) | 83.8 ps at SS, 83.2 ps at TT, 86.7 ps at FF | R24, 1.1 |
+| scheduled offsets | within 150 ps, and within 20 ps of the plan | skew-buffer SRAMs 51 to 72 ps early; every entry within 20 ps of its plan ([doc/offsets_watermark.rst](doc/offsets_watermark.rst)) | R24, 1.1 |
+| hold buffers | under 10% of cell area | 2.00% (2,853 cells, 291.0 um2) | R24, 1.1 |
+| slew | 320 ps | worst 318.0 ps at SS, 314.4 ps at FF | R24, 1.1 |
+| power | (no limit) | 166.62 mW on the bench workload, the macros counted about twice (see the plan) | R24, 1.1 |
+| IR drop | 3% | 2.30% VDD, 2.71% VSS (60 um bump checkerboard over the whole block) | R24, 1.1 |
+| DRC, LVS | clean | clean (signoff drc on 108 of 540 windows; lvs by traced metal) | R24, 1.1 |
+| [frozen] against 1.0.1 | ports, pins, outline, placement, clock tree kept | 0 changes but the 56 new clock sinks; 634 cells added, 0 removed, 0 moved, 946 nets rerouted | R24, 1.1 |
 | loop latency (DR-11) | at most 8 core cycles | 8 (`make latency`) | CI |
+
+The 1.0.1 database of R24 gives R21's figures (setup +15.1 ps, hold +5.0 ps at FF, 91,480 placed
+cells, 55.55%), listed in the release notes. The hand-off views of 1.1 are in build/watermark/handoff
+(`make eco-handoff`), and those of 1.0.1 in build/handoff.
 
 ## Build and test
 
@@ -120,10 +88,8 @@ The test command is `make ci`. It runs the model's tests, the source loop's late
 placement (`make place`), the floorplan and scan check (`make check-floorplan`), `signoff run
 --early` on the placed database, and for the release 1.1 ECO the patched model's tests and
 `signoff run signoff/fiddlehead_bmp_watermark.toml --only lock,design,bench` (`make eco-ci`). On a
-clean clone with an empty HOME, `.ci/run` passed at commit 58fabe4 in 21.8 minutes and at 90755d9 in
-25.9 minutes, both while flow and signoff runs loaded the machine, so 1.8 and 5.9 minutes over the
-aim of 20. The ECO's steps take about one minute of it. Earlier runs of CI on an idle machine took
-15 to 17 minutes.
+clean clone with an empty HOME, `.ci/run` passed at commit 52f0abf in 18.2 minutes, at low priority
+beside R24's flow stages. The ECO's steps take about one minute of it.
 
 | target | what it does |
 |---|---|
