@@ -4,7 +4,8 @@ fiddlehead-bmp release notes
 Release 1.1
 -----------
 
-Release 1.1 is the block at the commit that adds this section. Every figure in it comes from R24,
+Release 1.1 is the block at the commit that adds the release runs' verdicts below. Every figure
+in it comes from R24,
 ``make -j2 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 52f0abf with an empty build
 folder, an empty HOME and the locked limits beside the clone, 8 threads a stage, run from synthesis
 through the 1.0.1 database and the ECO to all four verdicts without a stop (runs/r24). The release
@@ -46,8 +47,9 @@ project's own checks passed on both databases in the same run, the committed off
 of both among them (doc/offsets.rst, doc/pins.rst, doc/offsets_watermark.rst,
 doc/pins_watermark.rst). signoff/pending is empty.
 
-``signoff run --release`` on both configurations at d0ce9c1 (R24's csv rows, no stage input
-changed) on R24's build was running at the time of writing; runs/r24 records its verdicts.
+``signoff run --release`` at d0ce9c1 (R24's csv rows, no stage input changed) on R24's build
+gives **SIGNOFF PASS, 31 groups** for fiddlehead_bmp-watermark and **SIGNOFF PASS, 29
+groups** for fiddlehead_bmp, the lock and the record check among them (runs/r24).
 
 [frozen] figures and goals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

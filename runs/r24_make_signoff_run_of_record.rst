@@ -242,5 +242,11 @@ Release runs
 
 ``signoff run signoff/fiddlehead_bmp.toml --release`` and ``signoff run
 signoff/fiddlehead_bmp_watermark.toml --release`` at d0ce9c1 on R24's build folder, each with its
-own --out, side by side, started at 07:01. They were still running when this record was first committed.
+own --out, side by side, started at 07:01. The 1.0.1 run ended at 08:25, the 1.1 run at 08:24:
+
+.. code-block:: text
+
+   SIGNOFF PASS fiddlehead_bmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fiddlehead_bmp-watermark: 31 passed; not applicable: antenna, rebuilt, levels
+
 

@@ -22,9 +22,10 @@ core_clk enters at the middle of the east edge. The routing metals of the same d
 
 | release | what it is | signed off by | at commit | release run |
 |---|---|---|---|---|
-| 1.1 | 1.0.1 with FIFO_WATERMARK (B+0x11) in each member's registers, made as an ECO on the 1.0.1 routed database (signoff/fiddlehead_bmp_watermark.toml) | R24: SIGNOFF PASS, 30 groups, and every own check on its database | 52f0abf | d0ce9c1 on R24's build: running at the time of writing |
-| 1.0.1 | the block (signoff/fiddlehead_bmp.toml) | R21: SIGNOFF PASS, 28 groups; R22 and R24 repeat it with every own check passing | 698f3f3 (R21), 52f0abf (R24) | b88846b on R21's build; d0ce9c1 on R24's build: running at the time of writing |
+| 1.1 | 1.0.1 with FIFO_WATERMARK (B+0x11) in each member's registers, made as an ECO on the 1.0.1 routed database (signoff/fiddlehead_bmp_watermark.toml) | R24: SIGNOFF PASS, 30 groups, and every own check on its database | 52f0abf | d0ce9c1 on R24's build: SIGNOFF PASS, 31 groups |
+| 1.0.1 | the block (signoff/fiddlehead_bmp.toml) | R21: SIGNOFF PASS, 28 groups; R22 and R24 repeat it with every own check passing | 698f3f3 (R21), 52f0abf (R24) | b88846b on R21's build; d0ce9c1 on R24's build: SIGNOFF PASS, 29 groups |
 
+**Release 1.1 is declared**, signed off by R24 and its release run, and 1.0.1 stays signed off.
 R24 is one `make -j2 signoff SIGNOFF_FLAGS=--record` in a fresh clone of 52f0abf with an empty
 build folder, an empty HOME and the locked limits beside it, from synthesis through the 1.0.1
 database, the ECO and both sign-offs to every own check, without a stop (runs/r24). The release
@@ -88,8 +89,8 @@ The test command is `make ci`. It runs the model's tests, the source loop's late
 placement (`make place`), the floorplan and scan check (`make check-floorplan`), `signoff run
 --early` on the placed database, and for the release 1.1 ECO the patched model's tests and
 `signoff run signoff/fiddlehead_bmp_watermark.toml --only lock,design,bench` (`make eco-ci`). On a
-clean clone with an empty HOME, `.ci/run` passed at commit 52f0abf in 18.2 minutes, at low priority
-beside R24's flow stages. The ECO's steps take about one minute of it.
+clean clone with an empty HOME, `.ci/run` passed at commit 52f0abf in 18.2 minutes and at f7c4f8b in
+24.1 minutes, both at low priority beside R24 or its release runs. The ECO's steps take about one minute of it.
 
 | target | what it does |
 |---|---|
