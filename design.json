@@ -4,6 +4,7 @@
     "rtl/fiddlehead_bmp.v",
     "rtl/reg_port.v",
     "rtl/reg_file.v",
+    "rtl/fill_watermark.v",
     "rtl/deskew_control.v",
     "rtl/source_member.v",
     "rtl/mrx_input.v",

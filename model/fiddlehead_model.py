@@ -211,6 +211,36 @@ def source_side(stream_words, cycles, ppm=0.0, tx_overhead=(0, 0, 0, 0), write_s
     return sent, first_member
 
 
+# FILL WATERMARK
+
+WATERMARK_RESET = 0x0000007F
+FILL_LIMIT = 127
+
+
+class FillWatermark:
+    """FIFO_WATERMARK of one member, stepped once per core cycle."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.lowest = FILL_LIMIT
+        self.highest = 0
+
+    def step(self, fill, running, write=False):
+        """One core cycle: the FIFO's fill and whether its read side is in RUN, and a write to the register."""
+        lowest = FILL_LIMIT if write else self.lowest
+        highest = 0 if write else self.highest
+        if running:
+            lowest = min(lowest, fill)
+            highest = max(highest, fill)
+        self.lowest = lowest
+        self.highest = highest
+
+    def word(self):
+        return (self.highest << 16) | self.lowest
+
+
 # LOOPBACK
 
 def loopback(sent, delay, byte_offset):

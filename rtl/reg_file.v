@@ -304,6 +304,7 @@ module reg_file #(
       wire write_sink_gains;
       wire write_events;
       wire write_bip;
+      wire write_watermark;
       wire source_gains_clk;
       wire sink_gains_clk;
 
@@ -313,6 +314,8 @@ module reg_file #(
       reg [5:0]  sink_ki;
       reg [5:0]  events;
       reg        bip_clear_pulse;
+      wire [6:0] watermark_lowest;
+      wire [6:0] watermark_highest;
       reg [31:0] member_word;
 
       assign selected = member_region & (member_select == member);
@@ -320,6 +323,7 @@ module reg_file #(
       assign write_sink_gains = write_access & selected & (member_offset == 5'h01);
       assign write_events = write_access & selected & (member_offset == 5'h0b);
       assign write_bip = write_access & selected & (member_offset == 5'h0c);
+      assign write_watermark = write_access & selected & (member_offset == 5'h11);
 
       // GAINS
       clock_gate source_gains_gate (
@@ -406,6 +410,17 @@ module reg_file #(
 
       assign bip_clear[member] = bip_clear_pulse;
 
+      // FILL WATERMARK
+      fill_watermark watermark (
+        .clk        (clk),
+        .rst        (rst),
+        .clear      (write_watermark),
+        .fifo_state (fifo_state[member*2 +: 2]),
+        .fifo_fill  (fifo_fill[member*7 +: 7]),
+        .lowest     (watermark_lowest),
+        .highest    (watermark_highest)
+      );
+
       // READ
       always @* begin
         case (member_offset)
@@ -427,6 +442,7 @@ module reg_file #(
           5'h0e: member_word = {6'd0, fill_target[member*10 +: 10], 6'd0, skew_fill[member*10 +: 10]};
           5'h0f: member_word = {8'd0, ctx_freq[member*24 +: 24]};
           5'h10: member_word = integrator_high[member*32 +: 32];
+          5'h11: member_word = {9'd0, watermark_highest, 9'd0, watermark_lowest};
           default: member_word = 32'd0;
         endcase
       end

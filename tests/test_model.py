@@ -217,6 +217,59 @@ def test_group_targets_past_the_buffer(moved, full):
     assert targets[0] == (RELEASE_TARGETS[0] if full else RELEASE_TARGETS[0] + moved)
 
 
+# FILL WATERMARK
+
+def test_watermark_reset_and_hold_outside_run():
+    mark = model.FillWatermark()
+    assert mark.word() == model.WATERMARK_RESET
+    for fill in (0, 12, 40, 64):
+        mark.step(fill, running=False)
+    assert mark.word() == model.WATERMARK_RESET
+
+
+def test_watermark_first_run_cycle_sets_both():
+    mark = model.FillWatermark()
+    mark.step(33, running=True)
+    assert (mark.lowest, mark.highest) == (33, 33)
+    assert mark.word() == 0x0021_0021
+    for fill, running in ((30, True), (20, False), (45, True), (60, False)):
+        mark.step(fill, running)
+    assert (mark.lowest, mark.highest) == (30, 45)
+
+
+@pytest.mark.parametrize("running, expected", [(False, 0x7F), (True, 0x0028_0028)])
+def test_watermark_clear(running, expected):
+    mark = model.FillWatermark()
+    for fill in (5, 56, 31):
+        mark.step(fill, running=True)
+    mark.step(40, running, write=True)
+    assert mark.word() == expected
+
+
+def test_watermark_core_reset():
+    mark = model.FillWatermark()
+    mark.step(17, running=True)
+    mark.reset()
+    assert mark.word() == model.WATERMARK_RESET
+
+
+def test_watermark_against_trace():
+    random.seed(9)
+    mark = model.FillWatermark()
+    since_clear = []
+    for _ in range(5000):
+        fill = random.randint(0, 64)
+        running = random.random() < 0.7
+        write = random.random() < 0.02
+        if write:
+            since_clear = []
+        if running:
+            since_clear.append(fill)
+        mark.step(fill, running, write)
+        expected = (max(since_clear) << 16 | min(since_clear)) if since_clear else model.WATERMARK_RESET
+        assert mark.word() == expected
+
+
 # SINK RATE LOOP ROUNDING
 
 def test_increment_low_bits_are_nominal():
