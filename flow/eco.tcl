@@ -247,8 +247,8 @@ puts "ECO: $port_cells delay cells at [dict size $short_ports] input ports"
 
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# Only new and resized cells move in legalisation, and with ECO_KEEP_PLACES=1 (the release 1.1 ECO,
-# whose [frozen] table keeps every start cell's place) only new cells (flow/keep_places.tcl).
+# Only new and resized cells move in legalisation, and with ECO_KEEP_PLACES=1 (an ECO on a released
+# database, whose [frozen] table keeps every start cell's place) only new cells (flow/keep_places.tcl).
 set start_masters {}
 foreach name [array names before] {
   dict set start_masters $name [lindex $before($name) 1]
