@@ -34,7 +34,7 @@ $(FLOW_BUILD)/pdn.inputs: flow/pdn.tcl FORCE
 	$(digest)
 $(FLOW_BUILD)/scan.inputs: flow/scan.tcl FORCE
 	$(digest)
-$(FLOW_BUILD)/place.inputs: flow/place.tcl flow/stitch.tcl flow/libraries.tcl flow/picture.tcl constraints/fiddlehead_bmp.func.sdc FORCE
+$(FLOW_BUILD)/place.inputs: flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/libraries.tcl flow/picture.tcl constraints/fiddlehead_bmp.func.sdc FORCE
 	$(digest)
 $(FLOW_BUILD)/cts.inputs: flow/cts.tcl flow/offsets.tcl flow/clock_trim.tcl flow/restitch.tcl flow/reports.tcl flow/clock_slew.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc FORCE
 	$(digest)
@@ -140,8 +140,8 @@ ci:
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) check-spare-faults
 	$(MAKE) early
-	$(MAKE) eco-ci
 	@echo "ci: 7 passed, 0 failed"
 
 # HAND-OFF VIEWS
@@ -175,105 +175,20 @@ HANDOFF_VIEWS = $(foreach corner,slow fast,$(foreach mode,func shift,$(HANDOFF_D
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/pins.rst
 
 # SIGN-OFF
-# The 1.0.1 database and the ECO database are judged by their own configurations and own checks.
-# Each branch writes its two exit codes to a status file and goes on, so that both verdicts are
-# printed, and the signoff target fails if any code is not 0. With make -j2 the ECO's stages run
-# beside the 1.0.1 sign-off; the ECO's sign-off waits for it, since both write runs/signoff.csv.
-
+# The signoff verdict and the own checks are both printed, and the target fails if either fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a run of record.
 # A recipe line that names $(MAKE) runs even under make -n, so the own checks are called through
 # a variable, and make -n signoff only prints.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS_RUN = $(MAKE) --no-print-directory own-checks
-ECO_CHECKS_RUN = $(MAKE) --no-print-directory eco-checks
 
-.PHONY: signoff signoff-base signoff-eco
-signoff-base: handoff
+.PHONY: signoff
+signoff: handoff
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/fiddlehead_bmp; verdict=$$?; \
 	$(OWN_CHECKS_RUN); checks=$$?; \
-	echo "$$verdict $$checks" > build/signoff/base.status
-
-signoff-eco: eco-handoff | signoff-base
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/fiddlehead_bmp-watermark; verdict=$$?; \
-	$(ECO_CHECKS_RUN); checks=$$?; \
-	echo "$$verdict $$checks" > build/signoff/watermark.status
-
-signoff: signoff-base signoff-eco
-	read verdict checks < build/signoff/base.status; read eco_verdict eco_checks < build/signoff/watermark.status; \
-	echo "signoff exit $$verdict, own checks exit $$checks; ECO signoff exit $$eco_verdict, own checks exit $$eco_checks"; \
-	test "$$verdict $$checks $$eco_verdict $$eco_checks" = "0 0 0 0"
-
-# RELEASE 1.1 ECO
-# The fill watermark register is added as an ECO on the 1.0.1 routed database. The RTL, model and
-# bench changes are eco/watermark.patch, applied to a copy of the sources in $(ECO_BUILD)/source,
-# whose synthesized netlist is what the equivalence check of the ECO's configuration compares.
-# The ECO's functional stage (eco/watermark.tcl) writes $(ECO_BUILD)/route.odb, and the release
-# flow's timing ECO, final stage and hand-off views then run on that folder.
-ECO_BUILD = build/watermark
-ECO_SOURCE = $(ECO_BUILD)/source
-ECO_CONFIG = signoff/fiddlehead_bmp_watermark.toml
-ECO_VERILOG = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(filter-out rtl/models/%,$(wildcard rtl/*.v)))
-
-$(ECO_BUILD)/source.inputs: eco/watermark.patch eco/design_json.py design.json $(wildcard rtl/*.v rtl/models/*.v tb/*.sv model/*.py tests/*.py) FORCE
-	$(digest)
-
-$(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.inputs
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model tests $(ECO_SOURCE)/
-	patch -s -d $(ECO_SOURCE) -p1 < eco/watermark.patch
-	python3 eco/design_json.py design.json $(ECO_SOURCE) > $@
-
-$(ECO_BUILD)/synth.v: $(ECO_SOURCE)/design.json flow/config.mk constraints/fiddlehead_bmp.func.sdc
-	rm -rf $(ECO_BUILD)/synth
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ECO_BUILD)/synth) \
-	  VERILOG_FILES="$(abspath $(ECO_VERILOG))" DONT_USE_CELLS="$(SCAN_DONT_USE_CELLS)" NUM_CORES=8 synth
-	cp $(ECO_BUILD)/synth/results/asap7/fiddlehead_bmp/base/1_2_yosys.v $@
-
-$(ECO_BUILD)/patch.inputs: eco/watermark.tcl eco/watermark_logic.v eco/watermark_logic.tcl flow/libraries.tcl flow/keep_places.tcl \
-  flow/eco_route.tcl flow/reports.tcl constraints/fiddlehead_bmp.func.sdc FORCE
-	$(digest)
-
-$(ECO_BUILD)/route.odb: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/synth.v $(ECO_BUILD)/patch.inputs
-	FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) $(OPENROAD_RUN) eco/watermark.tcl 2>&1 \
-	  | tee $(ECO_BUILD)/watermark.log; test $${PIPESTATUS[0]} -eq 0
-
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
-	FLOW_BUILD=$(ECO_BUILD) ECO_KEEP_PLACES=1 $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/eco.odb $(FLOW_BUILD)/final.inputs
-	FLOW_BUILD=$(ECO_BUILD) $(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0
-
-$(eval $(call handoff_rules,$(ECO_BUILD),$(ECO_BUILD)/handoff))
-ECO_VIEWS = $(foreach corner,slow fast,$(foreach mode,func shift,$(ECO_BUILD)/handoff/fiddlehead_bmp_$(corner)_$(mode).lib))
-
-.PHONY: eco-source eco-synth eco-patch eco-final eco-handoff eco-function eco-ci eco-checks eco-tables
-eco-source: $(ECO_SOURCE)/design.json
-eco-synth: $(ECO_BUILD)/synth.v
-eco-patch: $(ECO_BUILD)/route.odb
-eco-final: $(ECO_BUILD)/final.gds
-eco-handoff: $(ECO_VIEWS) $(ECO_BUILD)/handoff/pins.rst
-
-eco-function: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/watermark_function
-
-# The ECO configuration's lock, design and bench checks, for CI
-eco-ci: eco-source
-	python3 -m pytest -q $(ECO_SOURCE)/tests
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/watermark_ci
-
-# The own checks on the ECO database, with its chain listing and its committed tables
-ECO_CHECKS = CHECKS_WORK=$(ECO_BUILD)/checks CHECKS_ROUTED=$(ECO_BUILD)/final.odb CHECKS_TREE=$(ECO_BUILD)/final.odb \
-  CHECKS_LATEST=$(ECO_BUILD)/final.odb CHECKS_SCAN_CHAINS=$(ECO_BUILD)/cts_scan_chains.txt \
-  CHECKS_TABLE=doc/offsets_watermark.rst CHECKS_PINS=doc/pins_watermark.rst CHECKS_HANDOFF=$(ECO_BUILD)/handoff \
-  CHECKS_DESIGN=$(ECO_SOURCE)/design.json
-eco-checks:
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
-
-eco-tables:
-	$(MAKE) --no-print-directory offset-table pin-table $(ECO_CHECKS)
+	echo "signoff exit $$verdict, own checks exit $$checks"; \
+	test "$$verdict $$checks" = "0 0"
 
 # IR FEED POINTS
 # The chip's bumps, landed on the block's M9 straps, for the IR analysis. The file is generated

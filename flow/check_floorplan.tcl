@@ -265,9 +265,10 @@ proc clock_root {net} {
 }
 
 set chain_clocks {mrx_clk0 mrx_clk1 mrx_clk2 mrx_clk3 reg_clk}
+# Spare flops are tied off and belong to no chain.
 set flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr flops
   }
   if {[regexp {^(DFF|SDFL)} [[$inst getMaster] getName]]} {
@@ -316,6 +317,18 @@ if {$chained != $flops} {
 if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
   fail "core_clk chains are unbalanced: $core_lengths"
 }
+
+# SPARE CELLS
+
+proc spare_result {passed key message} {
+  if {$passed} {
+    puts "spares: $message"
+  } else {
+    fail "spares: $message"
+  }
+}
+source signoff/checks/spares.tcl
+spare_checks
 
 if {$failures} {
   puts "check_floorplan: $failures failures in $database"

@@ -62,6 +62,11 @@ if {[string trim $setup_messages] ne ""} {
   error "check_setup is not clean"
 }
 
+# SPARE CELLS
+
+# The spare flops' clock pins are tied, so they come after check_setup, which would call them unclocked.
+source flow/spares.tcl
+
 # REPAIR AND DETAILED PLACEMENT
 
 estimate_parasitics -placement

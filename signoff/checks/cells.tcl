@@ -99,4 +99,12 @@ result [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] aspect \
   [format "%.4f (target %.1f +- %.2f), %.2f x %.2f um" \
   $aspect $aspect_target $aspect_tolerance [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 
+# SPARE CELLS
+
+proc spare_result {passed key message} {
+  result $passed $key $message
+}
+source signoff/checks/spares.tcl
+spare_checks
+
 exit [expr {$failures > 0}]

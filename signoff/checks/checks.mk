@@ -17,7 +17,7 @@ CHECKS_PINS ?= doc/pins.rst
 CHECKS_HANDOFF ?= build/handoff
 CHECKS_DESIGN ?= design.json
 
-.PHONY: check-clocks check-offsets offset-table check-cells check-scan check-four-state check-pins pin-table \
+.PHONY: check-spare-faults check-clocks check-offsets offset-table check-cells check-scan check-four-state check-pins pin-table \
   check-handoff own-checks
 
 check-clocks:
@@ -62,3 +62,14 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
+
+# The spare checks on a bad copy of the placed database (tests/cases/spare_faults.tcl): each of
+# the three must fail.
+check-spare-faults: $(FLOW_BUILD)/place.odb
+	mkdir -p $(CHECKS_WORK)
+	SPARE_FAULT_SOURCE=$< SPARE_FAULT_DATABASE=$(CHECKS_WORK)/spare_faults.odb $(CHECKS_OPENROAD) tests/cases/spare_faults.tcl
+	CHECK_DATABASE=$(CHECKS_WORK)/spare_faults.odb $(CHECKS_OPENROAD) signoff/checks/cells.tcl > $(CHECKS_WORK)/spare_faults.log; \
+	  status=$$?; grep -E '^(PASS|FAIL) spare_' $(CHECKS_WORK)/spare_faults.log; test $$status -ne 0
+	for key in spare_cells spare_ties spare_distance; do \
+	  grep -q "^FAIL $$key " $(CHECKS_WORK)/spare_faults.log || { echo "$$key passed on the bad database"; exit 1; }; done
+	@echo "check-spare-faults: all three spare checks failed on the bad database, as they must"

@@ -313,8 +313,11 @@ def main():
     netlist = work / "netlist.v"
     models = write_models(work, database, netlist)
     module, ports, instances, assigns = read_netlist(netlist)
-    flops = sum(1 for master, _ in instances.values() if FLOP.match(master))
-    print(f"NOTE scan_shift: {netlist} holds {len(instances)} instances, {flops} scan flops", flush=True)
+    # Spare flops are tied off and belong to no chain.
+    spares = sum(1 for name, (master, _) in instances.items() if FLOP.match(master) and plain(name).startswith("spare_"))
+    flops = sum(1 for master, _ in instances.values() if FLOP.match(master)) - spares
+    print(f"NOTE scan_shift: {netlist} holds {len(instances)} instances, {flops} scan flops and {spares} spare flops",
+          flush=True)
 
     # Chains in the netlist against the listing
     chains = trace_chains(ports, instances, assigns)
