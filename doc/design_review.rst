@@ -153,3 +153,51 @@ Review of the fill watermark ECO
      - Minor
      - The register's row, a row under Where requests meet, and the member reset's effect in the interface document.
      - test=watermark, which checks clears in RUN, a clear outside RUN (0x0000_007F) and a member reset (the fields hold), and the watermark checks of test=registers. That a clear keeps its own cycle's fill is not seen at the ports, and rests on the model's test and the RTL (the plan, Fill watermark ECO).
+
+Review of release 2.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 27 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - The spares cannot make a change of the 1.1 size in metal. Built from the first group mix, the 494 gates of the 1.1 patch need about 1,070 spare cells, more than half of the block's logic spares, while they take a quarter of its spare flops, so logic runs out first. The 56 watermark flops lie in the court, where only 9 to 14 of them get a spare flop within 15 um, and the 56 read cells rebuilt from the nearest free AOI21 and INV spares miss setup by 184 ps (30 of 56 bits) on the 1.1 database. OA211, the fourth most used logic cell, takes three spares to build, and a new flop on a scan link needs about 38 ps of hold delay at FF, which a BUFx2 gives only 11 ps of.
+     - Serious
+     - The plan states the size of fix the spares serve (a few gates and a flop or two beside their registers) and that a change of the 1.1 size needs a base-layer spin. The group trades its second flop for AO21, OA211 and an HB4xp67 delay cell, and its logic spares are SLVT.
+     - Not covered at this release. A trial metal-only fix on the 2.0 routed database, with its base layers frozen and sign-off timing in both modes, is the work after 2.0.
+   * - SP-2
+     - The group count of the plan did not come from its stated grid of 26 by 22 um with a 14 um reach. That grid's circumradius is 14.84 um, so nearly every gap that holds a register takes a group of its own, and on the 1.1 database it gives 130 to 157 groups depending on its phase. The quoted 108 groups came from the script's grid, whose pitches are divided evenly over the core.
+     - Moderate
+     - The plan states the grid as the script builds it: at most 24 by 21 um, divided evenly to 23.61 by 20.33 um, a circumradius of 13.6 um and a reach of 13.5 um, with the counts measured again.
+     - The placement stage's printout of the grid and group count, and the spare_cells item of ``make check-floorplan``.
+   * - SP-3
+     - The distance was measured to a group's centre, while a fix needs a cell of a given type. With the 1.1 cells locked a group's cells land up to 6.6 um from its centre, and the farthest register was 14.35 um from the nearest spare of some type, which left 0.65 um for every later move of a register.
+     - Minor
+     - The check measures from every register to the nearest spare of each type. The reach for adding groups is 13.5 um against the 15 um limit, and detailed placement legalizes the groups among the unlocked cells, which spread them by 3.4 um at most on the 1.1 database.
+     - spare_distance in ``make check-floorplan`` on the placed database and in ``make check-cells`` on the final database.
+   * - SP-4
+     - Folding the watermark sequence into test=ppm_minus as a plain continuation breaks that run's own checks: the member reset, the stopped member clocks and the overflow at +10,000 ppm each break a member's alignment, which the run fails once the members have been aligned for 3 us.
+     - Moderate
+     - ppm_minus runs to the end of its own checks unchanged. A core reset with member 3 held then starts the watermark sequence from the state that a power-up gives, under the sequence's own rules. The run's figures and the power window are the workload run's and are not touched.
+     - test=ppm_minus +seed=3 on the RTL (bench, coverage and mutants) and on the netlists (gate-level simulation at sign-off). The five watermark faults are caught by test=registers, and by the watermark part of ppm_minus too.
+   * - SP-5
+     - OpenSTA's check_setup reports the spare flops' tied clock pins as unclocked register pins, 2 for each group of the first mix, and the placement stage stops on any check_setup message.
+     - Minor
+     - The spares are placed after check_setup in the placement stage. signoff's constraint check passed on a placed database with the spares (19 of 19 items). The own clock checks follow the trees from the clock ports, which never reach a tied clock pin.
+     - ``make early`` in CI, and the own clock checks on the final database.
+   * - SP-6
+     - If the spares came after the placement stage, CI, which runs the flow to placement, would never see them, and the spare script would first run in a full sign-off.
+     - Minor
+     - None needed: the spares are part of the placement stage, which CI runs.
+     - ``make check-floorplan`` and ``make check-spare-faults`` in CI.
+   * - SP-7
+     - Groups added at registers land on the densest spots of the block: 8 to 12 of them in the 5 um strips along the skew buffers' pin edges, where the read loop is placed, with one group's window at 96% density.
+     - Minor
+     - A group centre within 5 um of a macro moves out to 5 um from the macro's nearest edge.
+     - The read loop's setup slack at the tree stage against 1.1's.

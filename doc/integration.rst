@@ -52,12 +52,68 @@ The setup uncertainty is 3% of each period (28 ps core, 37 ps member, 120 ps reg
 
 The earliest core_clk sinks are the skew-buffer SRAMs with their scheduled offsets. At SS with the 5% derate and the port driver of the constraints, the latest core_clk register is at 304.1 ps in R17. Each clock pin whose loads lie more than 40 um away drives a BUFx16f beside it, so the member clocks and reg_clk arrive about 20 ps later than in R13's views.
 
-In functional mode test_mode and scan_en must be 0. The sixteen scan chains run from scan_in[N] to scan_out[N] on the south edge, shifting at up to 100 MHz with test_mode and scan_en at 1. At four members chains 0 to 3 run on the member clocks (172 flops each), chain 4 on reg_clk (91 flops) and chains 5 to 15 on core_clk (1,564 flops each), 17,983 flops in all in R17. Every scan stage inverts (SDFH has only QN). The placement stage writes the stitched order of each chain to scan_chains.txt beside the database, and the clock tree stage, which orders each chain by clock leaf, writes the final order to cts_scan_chains.txt. The release 1.1 ECO adds the 56 watermark flops to the core_clk chains nearest them, so three of those chains grow (to 1,591, 1,577 and 1,580 flops in the development run R23), and writes its own cts_scan_chains.txt beside the ECO database.
+In functional mode test_mode and scan_en must be 0. The sixteen scan chains run from scan_in[N] to scan_out[N] on the south edge, shifting at up to 100 MHz with test_mode and scan_en at 1. At four members chains 0 to 3 run on the member clocks (172 flops each), chain 4 on reg_clk (91 flops) and chains 5 to 15 on core_clk (1,564 flops each), 17,983 flops in all in R17. Every scan stage inverts (SDFH has only QN). The placement stage writes the stitched order of each chain to scan_chains.txt beside the database, and the clock tree stage, which orders each chain by clock leaf, writes the final order to cts_scan_chains.txt. The spare flops are on no chain.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 adds one register to each member's block, FIFO_WATERMARK at B+0x11, which holds the lowest and highest FIFO_FILL seen in RUN since the last clear (the interface document). Nothing else changes at the ports or in the other registers, and the timing targets are those of 1.0.1. The change is made as an ECO on the 1.0.1 routed database, so the outline, the pins and the clock tree keep their 1.0.1 places and the 1.0.1 views of pins and die stay valid. The hand-off views of 1.1 (GDS, LEF, Liberty, netlist, SPEF, SDC) come from the ECO database, in build/watermark/handoff (``make eco-handoff``).
+Release 2.0 is a new spin of the base layers with FIFO_WATERMARK (B+0x11, the interface document) in the RTL and spare cells for metal-only fixes. Its ports, pin order and outline are those of 1.0.1 and 1.1, so it replaces 1.1 as a drop-in. Its hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are in build/handoff (``make handoff``).
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups lie over the standard-cell area so that every register has a spare of each type within 15 um. Each group has its own tie cells. Every flop input (CLK, D, SI, SE) is on the group's TIELO and every logic input on its TIEHI, and the outputs float. The logic spares, the tie cells and the tie nets are dont_touch, and the spare flops are on no clock tree and no scan chain. Instance names are ``spare_gNNN_TYPE_K`` (group NNN, type in lower case, copy K).
+
+.. list-table:: Spares (first 2.0 placement)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Type
+     - Per group
+     - Count
+     - Area (um2)
+   * - SDFHx1 LVT
+     - 1
+     - 111
+     - 40.46
+   * - INVx1 SLVT
+     - 2
+     - 222
+     - 9.71
+   * - BUFx2, NAND2x1, NOR2x1, AO21x1 SLVT
+     - 1 each
+     - 111 each
+     - 37.22
+   * - AOI21x1, OAI21x1, OA211x2 SLVT
+     - 1 each
+     - 111 each
+     - 38.84
+   * - XNOR2x2 SLVT
+     - 1
+     - 111
+     - 17.80
+   * - HB4xp67 RVT
+     - 1
+     - 111
+     - 11.33
+   * - TIEHIx1, TIELOx1 RVT
+     - 1 each
+     - 111 each
+     - 9.71
+   * - All
+     - 14
+     - 1,554
+     - 165.07
+
+The spares serve small fixes: a few gates and at most a flop or two, taken from one or two groups beside the registers concerned. A change of the size of 1.1 needs a base-layer spin.
+
+A metal-only fix on the 2.0 routed database follows these steps.
+
+1. Synthesize the corrected RTL and take the fan-in cones of the changed registers. Map the patch by hand or with the synthesis restricted to the spare types, and count it against the free spares near its registers.
+2. In a session on the signed-off database, take the spare's inputs off its group's tie nets and connect them to the patch nets, and connect its output. Inputs that the patch does not use stay on the tie cells. Lift dont_touch from the cells and nets that change first, since OpenROAD refuses to edit them otherwise. No cell is added, removed, moved or resized, and the fill stays.
+3. A spare flop takes its clock from the nearest leaf net of its clock's register tree, and its reset in logic as every register has it. Put it into the scan chain of its nearest flop of the same domain with the group's HB4xp67 on the link where hold needs it, or leave it off the chains and list the lost coverage.
+4. Route only the touched nets incrementally (global_route -start_incremental, destroy the wires of the touched nets, global_route -end_incremental, detailed_route), with no diode insertion. A timing miss is mended only with spare buffers and inverters or by rerouting.
+5. Sign off with a [frozen] table against the 2.0 database that keeps base_layers, ports, pins, pin order and outline, with the new register sinks listed as exceptions, and the resynthesized netlist as files.synth.
 
 Reset sequencing
 ----------------

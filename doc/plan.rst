@@ -937,3 +937,88 @@ The goals bound the change by the patch's synthesized size P, which the function
 - Cells removed at most 0.1 P (55): nothing in the change removes a cell, and fill is physical and not counted.
 - Cells moved: 0. In the functional stage and in the timing ECO on the ECO database (ECO_KEEP_PLACES=1), a repair that makes a start cell wider keeps it only where it still fits in its place, and otherwise gives it its old master back (flow/keep_places.tcl). The 1.0.1 flow's timing ECO still lets resized cells move, so that make rebuilds the 1.0.1 database as it was signed off.
 - Nets rerouted at most 4 P (2,200): about three nets for each new cell and the tapped nets that gain pins. In R21 the timing ECO changed about 2.1 nets for each cell it added, and no clock net.
+
+Release 2.0
+-----------
+
+Release 2.0 is the next spin of the base layers. It takes the 1.1 change into the RTL and adds spare cells, so that a later functional fix can be made in metal alone. Ports, pin order and outline stay those of 1.1, so the chip takes 2.0 as a drop-in.
+
+Roll-in
+~~~~~~~
+
+FIFO_WATERMARK becomes ordinary RTL: the module ``fill_watermark`` (one per member, in ``reg_file``'s member block), with the clear decode and the read case as the 1.1 patch had them. The RTL was frozen before 1.0.1, and the reason to change it now is the 1.1 change itself, which the silicon of a new spin must carry. The 1.1 ECO's logic in the database, its configuration and its make targets leave the head, and the flow synthesizes the watermark with the rest.
+
+The bench holds twelve runs and 1.0.1 uses all twelve, so the watermark sequence of 1.1's test=watermark moves into the run test=ppm_minus, which already drives the FIFO fill. That run does its ppm_minus part as before, to the end of its checks, and then a core reset with member 3 held starts the watermark sequence from the state that a power-up gives, under the sequence's own rules. Every check of both runs so stays on one of the twelve, on the RTL and on every gate-level netlist. The watermark part takes its random values from where seed 3 stands after ppm_minus, and none of its checks depends on them. test=watermark still runs the sequence alone after a power-up, outside the twelve runs. The five one-bit faults of the 1.1 ECO configuration become faults of the design's own configuration, planted in ``fill_watermark`` and ``reg_file``, and test=registers catches each of them.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix needs gates and flops already in the base layers near the logic it changes. We place spare groups over the standard-cell area so that every register has a spare of each type within 15 um, which keeps a patch wire near the length of the block's ordinary local nets (a leaf of the register tree spans 25 um).
+
+The spares serve small fixes: a wrong condition, a missing term, an inverted or swapped signal, or one or two new register bits, that is a few gates and at most a flop or two from one or two groups beside the registers concerned. A change of the size of 1.1 (56 flops and 494 gates, all four members' logic in the court) cannot be made from spares. It would take more than half of the block's logic spares, most of them 30 um or more from its registers, and the read path alone missed setup by about 180 ps when built from spares at those distances. Such a change needs a base-layer spin, as 2.0 is.
+
+Each group holds the cells below. The mix follows the synthesized netlist: its flops are all SDFHx1 with the reset in logic (no register of the block has an asynchronous reset), and its most used logic cells are AND2, INV, BUF, OA211, NOR2, NAND2, AO21 and OA21 and the XOR and XNOR of the parity and BIP logic. The inverting AOI21 and OAI21 with an inverter make either the AND-OR or the OR-AND form, and AO21 and OA211 are there because the netlist uses them most. A flop added in a fix needs delay on its scan link as often as not (17 of the 56 links of 1.1 took a hold cell), so each group has an HB4xp67. The logic spares are SLVT, since a patch wire is longer than the net it replaces and the SLVT share stays far under its limit. The flop is LVT like every register of the block, and the delay cell RVT, for its delay.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Cell
+     - Per group
+     - Area (um2)
+     - Inputs tied to
+   * - SDFHx1 LVT (D, SI, SE, CLK)
+     - 1
+     - 0.3645
+     - TIELO
+   * - INVx1 SLVT
+     - 2
+     - 0.0875
+     - TIEHI
+   * - BUFx2, NAND2x1, NOR2x1, AO21x1 SLVT
+     - 1 each
+     - 0.3353
+     - TIEHI
+   * - AOI21x1, OAI21x1, OA211x2 SLVT
+     - 1 each
+     - 0.3499
+     - TIEHI
+   * - XNOR2x2 SLVT
+     - 1
+     - 0.1604
+     - TIEHI
+   * - HB4xp67 RVT
+     - 1
+     - 0.1021
+     - TIEHI
+   * - TIEHIx1, TIELOx1 RVT
+     - 1 each
+     - 0.0875
+     - 
+   * - Group
+     - 14
+     - 1.4872
+     - 
+
+Grid. Group centres lie on a staggered grid over the core, at most 24 um apart along a row and 21 um between rows, each pitch divided evenly over the core: 8 centres a row at 23.61 um and 13 rows at 20.33 um, with alternate rows shifted by half a pitch and the shifted rows ending on the core edges. The farthest point from every centre of such a grid lies at the circumcentre of its triangles, (20.33^2 + 11.81^2) / (2 x 20.33) = 13.6 um from three of them. A centre on a macro or within 1 um of one is dropped, since no register lies there. A register near a macro's corners and edges can then lie farther from every centre, so each register farther than 13.5 um from every centre gets a group at its own place, one at a time, the farthest first, until none is left. The registers are where the logic is, so these groups also go where a fix is likeliest. A centre within 5 um of a macro moves out to 5 um from the macro's nearest edge, so that no group lands among the read-loop cells along a skew buffer's pin edge.
+
+Detailed placement spreads a group's cells around its centre, by 0.9 um at the median and 3.4 um at most on the 1.1 database, so the 1.5 um between 13.5 um and the 15 um target is for that spread and for the registers that later stages move. The target is checked from each register to the nearest spare of each type, not to a group's centre.
+
+Measured on the 1.1 routed database (R24) with the registers where they lie there: 80 grid centres and 29 more at registers, 109 groups in all. On the first 2.0 placement the script gave 111 groups, 1,554 cells and 165.1 um2, 1.1% of the logic cells, and every register had a spare of each type within 14.47 um after detailed placement.
+
+Area and utilization. The spares add 0.33 points of utilization on the 49,930 um2 core, and the watermark logic, now synthesized with the rest instead of patched, about as much as it did in 1.1. 1.1 stood at 55.72%, so 2.0 is expected at about 56.1% in the same outline, within the 56 +- 2 target, and the outline is kept. The floorplan stage's projection of the scan netlist and the check on the placed database count the spares.
+
+Congestion. Over the 36,885 um2 of the core free of macros the spares add 0.45 points of density on average. The worst region is the court between the skew-buffer columns, where the 1.0.1 and 1.1 cells take about 56 to 58% of the area free of macros. The court holds the densest registers, so about 22 groups land in it, 33 um2 on its 7,350 um2, or 0.45 points. We judge the effect at placement and global route on the 2.0 netlist, by the overflow, the congestion map and the worst paths, before detailed routing.
+
+Placement and ties. The groups are placed in the placement stage after global placement, the scan stitching and the constraint check, and before the design repair and detailed placement (flow/spares.tcl), so that the legalizer fits them among the placed cells. OpenSTA's check_setup calls a register with a tied clock unclocked, so the spares come after it. Each group has a TIELO and a TIEHI of its own. The TIELO holds the flop's clock, data, scan input and scan enable low, so the spare flop is never clocked and never shifts. The TIEHI drives every input of the logic spares, so both tie cells have loads and a fix can take either constant from its group. The outputs float. Each spare's instance name starts with ``spare_`` and names its group, so scripts and checks find the spares by name.
+
+Repair, trees and scan. The logic spares, the tie cells and the two tie nets of each group are dont_touch, so that no repair or resizer step removes, buffers or sizes them. The global connection skips dont_touch cells, so the supplies are connected first. The spare flops stay free of dont_touch, because the tree builder stops on a dont_touch flop (ODB-0370). They are still kept out of the trees, because their clock pin is on a tie net and the builder takes its sinks from the clock nets. They are kept out of the scan chains, because the stitching comes before them and the restitching after the tree follows the stitched chains. Since their clock is constant, no repair sees a timing path through them. The own checks count the spares by type on the placed and on the final database, so a spare that a stage removes or resizes fails there.
+
+Equivalence. A spare drives nothing, so it lies in the fan-in of no output or register, and signoff's equivalence and RTL checks compare the same points as without spares. signoff needs no entry for them, and its constraint check passed on a placed database with spares (19 of 19 items).
+
+Checks. ``make check-floorplan`` (placed database) and ``make check-cells`` (final database, one of the own checks) count the spares by type and hold every group to the group table, find every spare input on its own group's tie cell, every output floating, the logic spares and ties dont_touch and the flops not, and measure the largest distance from a register to the nearest spare of each type, which must be at most 15 um. ``make check-spare-faults`` runs the same check on a copy of the placed database with one spare removed, one input moved off its tie and the groups near one register taken out, and passes only when all three fail. The scan shift check counts the spare flops apart from the chained ones, so that every other flop must still be on a chain, and the spare flops' tied scan pins keep them off every chain. The four-state check simulates the RTL, which has no spares.
+
+Bench
+~~~~~
+
+The twelve runs of 1.0.1 stay, with the same names and seeds, and test=ppm_minus carries the watermark sequence as above. test=line_cut stays an extra bench. The twelve runs run on the RTL and on the netlists, so every 1.1 function is checked at gate level on the 2.0 netlist, ppm_minus included, which 1.1's netlist lacked.
