@@ -544,7 +544,7 @@ source flow/offsets.tcl
 # little after it.
 set gate_early_margin 20.0
 set gate_late_margin 8.0
-for {set pass 1} {$pass <= 6} {incr pass} {
+for {set pass 1} {$pass <= 10} {incr pass} {
   sta::worst_slack_cmd max
   set changes 0
   foreach clock_port [lmap clock [get_clocks *] {get_name [get_property $clock sources]}] {
@@ -607,6 +607,9 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         if {$tap eq "" || $tap eq [$clock_pin getNet]} {
           puts [format "CTS: pass %d, %s late by %.1f ps, no earlier tap" $pass [$gate getName] $error]
           continue
+        }
+        if {$pass > 4} {
+          puts [format "CTS: pass %d, %s late by %.1f ps, moved to %s" $pass [$gate getName] $error [$tap getName]]
         }
         hang $clock_pin $tap
         lappend loaded $tap

@@ -92,7 +92,7 @@ proc report_hold_classes {stage} {
   set block [ord::get_db_block]
   set classes {}
   foreach inst [$block getInsts] {
-    if {![string match HB* [[$inst getMaster] getName]]} continue
+    if {![string match HB* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set kinds {}
     set queue [list [[$inst getFirstOutput] getNet]]
     set visited 0

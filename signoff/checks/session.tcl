@@ -187,8 +187,12 @@ proc offset_entry {offsets pin_name} {
 # HOLD BUFFERS AND CELL AREA
 
 # Hold repair names its buffers hold<N>. The kit's hold buffers (HB*) count whatever their name.
+# The spare groups' delay cells drive nothing and are not hold buffers.
 proc is_hold_buffer {inst} {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    return 0
+  }
   if {[string match HB* $master]} {
     return 1
   }
