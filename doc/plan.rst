@@ -360,10 +360,10 @@ Each clock is built by the tree builder from its port, with BUFx16f SLVT at ever
 - Ungated registers: the port buffer, the register tree's root, five H-tree levels of fanout 2 to 4 and a leaf of up to 30 registers, eight buffers in all.
 - Gated registers: the port buffer, the gate tree's root, one level of the builder's over half the block, the gate tree levels below, a gate-tree leaf of up to 4 gates, the delay buffers of the gate balance, the ICGx4 SLVT beside its registers, and one to three levels of its own subtree.
 - Gate tree levels: the builder drives the gate tree's leaf buffers from one net for each half of the block, about 220 um across with up to 14 loads, whose edge reached 280 ps at SS in R17. Every tree net whose edge at SS is over 75 ps with placement parasitics (routing added about a fifth in R17) has its loads cut in two at the widest gap across their longer side, each half over 40 um wide once more, and each group gets a BUFx16f halfway from the driver to the group's centre, so that the wire is shared between the two levels. A new net still over 75 ps is split the same way once more.
-- Clock gates: 87, all on core_clk. Each gate is balanced one by one against the mean arrival of the ungated registers. A gated branch may arrive up to 20 ps early or 8 ps late, since the latest register sets the insertion. An early gate takes a BUFx2 SLVT delay buffer in front of its clock pin for each pass (about 22 ps), and a late one gives one back or moves to an earlier tap of the tree, searched up to 120 um away, in up to ten passes. Six passes were enough through 1.1. On the 2.0 netlist the sixth pass still moved 20 gates and left lane 3's marker-mask gate about 60 ps late (core_clk skew 115 ps at the tree stage), since the moves of a last pass are never timed again. A tap whose driver lies more than 45 um from the gate drives it through a BUFx16f halfway along the wire. A gate-tree net that the balance and the trim leave over 75 ps is split once more as above.
+- Clock gates: 87, all on core_clk. Each gate is balanced one by one against the mean arrival of the ungated registers. A gated branch may arrive up to 20 ps early or 8 ps late, since the latest register sets the insertion. An early gate takes a BUFx2 SLVT delay buffer in front of its clock pin for each pass (about 22 ps), and a late one gives one back or moves to an earlier tap of the tree, searched up to 120 um away, in up to ten passes. Six passes were enough through 1.1. On the 2.0 netlist the sixth pass still moved 20 gates and left lane 3's marker-mask gate about 60 ps late (core_clk skew 115 ps at the tree stage), since the moves of a last pass are never timed again. Many of those moves were no moves at all: a gate behind a level buffer found the buffer's own tap again, and the level was built anew each pass. Such a gate now stays as it is and counts as having no earlier tap. A tap whose driver lies more than 45 um from the gate drives it through a BUFx16f halfway along the wire. A gate-tree net that the balance and the trim leave over 75 ps is split once more as above.
 - Leaf trim: a leaf whose registers arrive more than 20 ps before the clock's mean takes a delay buffer at its buffer's input, in up to six passes. The builder's dummy loads (clkload) beside a leaf's registers do not keep it from the trim. Late leaves are not moved, because moving a leaf onto an earlier net loads the nets above the late subtree and makes it later still.
 - Registers left by the builder on nets that also drive its buffers get a BUFx4 SLVT of their own beside them, so that none sees the slow edge of an upper net.
-- Memories: their 20 clock pins are taken off before the tree is built, since the builder would give them a macro tree of their own, and hung back on the register tree, each behind a BUFx16f of its own beside the pin (a memory clock pin loads as much as a leaf of 30 registers). The buffer's input goes on the tap that brings the pin to its wanted arrival, once after the tree is built and again after the trim. The second time, a pin still more than 10 ps late tries the eight likeliest earlier taps one at a time, each timed with its wire and load, and where none brings it within 10 ps it gets a BUFx16f of its own halfway to an earlier tap up to 180 um away (a level of its own). An early pin takes delay buffers.
+- Memories: their 20 clock pins are taken off before the tree is built, since the builder would give them a macro tree of their own, and hung back on the register tree, each behind a BUFx16f of its own beside the pin (a memory clock pin loads as much as a leaf of 30 registers). The buffer's input goes on the tap that brings the pin to its wanted arrival, once after the tree is built and again after the trim. A net behind a delay buffer is no tap for it, since it belongs to the gate or offset that the buffer delays, and its BUFx2 cannot drive a long wire to another buffer (two memory buffers of lane 2's FIFO hung so on a delay net 68 um away came to 118.8 ps at SS on the first 2.0 tree). The second time, a pin still more than 10 ps late tries the eight likeliest earlier taps one at a time, each timed with its wire and load, and where none brings it within 10 ps it gets a BUFx16f of its own halfway to an earlier tap up to 180 um away (a level of its own). An early pin takes delay buffers.
 - Scheduled offsets (flow/offsets.tcl): a skew-buffer SRAM's clock is made early by choosing an earlier tap for its buffer, and a group of loop registers late by delay buffers. doc/offsets.rst lists each one from the routed database.
 - The tree stage and the route stage read the slew at every clock-tree pin at SS, TT and FF, each corner in a session of its own (flow/clock_slew.tcl), so that a register clock pin over 55 ps at TT or a tree pin over the SDC's clock-path limit shows before GDS.
 

@@ -67,6 +67,13 @@ proc tap_arrivals {nets} {
   return $taps
 }
 
+# A delay buffer's net belongs to the gate or offset that it delays, and its BUFx2 is too weak to
+# drive a long wire to another buffer (118 ps at SS on two memory buffers 68 um away).
+proc behind_delay {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]}]
+}
+
 proc pin_location {iterm} {
   return [lrange [$iterm getAvgXY] 1 2]
 }
@@ -389,7 +396,7 @@ proc timed_tap {iterm taps mean offset level} {
   set reach [expr {$level ? 2 * $span_limit : $span_limit}]
   set tries {}
   foreach {net time} $taps {
-    if {$time > $want + 5.0 || $time < $want - 60.0} continue
+    if {$time > $want + 5.0 || $time < $want - 60.0 || [behind_delay $net]} continue
     set length [distance $net $x $y]
     if {$length > $reach} continue
     lappend tries [list [expr {abs($time - $want) + 0.3 * $length}] $net]
@@ -473,7 +480,7 @@ proc place_clock_pins {pins {timed 0}} {
         set net [$net getNet]
         lappend allowed $net
       }
-      set candidates [dict filter $taps($clock_port) script {net time} {expr {$net in $allowed}}]
+      set candidates [dict filter $taps($clock_port) script {net time} {expr {$net in $allowed && ![behind_delay $net]}}]
 
       lassign [pin_location $input] x y
       set tap [nearest_tap $candidates $x $y [expr {[arrival $input] - $error}] 50 {} 0.15]
@@ -599,12 +606,18 @@ for {set pass 1} {$pass <= 10} {incr pass} {
         # The driver counts, not the nearest pin, since gates that moved in the same pass would
         # otherwise serve as stepping stones (lane 3's window gate once hung 113 um out on a
         # register-tree net behind another gate, 87 ps at SS).
+        # A gate behind a level buffer already hangs on the buffer's tap, and moving it there again
+        # would only build the same level anew.
+        set present [list [$clock_pin getNet]]
+        if {$driver ne "NULL" && [string match clock_level_* [[$driver getInst] getName]]} {
+          lappend present [[[$driver getInst] getFirstInput] getNet]
+        }
         lassign [pin_location $clock_pin] x y
         foreach {radius wire_cost level_delay} {30 0.5 0 60 0.15 0 120 0.15 20} {
           set tap [nearest_tap $taps $x $y [expr {$clock_arrival - $error - $level_delay}] $radius $loaded $wire_cost 1e9]
-          if {$tap ne "" && $tap ne [$clock_pin getNet]} break
+          if {$tap ne "" && $tap ni $present} break
         }
-        if {$tap eq "" || $tap eq [$clock_pin getNet]} {
+        if {$tap eq "" || $tap in $present} {
           puts [format "CTS: pass %d, %s late by %.1f ps, no earlier tap" $pass [$gate getName] $error]
           continue
         }

@@ -223,3 +223,12 @@ for hold, in ps; area is the design area with macros.
      - 0 (signoff drc, both)
      - 1.1: 14,585 of cells, 291.0 of hold cells, 634 cells added; 1.0.1 as R21
      - r24_make_signoff_run_of_record.rst
+   * - R25
+     - release 2.0 development: the rolled-in RTL with spare cells, from synthesis in the development checkout, three tree attempts (not a run of record)
+     - -6.7 (route, SS, extracted)
+     - -6.7
+     - 0.0 (route)
+     - 0
+     - 0 (detailed route)
+     - 26,747 placed (53.57%), 172.5 of it in 116 spare groups
+     - r25_release_2_0_development.rst

@@ -1,0 +1,108 @@
+R25 release 2.0: development run to sign-off
+============================================
+
+The first run of the 2.0 netlist (the plan, Release 2.0) with the spare cells, in the development
+checkout's build folder, from synthesis on. It is not a run of record: the tree stage ran three
+times with changes to flow/cts.tcl between them, and the stages after it ran on the second tree.
+
+Synthesis and placement
+-----------------------
+
+Synthesis of the rolled-in RTL gave 87,321 cells and 24,871 um2 (1.0.1: 86,600 and 24,804) with
+18,039 flops, the 56 watermark flops among them. The floorplan stage projected 57.4% utilization
+at 14% growth, within its 2 points of the target.
+
+The placement stage placed 116 spare groups: 80 on the grid (8 x 13 at 23.61 x 20.33 um) and 36 at
+registers, every register within 13.47 um of a group centre (mean 7.23 um). That is 1,624 cells and
+172.5 um2, 1.17% of the 14,702 um2 of logic cells at the tree stage. After detailed placement
+``make check-floorplan`` found every group complete and tied, and every register within 14.30 um
+of a spare of each type, against the 15 um limit.
+
+.. code-block:: text
+
+   Spares: 116 groups, 80 on the grid (8 x 13, 23.61 x 20.33 um) and 36 at registers
+   spares: every one of 18039 registers within 14.30 um of a spare of each type (limit 15 um)
+
+The spares did not move the placement's timing. A placement of the same netlist without them
+(before flow/spares.tcl was sourced) and the placement with them gave the same worst path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - worst setup (estimated)
+     - total negative slack
+     - worst hold
+   * - 2.0 without spares
+     - -45.08 ps
+     - -796.36 ps
+     - -14.28 ps
+   * - 2.0 with spares
+     - -45.08 ps
+     - -796.91 ps
+     - -14.28 ps
+   * - 1.0.1 (R24)
+     - -33.95 ps
+     - -252.61 ps
+     - -13.98 ps
+
+The worst path is the skew-buffer read loop of member 3 (memory to memory, 903.3 ps against
+858.2 ps with ideal clocks), which the scheduled offsets of the tree stage take up, as in 1.0.1.
+
+``make check-spare-faults`` failed all three spare checks on its bad copy of the placed database,
+as it must:
+
+.. code-block:: text
+
+   FAIL spare_cells 107 groups, 1497 cells, 159.0 um2 (...); groups that differ from the group table: spare_g000
+   FAIL spare_ties 1 groups wrongly tied: spare_g001: spare_g001_invx1_0/A is not on the group's TIEHI
+   FAIL spare_distance 5149 register and type pairs beyond 15.0 um, for example ... has no TIELOx1 within 15.0 um
+
+signoff's early run on a placed database with spares passed its constraint check (19 of 19 items),
+so the spare flops' tied clocks need no entry there.
+
+Tree stage
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - core_clk at the tree stage (SS, estimated)
+     - outcome
+   * - 1
+     - 1.0.1's tree stage
+     - insertion 244.8 to 359.7 ps, skew 114.9 ps
+     - gate balance still moved 20 gates in its sixth and last pass, and lane 3's marker-mask gate
+       was left about 90 ps after the mean; stopped after the stage
+   * - 2
+     - gate balance up to ten passes
+     - insertion 244.8 to 312.2 ps, skew 67.4 ps
+     - 18 gates still moved in the tenth pass, many onto the tap they already hung on through a
+       level buffer, which rebuilt the same level. Two memory clock buffers of lane 2's FIFO hung on
+       a BUFx2 delay net 68 um away, 118.8 ps at SS (limit 100). The later stages ran on this tree.
+   * - 3
+     - no move onto the present tap of a gate, and no memory clock buffer on a delay net (from
+       attempt 2's placement, in a build folder of its own)
+     - insertion 244.0 to 311.6 ps, skew 67.5 ps
+     - worst tree slew at SS 79.7 ps (clkbuf_leaf_31_core_clk_regs/A), none over 100 ps; hold
+       repair 1,931 cells (attempt 2: 2,164); setup and hold met at both corners with estimated
+       wires. Two framer window gates are left late by 20 to 24 ps with no earlier tap, and the
+       balance still changed 12 gates in its tenth pass. This is the committed tree stage.
+
+Route
+-----
+
+Global route on the second tree: no overflow, 1,000,079 um of wire (R24's 1.0.1: 985,820 um, 1.4%
+less) and 25.66% of the routing resources (25.29%). Detailed route ended with no violations and no
+antenna violations. On the extracted parasitics the worst setup was -6.7 ps at SS (R24: -6.8 ps),
+which the ECO stage repairs, and hold was met at both corners. The routed tree's worst slew at SS
+was 98.4 ps at one of the two memory buffers on the delay net, under the 100 ps limit by 1.6 ps,
+which attempt 3 removes.
+
+.. code-block:: text
+
+   Route: 0 detailed route violations
+   Corner slow setup WNS    -6.7 ps TNS      -6.7 ps   hold WNS     0.0 ps TNS       0.0 ps
+   Clock slew at SS, tree buffer and gate inputs: worst 98.4 ps at clock_memory_1314329/A, 0 of 2200 over 100 ps
