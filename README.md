@@ -40,6 +40,13 @@ Release 2.0, what has landed and what is open:
   `make check-floorplan` and `make check-cells`, and `make check-spare-faults`, which shows them
   failing on a bad copy of the placed database. The plan's Release 2.0 section derives the grid and
   area, and the design review's rows SP-1 to SP-7 hold the review's findings.
+- Development run R25 (runs/r25): synthesis, placement with 116 spare groups (172.5 um2, every
+  register within 14.30 um of a spare of each type), three tree attempts and route with no overflow
+  and no violations. The tree stage's gate balance needed more passes and two fixes on the 2.0
+  netlist (the plan, Clock trees), which took core_clk's skew at the tree stage from 114.9 to
+  67.5 ps and the tree's worst slew at SS from 118.8 to 79.7 ps. Two framer window gates are still
+  left 20 to 24 ps late with no earlier tap, so the skew margin to 80 ps is smaller than in 1.1
+  (55.1 ps routed).
 - Open: the 2.0 run of record (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone), the
   release run and the declaration. Until then no 2.0 figure is signed off.
 - Open: no trial metal-only fix has been made on spares (SP-1), and a change of the size of 1.1
