@@ -106,3 +106,25 @@ which attempt 3 removes.
    Route: 0 detailed route violations
    Corner slow setup WNS    -6.7 ps TNS      -6.7 ps   hold WNS     0.0 ps TNS       0.0 ps
    Clock slew at SS, tree buffer and gate inputs: worst 98.4 ps at clock_memory_1314329/A, 0 of 2200 over 100 ps
+
+Timing ECO
+----------
+
+The ECO stage on the second tree's routed database, judged in the six views (func and shift at
+SS, TT and FF), added 14 cells and resized one, and left no detailed route violation:
+
+.. code-block:: text
+
+   ECO: views of eco_before: func slow setup -6.7, func fast hold 1.3 (ps)
+   ECO: after the ECO, worst of the views: setup 10.3 ps, hold 5.0 ps, 0 slew misses
+
+R24's 1.0.1 database came out of the same stage at +15.1 ps and +5.0 ps.
+
+Not yet run
+-----------
+
+At the time of this record the final stage, the hand-off views, signoff and the own checks had not
+run on either tree, and the committed tree stage (attempt 3) had been run through the tree stage
+only. The offset table (doc/offsets.rst) is still that of 1.0.1 and must be written again from the
+final database of the committed flow before a run of record, since ``make check-offsets`` compares
+it with the routed database.
