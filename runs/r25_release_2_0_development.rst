@@ -120,11 +120,37 @@ SS, TT and FF), added 14 cells and resized one, and left no detailed route viola
 
 R24's 1.0.1 database came out of the same stage at +15.1 ps and +5.0 ps.
 
+Sign-off on the second tree
+---------------------------
+
+``make signoff`` went on from the ECO through the final stage and the hand-off views to
+``signoff run`` on the second tree's final database. 22 groups passed before the run was stopped
+at 15:34, when memory fell to 3.4 GB beside the third tree's ECO stage (a watcher stopped the
+development sign-off so that the other run could go on). Among them are the checks that the spares
+could upset: structure (6 of 6), equiv (6 of 6), rtl (6 of 6), lvs (7 of 7), placement (4 of 4),
+and gatesim (24 of 24), in which the twelve runs, ppm_minus with the watermark sequence among them,
+passed on the netlists. Slack passed 36 of 36 items. The clocks, levels, routing, goals, faults and
+record groups and the own checks did not run on this tree.
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+
+Third tree, route and ECO
+-------------------------
+
+The committed flow from the third tree on (flow/route.tcl, flow/eco.tcl and flow/final.tcl, each
+with FLOW_BUILD set to that tree's build folder) gave no overflow and no violations in route, setup
+met and hold at -1.7 ps at FF on the extracted parasitics, and a routed tree slew at SS of 87.5 ps
+at most (second tree: 98.4 ps).
+
 Not yet run
 -----------
 
-At the time of this record the final stage, the hand-off views, signoff and the own checks had not
-run on either tree, and the committed tree stage (attempt 3) had been run through the tree stage
-only. The offset table (doc/offsets.rst) is still that of 1.0.1 and must be written again from the
-final database of the committed flow before a run of record, since ``make check-offsets`` compares
-it with the routed database.
+signoff and the own checks have not run on the committed flow's database. The offset table
+(doc/offsets.rst) must match the final database of the committed flow before a run of record,
+since ``make check-offsets`` compares it with the routed database.
