@@ -230,5 +230,5 @@ for hold, in ps; area is the design area with macros.
      - 0.0 (route)
      - 0
      - 0 (detailed route)
-     - 26,747 placed (53.57%), 172.5 of it in 116 spare groups
+     - 27,977.0 routed (56.03%), 172.5 of it in 116 spare groups; ECO +6.0 / +4.0 ps; offset plan missed by 37 ps on one group
      - r25_release_2_0_development.rst

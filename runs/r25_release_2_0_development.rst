@@ -148,9 +148,43 @@ with FLOW_BUILD set to that tree's build folder) gave no overflow and no violati
 met and hold at -1.7 ps at FF on the extracted parasitics, and a routed tree slew at SS of 87.5 ps
 at most (second tree: 98.4 ps).
 
-Not yet run
------------
+The ECO stage then left setup at +6.0 ps and hold at +4.0 ps as the worst of the six views, with
+13 new cells, and the final stage wrote the GDS.
 
-signoff and the own checks have not run on the committed flow's database. The offset table
-(doc/offsets.rst) must match the final database of the committed flow before a run of record,
-since ``make check-offsets`` compares it with the routed database.
+.. code-block:: text
+
+   ECO: after the ECO, worst of the views: setup 6.0 ps, hold 4.0 ps, 0 slew misses
+
+Own checks on that final database, run one by one (not through ``make own-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - cells
+     - utilization 56.03% (27,977.0 of 49,929.8 um2), SLVT 7.83% (7,328 of 93,616 cells), hold
+       buffers 1.59% (2,302 cells, 234.9 um2), aspect 1.3994, no barred master
+   * - spares
+     - 116 groups, 1,624 cells, 172.5 um2, every group complete and tied, every register within
+       14.30 um of a spare of each type
+   * - clocks (SS and TT, both modes)
+     - core_clk skew 58.2 ps and insertion 287.9 ps at SS (limits 80 and 350), tree slew 87.5 ps at
+       SS (limit 100), every offset within 150 ps
+   * - offset table
+     - **FAIL**: lane 2's source-loop increment group (48 sinks), planned +17 ps, came out at +35 ps
+       on the mean with its sinks from +18 to +54 ps, 37 ps from the plan against the 20 ps
+       tolerance. R24 planned no offset for that group. The table was written from this database
+       (``make offset-table``) and shows the miss.
+   * - pin table
+     - unchanged from 1.1: the pins of the 2.0 database equal doc/pins.rst
+
+Open before a run of record
+---------------------------
+
+- The lane 2 increment group's offset misses its plan by 37 ps (one sink at +54 ps). The tree
+  stage must bring every sink of a late group within 20 ps of the plan, and the flow from the tree
+  on must run again to a final database whose offset table is then committed.
+- signoff and the full own checks have not run on the committed flow's database.
+- The gate balance still changes gates in its tenth pass, and two framer window gates stay 20 to
+  24 ps late with no earlier tap.

@@ -47,6 +47,12 @@ Release 2.0, what has landed and what is open:
   67.5 ps and the tree's worst slew at SS from 118.8 to 79.7 ps. Two framer window gates are still
   left 20 to 24 ps late with no earlier tap, so the skew margin to 80 ps is smaller than in 1.1
   (55.1 ps routed).
+- The committed flow's own final database (R25, third tree) gave setup +6.0 ps and hold +4.0 ps in
+  the six views, utilization 56.03%, core_clk skew 58.2 ps and insertion 287.9 ps at SS, and every
+  spare in place. It misses one target: lane 2's source-loop increment group is 37 ps from its
+  planned offset (tolerance 20 ps), so doc/offsets.rst, written from that database, shows a miss,
+  and `make check-offsets` fails on it. The tree stage needs a fix for late groups before a run of
+  record.
 - Open: the 2.0 run of record (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone), the
   release run and the declaration. Until then no 2.0 figure is signed off.
 - Open: no trial metal-only fix has been made on spares (SP-1), and a change of the size of 1.1
