@@ -182,9 +182,14 @@ Own checks on that final database, run one by one (not through ``make own-checks
 Open before a run of record
 ---------------------------
 
-- The lane 2 increment group's offset misses its plan by 37 ps (one sink at +54 ps). The tree
-  stage must bring every sink of a late group within 20 ps of the plan, and the flow from the tree
-  on must run again to a final database whose offset table is then committed.
+- The lane 2 increment group's offset misses its plan by 37 ps (one sink at +54 ps). 32 of its 48
+  sinks hang behind the offset's delay buffers. The other 16 sat on a net that also drove tree
+  buffers, so the tree stage gave them a BUFx4 leaf of their own (``core_clk 16 registers with slow
+  clock pins behind 1 buffers``) and then moved that leaf onto the tap nearest the mean arrival
+  (``clock_leaf_114590 moved to clknet_5_18__leaf_core_clk_regs, its registers 63.6 ps from the
+  mean before``), with no delay buffer and no regard to the group's planned offset. The leaf's move
+  must aim at the mean plus the plan for sinks of a late group. The flow from the tree on must then
+  run again to a final database whose offset table is committed.
 - signoff and the full own checks have not run on the committed flow's database.
 - The gate balance still changes gates in its tenth pass, and two framer window gates stay 20 to
   24 ps late with no earlier tap.
