@@ -187,8 +187,9 @@ Open before a run of record
   buffers, so the tree stage gave them a BUFx4 leaf of their own (``core_clk 16 registers with slow
   clock pins behind 1 buffers``) and then moved that leaf onto the tap nearest the mean arrival
   (``clock_leaf_114590 moved to clknet_5_18__leaf_core_clk_regs, its registers 63.6 ps from the
-  mean before``), with no delay buffer and no regard to the group's planned offset. The leaf's move
-  must aim at the mean plus the plan for sinks of a late group. The flow from the tree on must then
+  mean before``), with no delay buffer and no regard to the group's planned offset. The arrival of
+  each sink was not read, so that these 16 are the late ones is inferred from the structure. If so,
+  the leaf's move must aim at the mean plus the plan for sinks of a late group. The flow from the tree on must then
   run again to a final database whose offset table is committed.
 - signoff and the full own checks have not run on the committed flow's database.
 - The gate balance still changes gates in its tenth pass, and two framer window gates stay 20 to
