@@ -365,6 +365,7 @@ Each clock is built by the tree builder from its port, with BUFx16f SLVT at ever
 - Registers left by the builder on nets that also drive its buffers get a BUFx4 SLVT of their own beside them, so that none sees the slow edge of an upper net.
 - Memories: their 20 clock pins are taken off before the tree is built, since the builder would give them a macro tree of their own, and hung back on the register tree, each behind a BUFx16f of its own beside the pin (a memory clock pin loads as much as a leaf of 30 registers). The buffer's input goes on the tap that brings the pin to its wanted arrival, once after the tree is built and again after the trim. A net behind a delay buffer is no tap for it, since it belongs to the gate or offset that the buffer delays, and its BUFx2 cannot drive a long wire to another buffer (two memory buffers of lane 2's FIFO hung so on a delay net 68 um away came to 118.8 ps at SS on the first 2.0 tree). The second time, a pin still more than 10 ps late tries the eight likeliest earlier taps one at a time, each timed with its wire and load, and where none brings it within 10 ps it gets a BUFx16f of its own halfway to an earlier tap up to 180 um away (a level of its own). An early pin takes delay buffers.
 - Scheduled offsets (flow/offsets.tcl): a skew-buffer SRAM's clock is made early by choosing an earlier tap for its buffer, and a group of loop registers late by delay buffers. doc/offsets.rst lists each one from the routed database.
+- A loop group's offset is measured, not counted in buffers. Through 1.1 no loop group took one. On the 2.0 netlist lane 2's source-loop increment group (48 registers on seven leaves) asks for +17 ps, and one BUFx2 SLVT in front of a leaf adds 27 to 45 ps at SS (any of BUFx2 to BUFx12 on those leaves, R25). The gate balance and the leaf trim then made the group another 15 to 20 ps later against the mean, so that it came out at +26 to +46 ps at the end of the stage and +18 to +54 ps routed, 37 ps from its plan. Each net of a group's registers now takes one delay buffer and is mended against the plan twice, after insertion and after the balance, in up to four rounds each. A net more than 20 ps early takes one more delay buffer. A net more than 10 ps off its plan, early or late, hangs its first delay buffer on another net of the same tree: of the six likeliest within 100 um, each is timed with the buffer on it (the new wire's delay is not in a net's arrival), and the one nearest the plan is kept. The BUFx4 that the slow-pin step below gives a group of the offset's registers moves to the tap that brings them to the mean plus their planned offset, not to the mean.
 - The tree stage and the route stage read the slew at every clock-tree pin at SS, TT and FF, each corner in a session of its own (flow/clock_slew.tcl), so that a register clock pin over 55 ps at TT or a tree pin over the SDC's clock-path limit shows before GDS.
 
 Every clock carries ``set_max_transition -clock_path 100`` in both modes. The limit is about a tenth of the core period (941.2 ps). A clock edge slower than that makes the delay of the next buffer or gate depend on the edge more than on the cell, and the flat 5% derate is not meant to cover that. At 100 ps the gate tree needs levels of a few short branches, while the register tree's leaves and the H-tree levels, whose nets span up to about 85 um, meet it as built. It applies at every corner, and SS is where it binds. The own check ``make check-clocks`` reads the slew at every pin of every clock tree (port buffers, tree and delay buffers, clock gates and every sink clock pin) at SS, TT and FF in both modes on the final database and fails on a pin over the SDC's value, or when the SDC sets none. On R17's database it fails at 278.3 ps (lane 3's framer window gate, SS).

@@ -6,17 +6,6 @@
 # loads that net, and the net's whole subtree, often the late one itself, comes later.
 set trim_early 20.0
 
-# The trees of a clock: the one from its port and one below each clock gate
-proc clock_trees {clock_port} {
-  global block
-  lassign [walk [[$block findBTerm $clock_port] getNet]] root_nets - gates
-  set trees [list $root_nets]
-  foreach gate $gates {
-    lappend trees [lindex [walk [[$gate findITerm GCLK] getNet]] 0]
-  }
-  return $trees
-}
-
 foreach clock [get_clocks *] {
   set clock_port [get_name [get_property $clock sources]]
   for {set pass 1} {$pass <= 6} {incr pass} {
@@ -94,6 +83,16 @@ estimate_parasitics -placement
 # Such a group is late by the long wire and its buffer, and where its registers are port
 # registers signoff holds them within 47 ps of the mean. Each buffer's input moves to the net of
 # the same tree that brings its registers nearest the clock's mean, searched up to 100 um away.
+# Registers of a made offset aim at the mean plus their planned offset instead (in R25 the
+# buffer of 16 registers of lane 2's increment group moved to the mean).
+set planned_at {}
+foreach row $offset_rows {
+  lassign $row - - planned made - - - - pins
+  if {$made ne "yes"} continue
+  foreach iterm $pins {
+    dict set planned_at [[$iterm getInst] getName] $planned
+  }
+}
 sta::worst_slack_cmd max
 foreach clock [get_clocks *] {
   set clock_port [get_name [get_property $clock sources]]
@@ -107,14 +106,18 @@ foreach clock [get_clocks *] {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match clock_leaf_* [[$driver getInst] getName]]} continue
       set input [[$driver getInst] getFirstInput]
-      set error [expr {[mean [lmap load [loads $net] {arrival $load}]] - $mean_arrival}]
+      set planned [mean [lmap load [loads $net] {
+        set name [[$load getInst] getName]
+        expr {[dict exists $planned_at $name] ? [dict get $planned_at $name] : 0.0}
+      }]]
+      set error [expr {[mean [lmap load [loads $net] {arrival $load}]] - $mean_arrival - $planned}]
       if {abs($error) <= 10.0} continue
       lassign [pin_location $input] x y
       set tap [nearest_tap $taps $x $y [expr {[arrival $input] - $error}] 100 {} 0.15]
       if {$tap eq "" || $tap eq [$input getNet]} continue
       hang $input $tap
-      puts [format "CTS: %s moved to %s, its registers %.1f ps from the mean before" \
-        [[$driver getInst] getName] [$tap getName] $error]
+      puts [format "CTS: %s moved to %s, its registers %.1f ps from the mean plus %.1f ps of plan before" \
+        [[$driver getInst] getName] [$tap getName] $error $planned]
     }
   }
 }

@@ -56,6 +56,17 @@ proc walk {net} {
   return [list $nets $sinks $gates]
 }
 
+# The trees of a clock: the one from its port and one below each clock gate
+proc clock_trees {clock_port} {
+  global block
+  lassign [walk [[$block findBTerm $clock_port] getNet]] root_nets - gates
+  set trees [list $root_nets]
+  foreach gate $gates {
+    lappend trees [lindex [walk [[$gate findITerm GCLK] getNet]] 0]
+  }
+  return $trees
+}
+
 # Tree nets that a buffer drives, with the mean arrival at their loads (memories aside)
 proc tap_arrivals {nets} {
   set taps {}
@@ -683,6 +694,7 @@ foreach {iterm clock_port -} $memory_places {
   lappend memory_targets $iterm $clock_port $offset
 }
 place_clock_pins $memory_targets 1
+mend_loop_offsets "after the balance"
 
 detailed_placement
 estimate_parasitics -placement

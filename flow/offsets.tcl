@@ -120,6 +120,115 @@ foreach register [all_registers -edge_triggered -cells] {
   dict lappend loop_groups $group $register
 }
 
+# One delay buffer in front of a leaf adds 27 to 45 ps at SS (R25, lane 2's increment group
+# behind BUFx2 to BUFx12), more than the 17 ps that its plan asked for, so a group's offset is
+# measured, not counted in buffers. Each net of its registers takes one delay buffer here. The
+# gate balance and the leaf trim then load the nets above them (R25's group came out 15 to 20 ps
+# later at the end of the stage than here), so each net is mended against the plan twice, here
+# and once the balance is done, in up to four rounds each. A net whose registers are more than
+# early_step early takes one more delay buffer. One still over offset_margin off the plan, early
+# or late, hangs its first delay buffer on another net of the same tree, the one of the six
+# likeliest within 100 um (nets within 30 ps of the wanted arrival, wire counted at 0.15 ps a
+# um) that brings the registers nearest the plan, each timed with the buffer on it as the
+# memory clock pins' taps are, since the new wire's delay is not in a net's arrival (an untimed
+# choice swung one net between two taps 17 ps apart).
+set loop_offsets {}
+set early_step 20.0
+
+proc loop_offset_error {iterms wanted mean_arrival} {
+  return [expr {[mean [lmap iterm $iterms {arrival $iterm}]] - $mean_arrival - $wanted}]
+}
+
+proc place_loop_offset {group by_net wanted} {
+  global loop_offsets
+  dict for {net iterms} $by_net {
+    delay_pins $iterms 1
+  }
+  lappend loop_offsets [list $group $wanted $by_net]
+}
+
+# The first of the delay buffers, and of the slow leaves' buffers, above a clock pin: the one that
+# hangs on the tree
+proc offset_head {iterm} {
+  set head [[$iterm getNet] getFirstOutput]
+  while {1} {
+    set above [[[[$head getInst] getFirstInput] getNet] getFirstOutput]
+    if {$above eq "NULL" || ![regexp {^clock_(delay|leaf)_} [[$above getInst] getName]]} break
+    set head $above
+  }
+  return $head
+}
+
+proc mend_loop_offsets {when} {
+  global loop_offsets offset_margin early_step dbu span_limit
+  foreach entry $loop_offsets {
+    lassign $entry group wanted by_net
+    for {set round 1} {$round <= 4} {incr round} {
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set mean_arrival [mean [register_arrivals [get_clocks core_clk]]]
+      set changes 0
+      dict for {net iterms} $by_net {
+        set error [loop_offset_error $iterms $wanted $mean_arrival]
+        if {$error < -$early_step} {
+          delay_pins $iterms 1
+          estimate_parasitics -placement
+          sta::worst_slack_cmd max
+          incr changes
+          puts [format "Offsets: %s, %s round %d, %d registers %.1f ps early against the plan, one more delay buffer" \
+            $group $when $round [llength $iterms] [expr {-$error}]]
+          continue
+        }
+        if {abs($error) <= $offset_margin} continue
+        set input [[[offset_head [lindex $iterms 0]] getInst] getFirstInput]
+        set start [$input getNet]
+        set best $start
+        set best_error $error
+        foreach tree_nets [clock_trees core_clk] {
+          if {$start ni $tree_nets} continue
+          lassign [pin_location $input] x y
+          set point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+          set want [expr {[arrival $input] - $error}]
+          set tries {}
+          foreach {tap time} [tap_arrivals $tree_nets] {
+            set driver [[$tap getFirstOutput] getInst]
+            if {$tap eq $start || [regexp {^clock_(delay|leaf)_} [$driver getName]] || abs($time - $want) > 30.0} continue
+            set length [distance $tap $x $y]
+            if {$length > 100 || [span [concat [net_points $tap] [list $point]]] > $span_limit} continue
+            lappend tries [list [expr {abs($time - $want) + 0.15 * $length}] $tap]
+          }
+          foreach try [lrange [lsort -real -index 0 $tries] 0 5] {
+            hang $input [lindex $try 1]
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            set trial [loop_offset_error $iterms $wanted $mean_arrival]
+            if {abs($trial) < abs($best_error)} {
+              set best [lindex $try 1]
+              set best_error $trial
+            }
+          }
+        }
+        hang $input $best
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        if {$best ne $start} {
+          incr changes
+          puts [format "Offsets: %s, %s round %d, %d registers %+.1f ps against the plan, delay buffer moved to %s, %+.1f ps" \
+            $group $when $round [llength $iterms] $error [$best getName] $best_error]
+        }
+      }
+      if {!$changes} break
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set mean_arrival [mean [register_arrivals [get_clocks core_clk]]]
+    dict for {net iterms} $by_net {
+      puts [format "Offsets: %s, %s, %d registers of %s %+.1f ps against the plan of %.1f" \
+        $group $when [llength $iterms] $net [loop_offset_error $iterms $wanted $mean_arrival] $wanted]
+    }
+  }
+}
+
 # A group whose incoming paths fail takes a late clock from delay buffers in front of its clock
 # pins, as long as the paths it launches keep the margin. The self loop of an accumulator is not
 # helped by an offset and is left to repair.
@@ -145,19 +254,16 @@ foreach {group registers} $loop_groups {
     offset_row $group core_clk 0.0 no "setup into the group" $incoming "paths it launches" $outgoing
     continue
   }
-  set count [expr {max(1, round($wanted / 20.0))}]
   set by_net {}
   foreach pin $clock_pins {
     set iterm [sta::sta_to_db_pin $pin]
     dict lappend by_net [[$iterm getNet] getName] $iterm
   }
-  dict for {net iterms} $by_net {
-    delay_pins $iterms $count
-  }
+  place_loop_offset $group $by_net $wanted
   offset_row $group core_clk [format %.1f $wanted] yes "setup into the group" $incoming "paths it launches" $outgoing \
     [lmap pin $clock_pins {sta::sta_to_db_pin $pin}]
 }
-estimate_parasitics -placement
+mend_loop_offsets "after insertion"
 
 if {$loop_worst >= 0} {
   offset_row "rate loop registers, [expr {[llength $loop_groups] / 2}] vectors" core_clk 0.0 no \
