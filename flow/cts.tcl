@@ -349,6 +349,54 @@ foreach net [slow_tree_nets [clock_tree_nets]] {
   puts "CTS: [$net getName] still over $split_slew ps at SS after the levels"
 }
 
+# REGISTER TREE CLONES
+
+# A level in the register tree would make its registers late (above), so a register-tree net
+# whose loads see more than clone_slew at SS here has its driver cloned instead. Its loads are cut
+# in two as above, and the half whose centre lies farther from the driver gets a copy of the
+# driver level_pull of the way towards that centre, on the driver's own input net, so that its
+# registers keep their count of levels. In R26 clknet_5_16__leaf_core_clk_regs, nine leaf buffers
+# over 30 x 42 um from a driver at one corner, was at 81 ps here and came to 95.9 ps at SS and
+# 101.0 ps at FF routed (limit 100); the next slowest register-tree net was at 71 ps.
+set clone_slew 75.0
+set clone_buffers 0
+sta::worst_slack_cmd max
+foreach net [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $gate_tree [$net getName]] || [llength [loads $net]] < 2} continue
+  set slew 0.0
+  foreach iterm [loads $net] {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {$slew <= $clone_slew} continue
+  set input_net [[[$driver getInst] getFirstInput] getNet]
+  lassign [lmap value [pin_location $driver] {expr {$value / double($dbu)}}] driver_x driver_y
+  set items [lmap iterm [loads $net] {concat $iterm [lmap value [pin_location $iterm] {expr {$value / double($dbu)}}]}]
+  set far {}
+  set far_distance -1.0
+  foreach half [halves $items] {
+    set x [mean [lmap item $half {lindex $item 1}]]
+    set y [mean [lmap item $half {lindex $item 2}]]
+    set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$length > $far_distance} {
+      set far $half
+      set far_distance $length
+      set far_x [expr {$driver_x + $level_pull * ($x - $driver_x)}]
+      set far_y [expr {$driver_y + $level_pull * ($y - $driver_y)}]
+    }
+  }
+  set pins [lmap item $far {sta::find_pin "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"}]
+  incr clone_buffers
+  insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins $pins -location [list $far_x $far_y] \
+    -buffer_name clock_clone_$clone_buffers -net_name clock_clone_net_$clone_buffers
+  set clone [[[[lindex $far 0 0] getNet] getFirstOutput] getInst]
+  hang [$clone getFirstInput] $input_net
+  puts [format "CTS: %s at %.1f ps at SS, %d of its %d loads behind a copy of its driver" \
+    [$net getName] $slew [llength $far] [llength $items]]
+}
+estimate_parasitics -placement
+
 detailed_placement
 estimate_parasitics -placement
 puts "CTS: tree built, $level_buffers level buffers"

@@ -131,9 +131,12 @@ foreach register [all_registers -edge_triggered -cells] {
 # likeliest within 100 um (nets within 30 ps of the wanted arrival, wire counted at 0.15 ps a
 # um) that brings the registers nearest the plan, each timed with the buffer on it as the
 # memory clock pins' taps are, since the new wire's delay is not in a net's arrival (an untimed
-# choice swung one net between two taps 17 ps apart).
+# choice swung one net between two taps 17 ps apart). A tap whose loads would see more than
+# offset_tap_slew at SS is not taken, since routing adds about a fifth (R26's first mend took
+# clknet_5_7__leaf_core_clk_regs from 65 to 71 ps with four delay buffers).
 set loop_offsets {}
 set early_step 20.0
+set offset_tap_slew 70.0
 
 proc loop_offset_error {iterms wanted mean_arrival} {
   return [expr {[mean [lmap iterm $iterms {arrival $iterm}]] - $mean_arrival - $wanted}]
@@ -160,7 +163,7 @@ proc offset_head {iterm} {
 }
 
 proc mend_loop_offsets {when} {
-  global loop_offsets offset_margin early_step dbu span_limit
+  global loop_offsets offset_margin early_step offset_tap_slew dbu span_limit
   foreach entry $loop_offsets {
     lassign $entry group wanted by_net
     for {set round 1} {$round <= 4} {incr round} {
@@ -202,7 +205,12 @@ proc mend_loop_offsets {when} {
             estimate_parasitics -placement
             sta::worst_slack_cmd max
             set trial [loop_offset_error $iterms $wanted $mean_arrival]
-            if {abs($trial) < abs($best_error)} {
+            set tap_slew 0.0
+            foreach load [loads [lindex $try 1]] {
+              set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+              set tap_slew [expr {max($tap_slew, [get_property $pin slew_max])}]
+            }
+            if {$tap_slew <= $offset_tap_slew && abs($trial) < abs($best_error)} {
               set best [lindex $try 1]
               set best_error $trial
             }
