@@ -174,6 +174,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# The incremental global route leaves the repair with its own estimates of the wires, under which
+# R26's routed database met setup while its extracted parasitics missed it by 23.9 ps at SS
+# (repair_timing found no violation). The extracted parasitics are read again, so that the repair
+# sees what the views see; a repair session with them and without the incremental route stopped
+# on signal 11 in repair_timing.
+read_parasitics $build/eco_before.spef
 
 # The test_mode net runs from its port to every clock gate's SE pin. Under case analysis the
 # earlier stages' repair skips it, so it is freed for the design repair here.
