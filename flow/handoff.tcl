@@ -76,11 +76,13 @@ if {$mode eq "shift"} {
 # INSERTION DELAY
 
 # Clock arrival at every register clock pin, measured without derates as write_timing_model
-# takes it, for the consistency check of the views.
+# takes it, for the consistency check of the views. The spare flops (spare_g*) have their clock
+# pins on their group's TIELO and are counted apart; one that a clock reaches counts as a register.
 unset_timing_derate
 set register_pins [all_registers -clock_pins]
 set sink_clocks {}
 set unclocked 0
+set spare_flops 0
 foreach pin $register_pins {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] > 1} {
@@ -88,13 +90,15 @@ foreach pin $register_pins {
   }
   if {[llength $clocks] == 1} {
     dict lappend sink_clocks [get_name [lindex $clocks 0]] $pin
+  } elseif {[string match spare_g* [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spare_flops
   } else {
     incr unclocked
   }
 }
 set latency_file [open $handoff/$view.latency w]
 puts $latency_file "# insertion delay (ps) at register clock pins, $corner corner, $mode mode, no derate"
-puts $latency_file "registers [llength $register_pins] unclocked $unclocked"
+puts $latency_file "registers [llength $register_pins] spares $spare_flops unclocked $unclocked"
 
 # A sink reached by one edge only counts for that edge, as in the model.
 foreach clock [all_clocks] {

@@ -338,9 +338,9 @@ def read_latency(path):
             line = raw.strip()
             if not line or line.startswith("#"):
                 continue
-            match = re.fullmatch(r"registers\s+(\d+)\s+unclocked\s+(\d+)", line)
+            match = re.fullmatch(r"registers\s+(\d+)\s+spares\s+(\d+)\s+unclocked\s+(\d+)", line)
             if match:
-                registers = (int(match.group(1)), int(match.group(2)))
+                registers = tuple(int(value) for value in match.groups())
                 continue
             match = re.fullmatch(r"clock\s+(\S+)\s+sinks\s+(\d+)\s+rise_sinks\s+(\d+)\s+fall_sinks\s+(\d+)"
                                  r"\s+min_rise\s+(\S+)\s+min_fall\s+(\S+)\s+max_rise\s+(\S+)\s+max_fall\s+(\S+)", line)
@@ -479,17 +479,19 @@ def main():
         latency = load(f"latency {corner}/{mode}", read_latency)
         if latency is None:
             continue
-        registers, unclocked = latency["registers"]
+        registers, spares, unclocked = latency["registers"]
         measured = latency["clocks"]
         # A register clock pin that no clock reaches, or that sees one edge only, is untimed on its
-        # active edge, and the model then lacks its arcs.
+        # active edge, and the model then lacks its arcs. The spare flops, whose clock pins are tied
+        # off, are counted apart by the view and checked by the spare checks.
         counted = sum(clock["sinks"] for clock in measured.values())
         one_edge = {name: clock["sinks"] - min(clock["rise_sinks"], clock["fall_sinks"])
                     for name, clock in measured.items()}
-        ok = unclocked == 0 and counted == registers and not any(one_edge.values())
+        ok = unclocked == 0 and counted == registers - spares and not any(one_edge.values())
         detail = "".join(f", {count} {name} sinks see one edge only" for name, count in one_edge.items() if count)
         report.item(ok, f"latency {corner}/{mode} sinks",
-                    f"{counted} of {registers} register clock pins on a clock, {unclocked} on none{detail}")
+                    f"{counted} of {registers - spares} register clock pins on a clock, {unclocked} on none "
+                    f"({spares} tied spare flops apart){detail}")
         for clock in sorted(set(clocks) | set(measured)):
             name = f"lib {corner}/{mode} {clock} insertion"
             if clock not in measured:
