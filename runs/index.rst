@@ -232,3 +232,12 @@ for hold, in ps; area is the design area with macros.
      - 0 (detailed route)
      - 27,977.0 routed (56.03%), 172.5 of it in 116 spare groups; ECO +6.0 / +4.0 ps; offset plan missed by 37 ps on one group
      - r25_release_2_0_development.rst
+   * - R26
+     - release 2.0 development: the loop offset measured and mended, register-tree clones, the ECO's repair on extracted parasitics; two chains from the tree stage in development build folders (not a run of record)
+     - +8.2 (ECO, SS, six views)
+     - 0.0
+     - +5.0 (ECO, six views)
+     - 0
+     - 0 (detailed route and ECO route)
+     - 27,986.7 routed (56.05%); every offset within 20 ps of its plan; first chain -28.8 ps after its ECO
+     - r26_loop_offset_fix.rst

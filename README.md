@@ -47,12 +47,18 @@ Release 2.0, what has landed and what is open:
   67.5 ps and the tree's worst slew at SS from 118.8 to 79.7 ps. Two framer window gates are still
   left 20 to 24 ps late with no earlier tap, so the skew margin to 80 ps is smaller than in 1.1
   (55.1 ps routed).
-- The committed flow's own final database (R25, third tree) gave setup +6.0 ps and hold +4.0 ps in
-  the six views, utilization 56.03%, core_clk skew 58.2 ps and insertion 287.9 ps at SS, and every
-  spare in place. It misses one target: lane 2's source-loop increment group is 37 ps from its
-  planned offset (tolerance 20 ps), so doc/offsets.rst, written from that database, shows a miss,
-  and `make check-offsets` fails on it. The tree stage needs a fix for late groups before a run of
-  record.
+- R25's third tree missed one target: lane 2's source-loop increment group came out 37 ps from its
+  planned offset. Development run R26 (runs/r26) found the cause (one delay buffer adds 27 to
+  45 ps where the plan asked for 17, and the gate balance made the group 15 to 20 ps later still)
+  and mended it in the tree stage. Its first chain then showed two more misses, both fixed since:
+  setup -28.8 ps at SS after the ECO, which the ECO's repair could not see, and a tree slew of
+  101.0 ps at FF. On that chain signoff passed every group but slack and record (setup), and the
+  hand-off check wrongly counted the tied spare flops as unclocked (fixed).
+- R26's second chain (the flow of 2664aa8 from the tree stage on, in a development build folder)
+  gave setup +8.2 ps and hold +5.0 ps in the six views, utilization 56.05%, core_clk skew
+  54.1 ps and insertion 288.4 ps at SS, worst tree slew 71.0 ps at SS, every offset within 20 ps
+  of its plan (lane 2's group +15 to +30 ps on +17) and every spare in place. doc/offsets.rst is
+  written from its final database. signoff and the hand-off views did not run on it.
 - Open: the 2.0 run of record (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone), the
   release run and the declaration. Until then no 2.0 figure is signed off.
 - Open: no trial metal-only fix has been made on spares (SP-1), and a change of the size of 1.1
