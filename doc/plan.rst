@@ -363,6 +363,7 @@ Each clock is built by the tree builder from its port, with BUFx16f SLVT at ever
 - Clock gates: 87, all on core_clk. Each gate is balanced one by one against the mean arrival of the ungated registers. A gated branch may arrive up to 20 ps early or 8 ps late, since the latest register sets the insertion. An early gate takes a BUFx2 SLVT delay buffer in front of its clock pin for each pass (about 22 ps), and a late one gives one back or moves to an earlier tap of the tree, searched up to 120 um away, in up to ten passes. Six passes were enough through 1.1. On the 2.0 netlist the sixth pass still moved 20 gates and left lane 3's marker-mask gate about 60 ps late (core_clk skew 115 ps at the tree stage), since the moves of a last pass are never timed again. Many of those moves were no moves at all: a gate behind a level buffer found the buffer's own tap again, and the level was built anew each pass. Such a gate now stays as it is and counts as having no earlier tap. A tap whose driver lies more than 45 um from the gate drives it through a BUFx16f halfway along the wire. A gate-tree net that the balance and the trim leave over 75 ps is split once more as above.
 - Leaf trim: a leaf whose registers arrive more than 20 ps before the clock's mean takes a delay buffer at its buffer's input, in up to six passes. The builder's dummy loads (clkload) beside a leaf's registers do not keep it from the trim. Late leaves are not moved, because moving a leaf onto an earlier net loads the nets above the late subtree and makes it later still.
 - Registers left by the builder on nets that also drive its buffers get a BUFx4 SLVT of their own beside them, so that none sees the slow edge of an upper net.
+- Register-tree clones: a level in the register tree would make its registers late, so a register-tree net whose loads see more than 75 ps at SS after the levels gets a copy of its driver for the half of its loads farther from it, halfway towards that half and on the driver's own input net, so that no level is added. On the 2.0 netlist this splits one net, nine leaf buffers over 30 x 42 um from a driver at one corner, at 81 ps with placement parasitics, which routed came to 95.9 ps at SS and 101.0 ps at FF (runs, R26). A loop offset's delay buffer takes no tap whose loads would pass 70 ps.
 - Memories: their 20 clock pins are taken off before the tree is built, since the builder would give them a macro tree of their own, and hung back on the register tree, each behind a BUFx16f of its own beside the pin (a memory clock pin loads as much as a leaf of 30 registers). The buffer's input goes on the tap that brings the pin to its wanted arrival, once after the tree is built and again after the trim. A net behind a delay buffer is no tap for it, since it belongs to the gate or offset that the buffer delays, and its BUFx2 cannot drive a long wire to another buffer (two memory buffers of lane 2's FIFO hung so on a delay net 68 um away came to 118.8 ps at SS on the first 2.0 tree). The second time, a pin still more than 10 ps late tries the eight likeliest earlier taps one at a time, each timed with its wire and load, and where none brings it within 10 ps it gets a BUFx16f of its own halfway to an earlier tap up to 180 um away (a level of its own). An early pin takes delay buffers.
 - Scheduled offsets (flow/offsets.tcl): a skew-buffer SRAM's clock is made early by choosing an earlier tap for its buffer, and a group of loop registers late by delay buffers. doc/offsets.rst lists each one from the routed database.
 - A loop group's offset is measured, not counted in buffers. Through 1.1 no loop group took one. On the 2.0 netlist lane 2's source-loop increment group (48 registers on seven leaves) asks for +17 ps, and one BUFx2 SLVT in front of a leaf adds 27 to 45 ps at SS (any of BUFx2 to BUFx12 on those leaves, R25). The gate balance and the leaf trim then made the group another 15 to 20 ps later against the mean, so that it came out at +26 to +46 ps at the end of the stage and +18 to +54 ps routed, 37 ps from its plan. Each net of a group's registers now takes one delay buffer and is mended against the plan twice, after insertion and after the balance, in up to four rounds each. A net more than 20 ps early takes one more delay buffer. A net more than 10 ps off its plan, early or late, hangs its first delay buffer on another net of the same tree: of the six likeliest within 100 um, each is timed with the buffer on it (the new wire's delay is not in a net's arrival), and the one nearest the plan is kept. The BUFx4 that the slow-pin step below gives a group of the offset's registers moves to the tap that brings them to the mean plus their planned offset, not to the mean.
@@ -471,7 +472,7 @@ An input's budget counts from one reference register, the one nearest its clock'
 
 The ECO repairs such inputs at the port side: an input whose worst hold slack in any of the six views (func and shift at SS, TT and FF) is under the ECO's hold margin of 5 ps gets HB1 delay cells between the port and its loads, placed at the port, until its slack has risen by the shortfall (flow/eco.tcl). No clock arrival moves, and the scan chains keep their order. Reordering the chains was the other candidate and is not taken: it could only change which flop is first in a scan chain, every flop carries the same spread, and the member, container and register inputs have first registers fixed by the RTL. The repair's cells count with the hold buffers.
 
-The ECO judges each of signoff's six views in a session of its own with one corner loaded, reading the parasitics before the mode's SDC (flow/timing_view.tcl). Up to R19 it timed one session with both corners, the func SDC read before the parasitics, and no shift mode: its reference registers were chosen on a tree without wires, which put the same input at -15.2 ps in one such view and met in the two-corner session, and in shift mode the timer clocked no register behind a clock gate (see the libraries' note in flow/libraries.tcl). The repair session now reads the parasitics of all three corners before the SDC; on R19's routed database it read -6.1 ps at FF and -1.1 ps at TT for this input, against signoff's -5.9 and -1.6 (runs, R20). In R21 the ECO's six views equal signoff's worst setup and hold in every mode and corner, and every timed input has at least 6.0 ps of hold at FF (runs, R21).
+The ECO judges each of signoff's six views in a session of its own with one corner loaded, reading the parasitics before the mode's SDC (flow/timing_view.tcl). Up to R19 it timed one session with both corners, the func SDC read before the parasitics, and no shift mode: its reference registers were chosen on a tree without wires, which put the same input at -15.2 ps in one such view and met in the two-corner session, and in shift mode the timer clocked no register behind a clock gate (see the libraries' note in flow/libraries.tcl). The repair session now reads the parasitics of all three corners before the SDC, and again once the incremental global route has started, since under that route's own estimates R26's first routed database met setup where its extracted parasitics missed by 23.9 ps and the repair found nothing to do; on R19's routed database it read -6.1 ps at FF and -1.1 ps at TT for this input, against signoff's -5.9 and -1.6 (runs, R20). In R21 the ECO's six views equal signoff's worst setup and hold in every mode and corner, and every timed input has at least 6.0 ps of hold at FF (runs, R21).
 
 The NCO accumulates and wraps in one cycle. A 48-bit sum at SS takes about 250 ps, with 71 ps clock to output and 28 ps uncertainty, which leaves more than half the period. The PI stages have a cycle each.
 

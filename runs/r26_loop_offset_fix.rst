@@ -197,5 +197,5 @@ Open before a run of record
   it. Its inputs are the committed flow at 5a49363 from a placement that is the same file as
   R25's; the runs repeat at 8 threads a stage, but no fresh clone has yet rebuilt it.
 - The gate balance still changes about ten gates in its tenth pass, and lane 0's and lane 3's
-  framer window gates are left 17 to 24 ps late with no earlier tap.
+  framer window gates are left 20 and 24 ps late with no earlier tap.
 - The loop offset's mending took about 14 minutes of the tree stage, most of it in timed trials.
