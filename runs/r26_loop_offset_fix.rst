@@ -199,3 +199,9 @@ Open before a run of record
 - The gate balance still changes about ten gates in its tenth pass, and lane 0's and lane 3's
   framer window gates are left 20 and 24 ps late with no earlier tap.
 - The loop offset's mending took about 14 minutes of the tree stage, most of it in timed trials.
+- The second chain's ECO printed ``108 new cells, 1 moved or resized, 0 nets unrouted for
+  rerouting``, where the first chain's printed 98 nets for 98 cells: the nets that the repair
+  touched had no wires left when the ECO came to unroute them, which points at the repair (now
+  timed on the extracted parasitics) taking their wires off itself. The ECO's detailed route left
+  no violation and its views were extracted from the result, but whether every touched net was
+  routed again was not checked apart; signoff's lvs and parasitics groups have not run on it.
