@@ -190,7 +190,8 @@ four-state checks were not run on it):
 Open before a run of record
 ---------------------------
 
-- signoff, the hand-off views and the full own checks have not run on the second chain. The first
+- signoff had passed only its first 16 groups on the second chain (above), and the hand-off views
+  and the full own checks had not ended on it. The first
   chain, which differs from it in the tree (no clone, no tap slew limit) and in the ECO's repair,
   passed every signoff group but slack and record.
 - The run of record must reproduce the second chain's final database for doc/offsets.rst to match
@@ -204,4 +205,7 @@ Open before a run of record
   touched had no wires left when the ECO came to unroute them, which points at the repair (now
   timed on the extracted parasitics) taking their wires off itself. The ECO's detailed route left
   no violation and its views were extracted from the result, but whether every touched net was
-  routed again was not checked apart; signoff's lvs and parasitics groups have not run on it.
+  routed again was not checked apart. A development ``make signoff`` on that database (started in
+  the development checkout after its stages were copied in) passed lvs (7 of 7), parasitics
+  (3 of 3), electrical (13 of 13) and slack (36 of 36) among its first 16 groups by 22:32; the
+  rest of that run had not ended when this record was written.

@@ -58,7 +58,9 @@ Release 2.0, what has landed and what is open:
   gave setup +8.2 ps and hold +5.0 ps in the six views, utilization 56.05%, core_clk skew
   54.1 ps and insertion 288.4 ps at SS, worst tree slew 71.0 ps at SS, every offset within 20 ps
   of its plan (lane 2's group +15 to +30 ps on +17) and every spare in place. doc/offsets.rst is
-  written from its final database. signoff and the hand-off views did not run on it.
+  written from its final database. A development signoff on it had passed its first 16 groups
+  (lvs, electrical, parasitics and slack 36 of 36 among them) when this was written; the rest of
+  that run and the hand-off checks had not ended.
 - Open: the 2.0 run of record (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone), the
   release run and the declaration. Until then no 2.0 figure is signed off.
 - Open: no trial metal-only fix has been made on spares (SP-1), and a change of the size of 1.1
