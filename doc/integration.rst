@@ -31,7 +31,7 @@ Clocks
      - 100 MHz
      - test_mode and scan_en both 1.
 
-The setup uncertainty is 3% of each period (28 ps core, 37 ps member, 120 ps register port) and is meant to cover the source jitter. The hold uncertainty is 10 ps. Inside the block each tree is built to at most 80 ps of skew and 350 ps of insertion at SS, apart from the scheduled offsets on SRAM clock pins and loop registers, which no port register carries. The Liberty view gives the insertion delay, so the chip can balance core_clk with the neighbouring blocks at their port registers. In R17's views, timed without derates or port drivers, the rising clock reaches the registers after these delays from the port:
+The setup uncertainty is 3% of each period (28 ps core, 37 ps member, 120 ps register port) and is meant to cover the source jitter. The hold uncertainty is 10 ps. Inside the block each tree is built to at most 80 ps of skew and 350 ps of insertion at SS, apart from the scheduled offsets on SRAM clock pins and loop registers, which no port register carries. The Liberty view gives the insertion delay, so the chip can balance core_clk with the neighbouring blocks at their port registers. In the release 2.0 views of R27 (the functional mode's Liberty views at SS and FF, timed without derates or port drivers), the clock reaches the register and macro clock pins after these delays from the port, the earliest and latest of rising and falling edges:
 
 .. list-table::
    :header-rows: 1
@@ -41,18 +41,18 @@ The setup uncertainty is 3% of each period (28 ps core, 37 ps member, 120 ps reg
      - SS, earliest to latest (ps)
      - FF, earliest to latest (ps)
    * - core_clk
-     - 143.9 to 281.6
-     - 100.5 to 224.6
+     - 133.2 to 286.2
+     - 99.9 to 206.3
    * - mrx_clk0 to mrx_clk3
-     - 62.8 to 119.7
-     - 43.6 to 90.7
+     - 64.5 to 118.0
+     - 45.0 to 85.8
    * - reg_clk
-     - 84.3 to 100.4
-     - 60.4 to 74.7
+     - 87.2 to 104.1
+     - 62.3 to 72.9
 
-The earliest core_clk sinks are the skew-buffer SRAMs with their scheduled offsets. At SS with the 5% derate and the port driver of the constraints, the latest core_clk register is at 304.1 ps in R17. Each clock pin whose loads lie more than 40 um away drives a BUFx16f beside it, so the member clocks and reg_clk arrive about 20 ps later than in R13's views.
+The scheduled offsets of the macro clock pins and loop registers, which the ranges include, are in doc/offsets.rst. At SS with the 5% derate and the port driver of the constraints, the latest core_clk register was at 304.1 ps in R17 (release 1.0); that figure was not measured again for 2.0. Each clock pin whose loads lie more than 40 um away drives a BUFx16f beside it, so the member clocks and reg_clk arrive about 20 ps later than in R13's views.
 
-In functional mode test_mode and scan_en must be 0. The sixteen scan chains run from scan_in[N] to scan_out[N] on the south edge, shifting at up to 100 MHz with test_mode and scan_en at 1. At four members chains 0 to 3 run on the member clocks (172 flops each), chain 4 on reg_clk (91 flops) and chains 5 to 15 on core_clk (1,564 flops each), 17,983 flops in all in R17. Every scan stage inverts (SDFH has only QN). The placement stage writes the stitched order of each chain to scan_chains.txt beside the database, and the clock tree stage, which orders each chain by clock leaf, writes the final order to cts_scan_chains.txt. The spare flops are on no chain.
+In functional mode test_mode and scan_en must be 0. The sixteen scan chains run from scan_in[N] to scan_out[N] on the south edge, shifting at up to 100 MHz with test_mode and scan_en at 1. At four members chains 0 to 3 run on the member clocks (172 flops each), chain 4 on reg_clk (91 flops) and chains 5 to 15 on core_clk (1,569 flops each, 1,570 on chain 15), 18,039 flops in all in R27 (release 2.0). Every scan stage inverts (SDFH has only QN). The placement stage writes the stitched order of each chain to scan_chains.txt beside the database, and the clock tree stage, which orders each chain by clock leaf, writes the final order to cts_scan_chains.txt. The spare flops are on no chain.
 
 Release 2.0
 -----------
@@ -64,7 +64,7 @@ Spare cells
 
 Spare groups lie over the standard-cell area so that every register has a spare of each type within 15 um. Each group has its own tie cells. Every flop input (CLK, D, SI, SE) is on the group's TIELO and every logic input on its TIEHI, and the outputs float. The logic spares, the tie cells and the tie nets are dont_touch, and the spare flops are on no clock tree and no scan chain. Instance names are ``spare_gNNN_TYPE_K`` (group NNN, type in lower case, copy K).
 
-.. list-table:: Spares (first 2.0 placement)
+.. list-table:: Spares on the release 2.0 database (R27, final database, own check spare_cells)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -74,38 +74,38 @@ Spare groups lie over the standard-cell area so that every register has a spare 
      - Area (um2)
    * - SDFHx1 LVT
      - 1
-     - 111
-     - 40.46
+     - 116
+     - 42.28
    * - INVx1 SLVT
      - 2
-     - 222
-     - 9.71
+     - 232
+     - 10.15
    * - BUFx2, NAND2x1, NOR2x1, AO21x1 SLVT
      - 1 each
-     - 111 each
-     - 37.22
+     - 116 each
+     - 38.89
    * - AOI21x1, OAI21x1, OA211x2 SLVT
      - 1 each
-     - 111 each
-     - 38.84
+     - 116 each
+     - 40.59
    * - XNOR2x2 SLVT
      - 1
-     - 111
-     - 17.80
+     - 116
+     - 18.61
    * - HB4xp67 RVT
      - 1
-     - 111
-     - 11.33
+     - 116
+     - 11.84
    * - TIEHIx1, TIELOx1 RVT
      - 1 each
-     - 111 each
-     - 9.71
+     - 116 each
+     - 10.15
    * - All
      - 14
-     - 1,554
-     - 165.07
+     - 1,624
+     - 172.52
 
-The spares serve small fixes: a few gates and at most a flop or two, taken from one or two groups beside the registers concerned. A change of the size of 1.1 needs a base-layer spin.
+In R27 every one of the 18,039 registers lies within 14.30 um of a spare of each type. The spares serve small fixes: a few gates and at most a flop or two, taken from one or two groups beside the registers concerned. A change of the size of 1.1 needs a base-layer spin.
 
 A metal-only fix on the 2.0 routed database follows these steps.
 

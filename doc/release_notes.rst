@@ -1,6 +1,169 @@
 fiddlehead-bmp release notes
 ============================
 
+Release 2.0
+-----------
+
+Release 2.0 is the block at the commit that adds the release run's verdict below. It is a new spin
+of the base layers: FIFO_WATERMARK in the RTL and spare cells for metal-only fixes, with the ports,
+pin order and outline of 1.1, so that the chip takes it as a drop-in. Every figure in it comes from
+R27, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit c2f30e9 with an empty build
+folder, an empty HOME and the locked limits beside the clone, 8 threads a stage, run from synthesis
+to both verdicts without a stop and with nothing heavy beside it (runs/r27). The release run's
+commit, e3b6bb0, changes no input of any stage of R27, which runs/r27 shows by the stage input
+digests.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- FIFO_WATERMARK (B+0x11 per member) is ordinary RTL (rtl/fill_watermark.v, one per member in the
+  register file's member block), model and bench, synthesized with the rest. The RTL was frozen
+  before 1.0.1; it changes after the freeze because a new spin of the base layers must carry the
+  1.1 change (the plan, Release 2.0).
+- The bench keeps twelve runs. The watermark sequence runs in test=ppm_minus after that run's own
+  checks, from a core reset with member 3 held, so every check of 1.1's test=watermark and of
+  test=ppm_minus is on one of the twelve runs, on the RTL and on the netlists. The five watermark
+  faults of 1.1 are [[fault]] entries of signoff/fiddlehead_bmp.toml; test=registers catches each.
+- Spare cells for metal-only fixes: 116 groups of 14 cells placed by flow/spares.tcl after global
+  placement (1,624 cells, 172.5 um2, 1.17% of the cell area), each with an SDFHx1, two INVx1,
+  BUFx2, NAND2x1, NOR2x1, AO21x1, AOI21x1, OAI21x1, OA211x2, XNOR2x2, HB4xp67 and its own TIEHI
+  and TIELO. Inputs are tied, outputs float, the logic spares and ties are dont_touch, and the
+  flops are free of it and on no clock tree or scan chain. Every register has a spare of each type
+  within 14.30 um. The integration notes give the table and the procedure of a metal-only fix.
+- The 1.1 ECO's patch, stage, configuration, make targets and CI steps have left the head.
+- Flow changes that the new netlist needed: the tree stage's gate balance takes more passes, the
+  source loop's scheduled offset is measured and mended in the tree stage instead of counted in
+  delay buffers, a register-tree net over 75 ps at SS gets a copy of its driver, and the timing
+  ECO reads the extracted parasitics again after its incremental route starts (the plan, Clock
+  trees and Timing ECO; runs/r25 and runs/r26).
+
+Rebuilding 1.0.1 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 ECO no longer builds at the head. Both earlier releases rebuild from their release
+commits:
+
+- 1.1: ``git checkout d0ce9c1 && make -j2 signoff``, with the 1.1 database in build/watermark.
+- 1.0.1: the same command builds it in build/flow; or ``git checkout b88846b && make signoff``.
+
+Sign-off status
+~~~~~~~~~~~~~~~
+
+signoff's verdict in R27 is **SIGNOFF PASS** for fiddlehead_bmp, 29 groups passed (frozen,
+antenna, rebuilt, levels not applicable; record not applicable since the run wrote the rows), the
+five watermark faults among them. Every own check passed in the same run (292 lines), the spare
+checks, the committed offset and pin tables (doc/offsets.rst, doc/pins.rst) and the hand-off views
+among them. signoff/pending is empty.
+
+``signoff run signoff/fiddlehead_bmp.toml --release`` at e3b6bb0 on R27's build, with its own --out, was started at 02:33 and had not ended when this was written.
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Specification
+     - 2.0 (R27)
+     - 1.1 (R24)
+   * - setup at SS, TT, FF (signoff, func)
+     - met
+     - +8.2, +148.6, +205.3 ps
+     - +14.7, +149.3, +205.3 ps
+   * - hold at FF, TT, SS (signoff, func and shift)
+     - met
+     - +5.0, +10.5, +21.2 ps
+     - +5.0, +9.4, +16.5 ps
+   * - core_clk skew and insertion at SS (own check)
+     - 80 ps, 350 ps
+     - 54.1 ps, 288.4 ps
+     - 55.1 ps, 296.2 ps
+   * - clock-tree slew at every tree pin (own check)
+     - 100 ps (SDC)
+     - 71.0 ps at SS, 66.7 ps at TT, 67.9 ps at FF
+     - 83.8 ps at SS, 83.2 ps at TT, 86.7 ps at FF
+   * - scheduled offsets (own check)
+     - within 150 ps, and 20 ps of the plan
+     - every entry within 20 ps
+     - every entry within 20 ps
+   * - hold cells (own check)
+     - under 10% of cell area
+     - 1.65% (2,392 cells, 244.1 um2)
+     - 2.00% (2,853 cells, 291.0 um2)
+   * - data slew (signoff)
+     - 320 ps
+     - 306.3 ps at SS, 276.4 ps at FF
+     - 318.0 ps at SS (a patch cell), 314.4 ps at FF
+   * - utilization, die
+     - 56%, at most 52,500 um2
+     - 56.05%, 50,913 um2
+     - 55.72%, 50,913 um2
+   * - cells
+     - about 50,000
+     - 87,309 synthesized, 93,717 placed (1,624 spares), 18,039 registers
+     - 87,609 synthesized, 92,114 placed, 18,039 registers
+   * - spare cells
+     - about 1% of the cell area, a spare of each type within about 15 um of every register
+     - 116 groups, 1,624 cells, 172.5 um2 (1.17%), 14.30 um
+     - none
+   * - scan chains (own check, shift through every chain)
+     - 16, no mixed domains
+     - 4 x 172, 91, 10 x 1,569, 1,570
+     - 4 x 172, 91, 8 x 1,564, 1,591, 1,577, 1,580
+   * - SLVT share
+     - at most 35%
+     - 7.87%
+     - 7.05%
+   * - coverage, mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 98.2% and 97.5%; 26 of 30 and 18 of 20
+     - 98.2% and 97.5%; 26 of 30 and 18 of 20
+   * - container and client rate
+     - 103.4 and 103.0 Gb/s
+     - 103.56 and 103.13 Gb/s
+     - 103.56 and 103.13 Gb/s
+   * - IR drop
+     - 3%
+     - 2.30% VDD, 2.70% VSS
+     - 2.30% VDD, 2.71% VSS
+   * - wire length (signoff)
+     - 
+     - 818,819 um
+     - 819,124 um
+   * - power on the bench workload
+     - no limit
+     - 166.52 mW (an estimate, the SRAMs have typical views only)
+     - 166.62 mW
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` writes the 2.0 views from the final database into build/handoff: GDS, LEF,
+Liberty at SS and FF for the func and shift modes (each from a session of its own, from an SDC
+without set_driving_cell), the netlist, SPEF of each corner, the SDC of both modes and the pin
+table. The own check of R27's views passed (44 items): the Liberty clock pins carry the measured
+insertion (core_clk 133.2 to 286.2 ps at SS and 99.9 to 206.3 ps at FF), and the latency views count
+18,051 register clock pins on a clock with the 116 tied spare flops apart. The pins, the die and the
+LEF's outline are those of 1.1.
+
+Known limits
+~~~~~~~~~~~~
+
+- No trial metal-only fix has been made on the spares (design review SP-1). The spares serve a
+  few gates and a flop or two beside their registers; a change of the size of 1.1 needs a spin of
+  the base layers.
+- Setup at SS is +8.2 ps, 6.5 ps less than 1.1's, since 2.0 is placed, clocked and routed afresh.
+- Lane 0's and lane 3's framer window gates stay 20 and 24 ps late in the tree stage, with no
+  earlier tap; core_clk's skew is 54.1 ps at SS against 80.
+- The ECO's 108 new cells showed "0 nets unrouted for rerouting"; its route round left 0
+  violations and signoff's lvs, routing and parasitics passed on the database, but the message was
+  not traced further.
+- signoff's drc runs the deck on 108 of the die's 540 windows, and lvs traces metal to the cells'
+  pins (the kit has no LVS deck). The SRAMs and register files have typical views only, so power
+  and IR drop are estimates.
+
 Release 1.1
 -----------
 

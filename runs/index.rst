@@ -241,3 +241,12 @@ for hold, in ps; area is the design area with macros.
      - 0 (detailed route and ECO route)
      - 27,986.7 routed (56.05%); every offset within 20 ps of its plan; first chain -28.8 ps after its ECO
      - r26_loop_offset_fix.rst
+   * - R27
+     - make signoff from a clean checkout of c2f30e9, synthesis to both verdicts without a stop (run of record, release 2.0)
+     - +8.2 (signoff, SS)
+     - 0.0
+     - +5.0 (signoff, FF)
+     - 0
+     - 0 (signoff drc)
+     - 14,753 of cells, 172.5 of spares, 244.1 of hold cells (56.05%); SIGNOFF PASS, 29 groups, every own check
+     - r27_make_signoff_run_of_record.rst

@@ -8,13 +8,15 @@ two-clock FIFO (two register files) and a 512-word skew buffer (one 256x256 SRAM
 
 ![Overview of the routed block](doc/images/overview.png)
 
-The overview is the release 1.1 database of R24 (`make picture` at 52f0abf, drawn from build/watermark), with
+The overview is the release 2.0 database of R27 (the commands of `make picture`, run on R27's build
+folder at e3b6bb0), with
 each standard cell coloured by its unit: registers keep their RTL hierarchy in their names, and
 every other cell takes the unit of the nearest register it feeds. The member streams enter on the
 west edge, pass the FIFO register files and leave as containers on the east edge. The returning
 containers are framed in the east region, deskewed in the court between the two columns of
 skew-buffer SRAMs (whose pins face the court), and sent back out to the west as client streams.
-core_clk enters at the middle of the east edge. The routing metals of the same database are in
+core_clk enters at the middle of the east edge. The spare groups lie among the cells and are drawn
+in grey with the ties. The routing metals of the same database are in
 [doc/images/routed.png](doc/images/routed.png), and the placed picture of R04 is
 [doc/images/placed.png](doc/images/placed.png).
 
@@ -22,76 +24,55 @@ core_clk enters at the middle of the east edge. The routing metals of the same d
 
 | release | what it is | signed off by | rebuilt by |
 |---|---|---|---|
-| 2.0 | the next base spin: FIFO_WATERMARK in the RTL and spare cells for metal-only fixes, same ports, pin order and outline (the plan, Release 2.0) | not yet: in development | `make signoff` at the head |
+| 2.0 | the next base spin: FIFO_WATERMARK in the RTL and spare cells for metal-only fixes, same ports, pin order and outline as 1.1 (the plan, Release 2.0) | R27: SIGNOFF PASS, 29 groups, every own check; release run at e3b6bb0 started, its verdict not yet in (runs/r27) | `make signoff` at the head |
 | 1.1 | 1.0.1 with FIFO_WATERMARK (B+0x11), made as an ECO on the 1.0.1 routed database | R24: SIGNOFF PASS, 30 groups, every own check; release run at d0ce9c1: SIGNOFF PASS, 31 groups | `git checkout d0ce9c1 && make -j2 signoff` (1.1 in build/watermark) |
 | 1.0.1 | the block | R21: SIGNOFF PASS, 28 groups; R22 and R24 repeat it with every own check; release runs at b88846b and d0ce9c1 | `git checkout d0ce9c1 && make -j2 signoff` (1.0.1 in build/flow), or `git checkout b88846b && make signoff` |
 
-**Release 1.1 is the block as signed off.** The release notes (doc/release_notes.rst) give each
-release's changes and figures, and runs/ the history of the runs. The figures and pictures below
-are those of 1.1 from R24 (commit 52f0abf) until a 2.0 run of record replaces them.
+**R27, the run of record of 2.0, gives SIGNOFF PASS with every own check; the release run that declares 2.0 has not ended yet, so 1.1 stays the released block until it has.** The figures and pictures below are those of R27, the
+run of record of 2.0 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of c2f30e9, runs/r27).
+The release notes (doc/release_notes.rst) give each release's changes and figures, and runs/ the
+history of the runs.
 
-Release 2.0, what has landed and what is open:
+Closed in 2.0: FIFO_WATERMARK as RTL, model and bench, its checks folded into test=ppm_minus so
+that the twelve runs keep every check of 1.1, and its five faults in signoff/fiddlehead_bmp.toml;
+116 spare groups (1,624 cells, 172.5 um2) with every register within 14.30 um of a spare of each
+type, checked on the placed and the final database; every target of 1.1 held in the same outline.
 
-- Landed: FIFO_WATERMARK as RTL (rtl/fill_watermark.v), model and bench; its sequence runs in
-  test=ppm_minus after that run's own checks, so the twelve runs keep every check of 1.1; the five
-  watermark faults are in signoff/fiddlehead_bmp.toml. The 1.1 ECO's patch, stage, configuration
-  and tables have left the head.
-- Landed: spare groups placed by flow/spares.tcl in the placement stage, the spare checks in
-  `make check-floorplan` and `make check-cells`, and `make check-spare-faults`, which shows them
-  failing on a bad copy of the placed database. The plan's Release 2.0 section derives the grid and
-  area, and the design review's rows SP-1 to SP-7 hold the review's findings.
-- Development run R25 (runs/r25): synthesis, placement with 116 spare groups (172.5 um2, every
-  register within 14.30 um of a spare of each type), three tree attempts and route with no overflow
-  and no violations. The tree stage's gate balance needed more passes and two fixes on the 2.0
-  netlist (the plan, Clock trees), which took core_clk's skew at the tree stage from 114.9 to
-  67.5 ps and the tree's worst slew at SS from 118.8 to 79.7 ps. Two framer window gates are still
-  left 20 to 24 ps late with no earlier tap, so the skew margin to 80 ps is smaller than in 1.1
-  (55.1 ps routed).
-- R25's third tree missed one target: lane 2's source-loop increment group came out 37 ps from its
-  planned offset. Development run R26 (runs/r26) found the cause (one delay buffer adds 27 to
-  45 ps where the plan asked for 17, and the gate balance made the group 15 to 20 ps later still)
-  and mended it in the tree stage. Its first chain then showed two more misses, both fixed since:
-  setup -28.8 ps at SS after the ECO, which the ECO's repair could not see, and a tree slew of
-  101.0 ps at FF. On that chain signoff passed every group but slack and record (setup), and the
-  hand-off check wrongly counted the tied spare flops as unclocked (fixed).
-- R26's second chain (the flow of 2664aa8 from the tree stage on, in a development build folder)
-  gave setup +8.2 ps and hold +5.0 ps in the six views, utilization 56.05%, core_clk skew
-  54.1 ps and insertion 288.4 ps at SS, worst tree slew 71.0 ps at SS, every offset within 20 ps
-  of its plan (lane 2's group +15 to +30 ps on +17) and every spare in place. doc/offsets.rst is
-  written from its final database. A development signoff on it had passed its first 16 groups
-  (lvs, electrical, parasitics and slack 36 of 36 among them) when this was written; the rest of
-  that run and the hand-off checks had not ended.
-- Open: the 2.0 run of record (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone), the
-  release run and the declaration. Until then no 2.0 figure is signed off.
-- Open: no trial metal-only fix has been made on spares (SP-1), and a change of the size of 1.1
-  needs a base-layer spin.
+Open, and known limits:
+
+- No trial metal-only fix has been made on the spares (the design review, SP-1); a change of the
+  size of 1.1 needs a base-layer spin.
+- Setup at SS is +8.2 ps, 6.5 ps less than 1.1's. Lane 0's and lane 3's framer window gates stay
+  20 and 24 ps late in the tree stage with no earlier tap.
 - signoff's drc runs the deck on 108 of the die's 540 windows, and lvs traces metal to the cells'
   pins (the kit has no LVS deck). The SRAMs and register files have typical views only, so power
   and IR drop are estimates. signoff/pending is empty.
 
-Figures of release 1.1 (R24):
+Figures of release 2.0 (R27):
 
 | target | specification | measured |
 |---|---|---|
-| clock | 1.0625 GHz (941.2 ps) | setup met in func and shift at SS, TT and FF; worst +14.7 ps at SS |
-| hold | met at the fast corner | met in func and shift: +5.0 ps at FF, +9.4 ps at TT, +16.5 ps at SS |
-| cells | about 50,000 (limit 150,000 logic cells) | 87,609 synthesized; 92,114 placed cells routed |
+| clock | 1.0625 GHz (941.2 ps) | setup met in func and shift at SS, TT and FF; worst +8.2 ps at SS |
+| hold | met at the fast corner | met in func and shift: +5.0 ps at FF, +10.5 ps at TT, +21.2 ps at SS |
+| cells | about 50,000 (limit 150,000 logic cells) | 87,309 synthesized; 93,717 placed cells routed, 1,624 of them spares |
 | macros | 12 | 12 |
 | die area (goal) | at most 52,500 um2 | 50,913 um2 (191.05 x 266.49 um) |
-| utilization | 56% | 55.72% routed |
+| utilization | 56% | 56.05% routed |
 | aspect (height / width) | 1.4 | 1.3994 core |
+| spare cells | about 1% of the cell area, a spare of each type near every register | 172.5 um2 (1.17%); every register within 14.30 um |
 | container rate | at least 103.4 Gb/s | 103.56 Gb/s (bench workload) |
 | client rate | at least 103.0 Gb/s | 103.13 Gb/s (bench workload) |
-| SLVT share | at most 35% | 7.05% (6,492 of 92,114 cells) |
+| SLVT share | at most 35% | 7.87% (7,378 of 93,717 cells) |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 |
 | coverage | 90% lines and branches | 98.2% lines, 97.5% branches |
-| skew | 80 ps per domain | core_clk 55.1 ps at SS (own check) |
-| insertion | 350 ps per domain | core_clk 296.2 ps at SS (own check) |
-| clock-tree slew | 100 ps at every tree pin (SDC, own check) | 83.8 ps at SS, 83.2 ps at TT, 86.7 ps at FF |
-| hold buffers | under 10% of cell area | 2.00% (2,853 cells, 291.0 um2) |
-| slew | 320 ps | worst 318.0 ps at SS on a patch cell's input |
-| IR drop | 3% | 2.30% VDD, 2.71% VSS |
-| power | (no limit) | 166.62 mW on the bench workload, the macros counted about twice (see the plan) |
+| skew | 80 ps per domain | core_clk 54.1 ps at SS (own check) |
+| insertion | 350 ps per domain | core_clk 288.4 ps at SS (own check) |
+| scheduled offsets | within 150 ps and 20 ps of the plan | every entry within 20 ps (doc/offsets.rst) |
+| clock-tree slew | 100 ps at every tree pin (SDC, own check) | 71.0 ps at SS, 66.7 ps at TT, 67.9 ps at FF |
+| hold buffers | under 10% of cell area | 1.65% (2,392 cells, 244.1 um2) |
+| slew | 320 ps | worst 306.3 ps at SS |
+| IR drop | 3% | 2.30% VDD, 2.70% VSS |
+| power | (no limit) | 166.52 mW on the bench workload, the macros counted about twice (see the plan) |
 
 ## Build and test
 
