@@ -55,7 +55,9 @@ five watermark faults among them. Every own check passed in the same run (292 li
 checks, the committed offset and pin tables (doc/offsets.rst, doc/pins.rst) and the hand-off views
 among them. signoff/pending is empty.
 
-``signoff run signoff/fiddlehead_bmp.toml --release`` at e3b6bb0 on R27's build, with its own --out, was started at 02:33 and had not ended when this was written.
+``signoff run signoff/fiddlehead_bmp.toml --release`` at e3b6bb0 (R27's csv rows, no stage input
+changed) on R27's build gives **SIGNOFF PASS, 30 groups** for fiddlehead_bmp, the lock and the
+record check among them (runs/r27).
 
 Main figures
 ~~~~~~~~~~~~

@@ -223,7 +223,15 @@ e3b6bb0, equal the digest files that R27 wrote (first 12 digits):
 Release run
 -----------
 
-``signoff run signoff/fiddlehead_bmp.toml --release`` at e3b6bb0 on R27's build, with its own --out, was started at 02:33 and had not ended when this was written.
+``signoff run signoff/fiddlehead_bmp.toml --release`` at e3b6bb0 on R27's build, with its own
+--out, started at 02:33 and ended at 03:19:
+
+.. code-block:: text
+
+   SIGNOFF PASS fiddlehead_bmp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The lock (2 of 2) and the record check (24 of 24 items, R27's rows against the release run's
+figures) are among the 30 groups.
 
 Pictures
 --------

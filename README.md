@@ -24,11 +24,11 @@ in grey with the ties. The routing metals of the same database are in
 
 | release | what it is | signed off by | rebuilt by |
 |---|---|---|---|
-| 2.0 | the next base spin: FIFO_WATERMARK in the RTL and spare cells for metal-only fixes, same ports, pin order and outline as 1.1 (the plan, Release 2.0) | R27: SIGNOFF PASS, 29 groups, every own check; release run at e3b6bb0 started, its verdict not yet in (runs/r27) | `make signoff` at the head |
+| 2.0 | the next base spin: FIFO_WATERMARK in the RTL and spare cells for metal-only fixes, same ports, pin order and outline as 1.1 (the plan, Release 2.0) | R27: SIGNOFF PASS, 29 groups, every own check; release run at e3b6bb0: SIGNOFF PASS, 30 groups | `make signoff` at the head |
 | 1.1 | 1.0.1 with FIFO_WATERMARK (B+0x11), made as an ECO on the 1.0.1 routed database | R24: SIGNOFF PASS, 30 groups, every own check; release run at d0ce9c1: SIGNOFF PASS, 31 groups | `git checkout d0ce9c1 && make -j2 signoff` (1.1 in build/watermark) |
 | 1.0.1 | the block | R21: SIGNOFF PASS, 28 groups; R22 and R24 repeat it with every own check; release runs at b88846b and d0ce9c1 | `git checkout d0ce9c1 && make -j2 signoff` (1.0.1 in build/flow), or `git checkout b88846b && make signoff` |
 
-**R27, the run of record of 2.0, gives SIGNOFF PASS with every own check; the release run that declares 2.0 has not ended yet, so 1.1 stays the released block until it has.** The figures and pictures below are those of R27, the
+**Release 2.0 is the block as signed off.** The figures and pictures below are those of R27, the
 run of record of 2.0 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of c2f30e9, runs/r27).
 The release notes (doc/release_notes.rst) give each release's changes and figures, and runs/ the
 history of the runs.
