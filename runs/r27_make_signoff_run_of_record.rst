@@ -237,5 +237,5 @@ Pictures
 --------
 
 doc/images/overview.png and doc/images/routed.png are drawn from R27's final database and GDS by
-the commands of ``make picture`` (run by hand on R27's build folder, so that make would not look
+the commands of ``make picture`` (run outside make on R27's build folder, so that make would not look
 at its stage digests).
