@@ -8,7 +8,6 @@ SIGNOFF_CONFIG = signoff/fiddlehead_bmp.toml
 
 include flow/config.mk
 include signoff/checks/checks.mk
-include eco/member_enable.mk
 
 # An empty FLOW_BUILD would put the stages' files at the root of the file system.
 ifeq ($(strip $(FLOW_BUILD)),)
@@ -139,13 +138,12 @@ ci:
 	$(MAKE) model
 	$(MAKE) latency
 	$(MAKE) function
-	$(MAKE) me-ci
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-spare-faults
 	$(MAKE) check-used-spare-faults
 	$(MAKE) early
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 # HAND-OFF VIEWS
 
@@ -185,63 +183,13 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/pins.rst
 SIGNOFF_FLAGS ?=
 OWN_CHECKS_RUN = $(MAKE) --no-print-directory own-checks
 
-# make signoff judges 2.0 first and then the 2.0.1 ECO, and fails if either verdict or either set
-# of own checks fails.
-ME_CHECKS_RUN = $(MAKE) --no-print-directory me-checks
-
-.PHONY: signoff signoff-base signoff-me
-signoff-base: handoff
+.PHONY: signoff
+signoff: handoff
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/fiddlehead_bmp; verdict=$$?; \
 	$(OWN_CHECKS_RUN); checks=$$?; \
-	echo "$$verdict $$checks" > build/signoff/base.status
-
-signoff-me: me-handoff me-synth
-	mkdir -p build/signoff
-	signoff run $(ME_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/fiddlehead_bmp-member_enable; verdict=$$?; \
-	$(ME_CHECKS_RUN); checks=$$?; \
-	echo "$$verdict $$checks" > build/signoff/member_enable.status
-
-signoff: signoff-base signoff-me
-	read verdict checks < build/signoff/base.status; read me_verdict me_checks < build/signoff/member_enable.status; \
-	echo "signoff exit $$verdict, own checks exit $$checks; 2.0.1 signoff exit $$me_verdict, own checks exit $$me_checks"; \
-	test "$$verdict $$checks $$me_verdict $$me_checks" = "0 0 0 0"
-
-# RELEASE 2.0.1 ECO
-# MEMBER_ENABLE resets to 0 from 2.0.1. The change is made in metal alone on the 2.0 final database,
-# from its spare cells (eco/member_enable.tcl). The patched sources and their synthesis are in
-# eco/member_enable.mk. The final stage and the hand-off views then run on the ECO's folder.
-
-$(ME_BUILD)/eco.inputs: eco/member_enable.tcl eco/member_enable_route.tcl eco/member_enable_paths.tcl flow/extract.tcl \
-  flow/timing_view.tcl flow/reports.tcl flow/libraries.tcl constraints/fiddlehead_bmp.func.sdc constraints/fiddlehead_bmp.shift.sdc FORCE
-	$(digest)
-
-$(ME_BUILD)/eco.odb: $(FLOW_BUILD)/final.gds $(ME_BUILD)/eco.inputs
-	FLOW_BUILD=$(FLOW_BUILD) ME_BUILD=$(ME_BUILD) $(OPENROAD_RUN) eco/member_enable.tcl 2>&1 | tee $(ME_BUILD)/eco.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-
-$(ME_BUILD)/final.gds: $(ME_BUILD)/eco.odb $(FLOW_BUILD)/final.inputs
-	FLOW_BUILD=$(ME_BUILD) $(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(ME_BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0
-
-$(eval $(call handoff_rules,$(ME_BUILD),$(ME_BUILD)/handoff))
-ME_VIEWS = $(foreach corner,slow fast,$(foreach mode,func shift,$(ME_BUILD)/handoff/fiddlehead_bmp_$(corner)_$(mode).lib))
-
-.PHONY: me-eco me-final me-handoff me-spares-list me-checks
-me-eco: $(ME_BUILD)/eco.odb
-me-final: $(ME_BUILD)/final.gds
-me-handoff: $(ME_VIEWS) $(ME_BUILD)/handoff/pins.rst
-
-# Rewrites the committed list of the spares that the ECO took, which the spare check reads
-me-spares-list: $(ME_BUILD)/eco.odb
-	cp $(ME_BUILD)/member_enable_spares.tsv eco/member_enable_spares.tsv
-
-# The own checks on the ECO database. The clock tree, the scan chains, the pins and the planned
-# offsets are those of 2.0.
-ME_CHECKS = CHECKS_WORK=$(ME_BUILD)/checks CHECKS_ROUTED=$(ME_BUILD)/final.odb CHECKS_TREE=$(ME_BUILD)/final.odb \
-  CHECKS_LATEST=$(ME_BUILD)/final.odb CHECKS_HANDOFF=$(ME_BUILD)/handoff CHECKS_DESIGN=$(ME_SOURCE)/design.json \
-  CHECKS_USED_SPARES=eco/member_enable_spares.tsv
-me-checks:
-	$(MAKE) --no-print-directory own-checks $(ME_CHECKS)
+	echo "signoff exit $$verdict, own checks exit $$checks"; \
+	test "$$verdict $$checks" = "0 0"
 
 # IR FEED POINTS
 # The chip's bumps, landed on the block's M9 straps, for the IR analysis. The file is generated

@@ -31,28 +31,28 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.9412,
-      "target_ns": 0.9412
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
     },
     {
       "port": "mrx_clk0",
-      "period_ns": 1.2411,
-      "target_ns": 1.2411
+      "period_ns": 1.241088,
+      "target_ns": 1.241088
     },
     {
       "port": "mrx_clk1",
-      "period_ns": 1.2411,
-      "target_ns": 1.2411
+      "period_ns": 1.241088,
+      "target_ns": 1.241088
     },
     {
       "port": "mrx_clk2",
-      "period_ns": 1.2411,
-      "target_ns": 1.2411
+      "period_ns": 1.241088,
+      "target_ns": 1.241088
     },
     {
       "port": "mrx_clk3",
-      "period_ns": 1.2411,
-      "target_ns": 1.2411
+      "period_ns": 1.241088,
+      "target_ns": 1.241088
     },
     {
       "port": "reg_clk",

@@ -1,10 +1,10 @@
 # CLOCKS
 
-create_clock -name core_clk -period 941.2 [get_ports core_clk]
+create_clock -name core_clk -period 941.176 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 
 foreach member {0 1 2 3} {
-  create_clock -name mrx_clk$member -period 1241.1 [get_ports mrx_clk$member]
+  create_clock -name mrx_clk$member -period 1241.088 [get_ports mrx_clk$member]
 }
 set_clock_uncertainty -setup 37 [get_clocks mrx_clk*]
 
@@ -103,12 +103,12 @@ foreach member {0 1 2 3} {
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 
 # core_rst_n is asynchronous and reaches only reset synchronizers in core_clk, so it is bounded by one core period.
-set_max_delay 941.2 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 941.176 -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n has no hold relation to any clock, and its synchronizer takes the release.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Each member reset is asynchronous and feeds synchronizers in its member clock and in core_clk, so the shorter period bounds it.
-set_max_delay 941.2 -ignore_clock_latency -from [get_ports mrx_rst_n*]
+set_max_delay 941.176 -ignore_clock_latency -from [get_ports mrx_rst_n*]
 # The member resets have no hold relation to any clock, and their synchronizers take the release.
 set_false_path -hold -from [get_ports mrx_rst_n*]
 
@@ -120,21 +120,21 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # CROSSINGS
 
 # FIFO Gray pointers, the flush handshake and member status cross into core_clk through two-flop synchronizers, and one core period keeps the skew between bits under a cycle.
-set_max_delay 941.2 -ignore_clock_latency -from [get_clocks mrx_clk*] -to [get_clocks core_clk]
+set_max_delay 941.176 -ignore_clock_latency -from [get_clocks mrx_clk*] -to [get_clocks core_clk]
 # The same crossings have no hold relation between unrelated clocks.
 set_false_path -hold -from [get_clocks mrx_clk*] -to [get_clocks core_clk]
 
 # The read pointer and flush request cross from core_clk into each member clock through two-flop synchronizers, and core_clk has the smaller period.
-set_max_delay 941.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mrx_clk*]
+set_max_delay 941.176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mrx_clk*]
 # The same crossings have no hold relation between unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mrx_clk*]
 
 # The register request and its held address and data cross into core_clk under the four-phase handshake, and core_clk has the smaller period.
-set_max_delay 941.2 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 941.176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The same crossings have no hold relation between unrelated clocks.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
 # The acknowledge and its held read data cross back into reg_clk under the same handshake, and core_clk has the smaller period.
-set_max_delay 941.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 941.176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # The same crossings have no hold relation between unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -39,8 +39,10 @@ add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -off
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
-# A register file draws 8 mW through an 8.4 um wide footprint at the west edge, and one M7 strap
-# of each rail over it left 7 mV of the drop in the stack from M7 down to its bars. Its grid
+# The specification takes 3 mW for each register file, which the IR analysis adds to the macro's
+# own Liberty power (about 8.3 mW in all). That current enters an 8.4 um wide footprint at the
+# west edge, and one M7 strap of each rail over it left 7 mV of the drop in the stack from M7
+# down to its bars. Its grid
 # doubles the M5 straps and adds M7 straps every 2.7 um, which reach the M8 mesh directly.
 define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.46

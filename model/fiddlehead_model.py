@@ -27,14 +27,20 @@ MIN_SPACING = 1056
 
 # SKEW BUFFER AND LOOPS
 SKEW_WORDS = 512
-RELEASE_BEHIND = 8
+RELEASE_BEHIND = 8              # the least words behind a marker for a release or a join
+RELEASE_WINDOW_MARGIN = 4       # words beyond DESKEW_WINDOW that a release or a join needs
 NCO_BITS = 48
 NCO_MASK = (1 << NCO_BITS) - 1
 NOMINAL_SRC = 214331394173735
 NOMINAL_SINK = 213434610097694
 FREQ_BITS = 24
+# the highest frequency word whose increment stays within 48 bits
+FREQ_TOP = (1 << FREQ_BITS) - 1 - (NOMINAL_SINK >> FREQ_BITS)
 FIFO_WORDS = 64
 FIFO_START = 32
+
+# REGISTER RESET VALUES
+MEMBER_ENABLE_RESET = 0x0
 
 # CLOCKS
 CORE_MHZ = 1062.5
@@ -497,10 +503,18 @@ class MemberSink:
         return self.lock_word is not None and self.arrived_by(cycle) > self.lock_word
 
 
+def reset_enable(count):
+    """MEMBER_ENABLE after a core reset, one flag per member."""
+    return [bool(MEMBER_ENABLE_RESET >> n & 1) for n in range(count)]
+
+
 def deskew(members, cycles, enable=None, window=8, latency=2):
-    """Group hold and release; returns per member [(cycle, word)] on the client side, events and releases."""
+    """Group hold and release; returns per member [(cycle, word)] on the client side, events and releases.
+
+    With no enable given, MEMBER_ENABLE keeps its reset value.
+    """
     count = len(members)
-    enable = [True] * count if enable is None else enable
+    enable = reset_enable(count) if enable is None else enable
     group = "ACQUIRE"
     events = []
     releases = []
@@ -540,7 +554,7 @@ def deskew(members, cycles, enable=None, window=8, latency=2):
                 for member in members:
                     member.reset_buffer()
                 continue
-            if len(held) == len(candidates) and min(b for _, b in held) >= RELEASE_BEHIND:
+            if len(held) == len(candidates) and min(b for _, b in held) >= release_minimum(window):
                 group = "RUN"
                 marker = {}
                 for n in candidates:
@@ -581,6 +595,11 @@ def deskew(members, cycles, enable=None, window=8, latency=2):
 
 # FILL TARGET PER MARKER GROUP
 
+def release_minimum(window):
+    """Words that every member must have behind its marker for a release or a join."""
+    return max(RELEASE_BEHIND, window + RELEASE_WINDOW_MARGIN)
+
+
 def group_targets(release_targets, behind, targets, window):
     """Fill targets after a complete marker group of the running members.
 
@@ -605,11 +624,12 @@ def group_targets(release_targets, behind, targets, window):
 # RATE LOOP ARITHMETIC
 
 def sink_increment(p_term, i_term):
-    """ctx_freq is the PI sum rounded to 24 bits; the increment is nominal plus ctx_freq shifted up by 24."""
+    """ctx_freq is the PI sum rounded to 24 bits and kept at most FREQ_TOP; the increment is nominal
+    plus ctx_freq shifted up by 24, which then stays within 48 bits."""
     total = p_term + i_term
     frequency = (total + (1 << (FREQ_BITS - 1))) >> FREQ_BITS
     limit = 1 << (FREQ_BITS - 1)
-    frequency = max(-limit, min(limit - 1, frequency))
+    frequency = max(-limit, min(FREQ_TOP, frequency))
     increment = (NOMINAL_SINK + (frequency << FREQ_BITS)) & NCO_MASK
     return frequency & ((1 << FREQ_BITS) - 1), increment
 
@@ -664,7 +684,9 @@ def self_test(verbose=True, delays=(10, 150, 400, 60), offsets=(0, 5, 15, 9), ma
     for n, bit in enumerate(marker_bits):
         words = int(cycles * 0.8) + 200
         streams.append(MemberStream(words, spacing=spacing, marker_bit=bit, seed=11 + n))
-    outputs, events, releases, details = expected_client(streams, delays, offsets, cycles)
+    # software enables every member once the rest is set
+    enable = [True] * len(streams)
+    outputs, events, releases, details = expected_client(streams, delays, offsets, cycles, enable)
     failures = []
     if not releases:
         failures.append("no release")

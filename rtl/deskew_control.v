@@ -8,6 +8,8 @@ module deskew_control #(
   input  [MEMBERS-1:0]   am_lock,
   input  [MEMBERS-1:0]   held,
   input  [MEMBERS-1:0]   marker_exit,
+  input  [MEMBERS-1:0]   marker_next,
+  input  [MEMBERS*24-1:0] nco_phase,
   input  [MEMBERS-1:0]   deskew_error,
   input  [MEMBERS-1:0]   overflow,
   input  [MEMBERS-1:0]   underrun,
@@ -21,6 +23,9 @@ module deskew_control #(
   output [MEMBERS*2-1:0] dk_mode,
   output                 group_running,
   output [MEMBERS-1:0]   running,
+  output [MEMBERS-1:0]   join_start,
+  output                 follow,
+  output [23:0]          follow_phase,
   output [MEMBERS-1:0]   window_miss_event,
   output [MEMBERS-1:0]   late_join_event,
   output                 reacquire_event
@@ -34,8 +39,11 @@ module deskew_control #(
   localparam [1:0] GROUP_RUN     = 2'd1;
   localparam [1:0] GROUP_FLUSH   = 2'd2;
 
-  // Release needs this many words behind every marker
-  localparam [8:0] BEHIND_MINIMUM = 9'd8;
+  // A release or a join needs DESKEW_WINDOW + 4 words behind every marker, and at least 8. The
+  // latest member then keeps enough words to absorb a change of up to the window at step 3,
+  // since its reader can run up to two words ahead of the writer across the overhead gap and
+  // the NCO pattern.
+  wire [8:0] behind_minimum = (window < 8'd4) ? 9'd8 : ({1'b0, window} + 9'd4);
 
   reg [1:0]           group_state;
   reg [MEMBERS*2-1:0] mode;
@@ -56,7 +64,7 @@ module deskew_control #(
     for (index = 0; index < MEMBERS; index = index + 1) begin
       seeking[index]      = (mode[index*2 +: 2] == MODE_SEEK);
       running_mask[index] = (mode[index*2 +: 2] == MODE_RUN);
-      behind_ok[index]    = (behind[index*9 +: 9] >= BEHIND_MINIMUM);
+      behind_ok[index]    = (behind[index*9 +: 9] >= behind_minimum);
     end
   end
 
@@ -68,16 +76,23 @@ module deskew_control #(
   wire group_release = (candidate != {MEMBERS{1'b0}}) & ((candidate & ~ready) == {MEMBERS{1'b0}});
 
   // RUN: JOINERS
+  // marker_exit is registered with the marker word on the client port, so the window opens in the
+  // cycle after the first running member takes its marker word (marker_next). A joiner is decided
+  // in that earlier cycle: its skew buffer takes its own marker word at once, and its client NCO
+  // already follows the group's, so its marker word leaves in the opening cycle and it shows RUN
+  // in that cycle.
   wire               group_exit    = |(marker_exit & running_mask);
   wire               round_start   = group_exit & ~window_active;
+  wire               group_next    = |(marker_next & running_mask);
+  wire               opening_next  = group_next & ~window_active & ~round_start;
   wire [MEMBERS-1:0] joiner        = seeking & candidate;
   wire [MEMBERS-1:0] joiner_fault  = joiner & (deskew_error | overflow);
-  wire [MEMBERS-1:0] joiner_join   = round_start ? (joiner & ready & ~joiner_fault) : {MEMBERS{1'b0}};
-  wire [MEMBERS-1:0] joiner_late   = round_start ? (joiner & ~ready & ~joiner_fault) : {MEMBERS{1'b0}};
+  wire [MEMBERS-1:0] joiner_join   = opening_next ? (joiner & ready & ~joiner_fault) : {MEMBERS{1'b0}};
+  wire [MEMBERS-1:0] joiner_late   = opening_next ? (joiner & ~ready & ~joiner_fault) : {MEMBERS{1'b0}};
 
   // RUN: WINDOW
   wire [MEMBERS-1:0] staying       = running_mask & member_enable;
-  wire [MEMBERS-1:0] first_pending = (staying & ~marker_exit) | joiner_join;
+  wire [MEMBERS-1:0] first_pending = staying & ~marker_exit;
   wire [MEMBERS-1:0] still_pending = window_pending & ~marker_exit & staying;
   wire               window_end    = window_active & (window_count == window);
   wire [MEMBERS-1:0] exit_miss     = window_end ? still_pending : ((round_start & (window == 8'd0)) ? first_pending : {MEMBERS{1'b0}});
@@ -248,6 +263,21 @@ module deskew_control #(
     end
   end
 
+  // CLIENT NCO PHASE
+  // Members that do not run take the top half of the lowest running member's NCO phase, so that
+  // a joiner starts in step with the group.
+  reg [23:0] phase_select;
+
+  always @(*) begin
+    phase_select = 24'd0;
+    for (index = MEMBERS - 1; index >= 0; index = index - 1)
+      if (running_mask[index])
+        phase_select = nco_phase[index*24 +: 24];
+  end
+
+  assign follow            = group_running & (running_mask != {MEMBERS{1'b0}});
+  assign follow_phase      = phase_select;
+  assign join_start        = (group_state == GROUP_RUN) ? joiner_join : {MEMBERS{1'b0}};
   assign dk_mode           = mode;
   assign group_running     = (group_state == GROUP_RUN);
   assign running           = running_mask;

@@ -186,6 +186,11 @@ module fiddlehead_bmp #(
   wire [MEMBERS-1:0] fifo_overflow;
   wire [MEMBERS-1:0] fifo_write_overflow;
   wire [MEMBERS-1:0] marker_exit;
+  wire [MEMBERS-1:0] marker_next;
+  wire [MEMBERS*24-1:0] nco_phase;
+  wire [MEMBERS-1:0] join_start;
+  wire               follow;
+  wire [23:0]        follow_phase;
   wire [MEMBERS*9-1:0] behind;
   wire [MEMBERS-1:0] marker_write;
   wire [MEMBERS*11-1:0] skew_change;
@@ -253,6 +258,8 @@ module fiddlehead_bmp #(
     .am_lock           (am_lock),
     .held              (held),
     .marker_exit       (marker_exit),
+    .marker_next       (marker_next),
+    .nco_phase         (nco_phase),
     .deskew_error      (deskew_error),
     .overflow          (overflow),
     .underrun          (underrun),
@@ -266,6 +273,9 @@ module fiddlehead_bmp #(
     .dk_mode           (dk_mode),
     .group_running     (group_running),
     .running           (running),
+    .join_start        (join_start),
+    .follow            (follow),
+    .follow_phase      (follow_phase),
     .window_miss_event (window_miss),
     .late_join_event   (late_join),
     .reacquire_event   (reacquire)
@@ -314,8 +324,13 @@ module fiddlehead_bmp #(
         .group_sample    (group_sample),
         .group_apply     (group_apply[member]),
         .change_floor    (change_floor),
+        .join_start      (join_start[member]),
+        .follow          (follow),
+        .follow_phase    (follow_phase),
         .held            (held[member]),
         .marker_exit     (marker_exit[member]),
+        .marker_next     (marker_next[member]),
+        .nco_phase       (nco_phase[member*24 +: 24]),
         .deskew_error    (deskew_error[member]),
         .overflow        (overflow[member]),
         .underrun        (underrun[member]),

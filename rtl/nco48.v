@@ -4,13 +4,18 @@ module nco48 (
   input         rst,
   input         clear,
   input  [47:0] increment,
-  output        carry
+  input         follow,
+  input  [23:0] follow_high,
+  output        carry,
+  output [23:0] phase_high
 );
 
   reg [47:0] accumulator;
   reg        carry_out;
 
-  wire [48:0] sum = {1'b0, accumulator} + {1'b0, increment};
+  // While follow is high the top half of the phase is taken from another accumulator
+  wire [47:0] phase = {follow ? follow_high : accumulator[47:24], accumulator[23:0]};
+  wire [48:0] sum   = {1'b0, phase} + {1'b0, increment};
 
   always @(posedge clk) begin
     if (rst | clear) begin
@@ -22,6 +27,7 @@ module nco48 (
     end
   end
 
-  assign carry = carry_out;
+  assign carry      = carry_out;
+  assign phase_high = accumulator[47:24];
 
 endmodule

@@ -224,7 +224,7 @@ module reg_file #(
 
   always @(posedge enable_mask_clk) begin
     if (rst)
-      enable_mask <= {MEMBERS{1'b1}};
+      enable_mask <= {MEMBERS{1'b0}};
     else
       enable_mask <= access_wdata[MEMBERS-1:0];
   end
@@ -483,18 +483,16 @@ module reg_file #(
 
   assign read_word = global_hit ? global_stage : (member_region ? member_stage[member_select*32 +: 32] : 32'd0);
 
+  // ack_rdata crosses to reg_clk under ack_level and has no reset: a core reset that lowers
+  // ack_level while its rise is still crossing leaves the data that the acknowledge carries.
   clock_gate read_gate (
     .clk         (clk),
-    .enable      (reading | rst),
+    .enable      (reading),
     .test_enable (test_mode),
     .gated_clk   (read_clk)
   );
 
-  always @(posedge read_clk) begin
-    if (rst)
-      ack_rdata <= 32'd0;
-    else
-      ack_rdata <= access_we ? 32'd0 : read_word;
-  end
+  always @(posedge read_clk)
+    ack_rdata <= access_we ? 32'd0 : read_word;
 
 endmodule

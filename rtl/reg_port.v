@@ -32,20 +32,21 @@ module reg_port (
   );
 
   // PORT INPUTS
-  // Address and data are held once a transfer starts, whatever the requester does.
+  // Address and data are held once a transfer starts, whatever the requester does. They cross to
+  // core_clk under req_level and have no reset: a reset that lowers req_level while its rise is
+  // still crossing leaves the access that the core may still capture whole.
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       request_seen <= 1'b0;
-      req_we <= 1'b0;
-      req_addr <= 16'd0;
-      req_wdata <= 32'd0;
-    end else begin
+    else
       request_seen <= reg_req;
-      if (phase == IDLE) begin
-        req_we <= reg_we;
-        req_addr <= reg_addr;
-        req_wdata <= reg_wdata;
-      end
+  end
+
+  always @(posedge clk) begin
+    if (~rst & (phase == IDLE)) begin
+      req_we <= reg_we;
+      req_addr <= reg_addr;
+      req_wdata <= reg_wdata;
     end
   end
 

@@ -8,13 +8,19 @@ module sink_rate_loop (
   input  [9:0]  fill_target,
   input  [5:0]  kp_shift,
   input  [5:0]  ki_shift,
+  input         follow,
+  input  [23:0] follow_phase,
   output [23:0] ctx_freq,
-  output        word_enable
+  output        word_enable,
+  output [23:0] phase
 );
 
   localparam [47:0] NOMINAL_SINK = 48'd213434610097694;
   localparam [47:0] MAXIMUM      = 48'h7FFF_FFFF_FFFF;
   localparam [47:0] MINIMUM      = 48'h8000_0000_0000;
+
+  // The highest frequency word whose increment stays within 48 bits, one word a cycle
+  localparam [23:0] FREQUENCY_TOP = 24'hFF_FFFF - NOMINAL_SINK[47:24];
 
   // Shifts above 37 act as 37, so an 11-bit error never leaves 48 bits
   localparam [5:0]  SHIFT_LIMIT  = 6'd37;
@@ -102,6 +108,7 @@ module sink_rate_loop (
 
   wire        round_top = (control[24:1] == 24'h7F_FFFF);
   wire [23:0] rounded   = control[24:1] + {23'd0, control[0] & ~round_top};
+  wire        above_top = $signed(rounded) > $signed(FREQUENCY_TOP);
 
   // The low 24 bits of the increment are the nominal's, so ctx_freq states the whole correction
   always @(posedge clk) begin
@@ -109,18 +116,22 @@ module sink_rate_loop (
       frequency      <= 24'd0;
       increment_high <= NOMINAL_SINK[47:24];
     end else begin
-      frequency      <= rounded;
+      frequency      <= above_top ? FREQUENCY_TOP : rounded;
       increment_high <= NOMINAL_SINK[47:24] + frequency;
     end
   end
 
   // WORD ENABLE
+  // A member that does not run follows the group's phase, so a joiner starts in step with it
   nco48 oscillator (
-    .clk       (clk),
-    .rst       (rst),
-    .clear     (start_run),
-    .increment ({increment_high, NOMINAL_SINK[23:0]}),
-    .carry     (word_enable)
+    .clk         (clk),
+    .rst         (rst),
+    .clear       (start_run),
+    .increment   ({increment_high, NOMINAL_SINK[23:0]}),
+    .follow      (follow & ~running),
+    .follow_high (follow_phase),
+    .carry       (word_enable),
+    .phase_high  (phase)
   );
 
   assign ctx_freq = frequency;

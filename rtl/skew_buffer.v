@@ -12,12 +12,14 @@ module skew_buffer (
   input          group_sample,
   input          group_apply,
   input  [10:0]  change_floor,
+  input          join_start,
   output         start_run,
   output         running,
   output         held,
   output         ctx_valid,
   output [127:0] ctx_data,
   output         marker_exit,
+  output         marker_next,
   output         deskew_error,
   output         overflow,
   output         underrun,
@@ -44,8 +46,13 @@ module skew_buffer (
   wire keep_run  = mode_run & running_state;
   wire flush     = ~(mode_seek | start_run | keep_run);
 
-  // A member is only ever held while seeking, so held_state here means the release cycle
+  // A member is only ever held while seeking, so held_state here means the release cycle. A joiner
+  // starts while it still seeks, in the cycle that deskew control names, and takes its marker
+  // word in that cycle.
   assign start_run = mode_run & held_state;
+
+  wire join_now  = join_start & mode_seek & held_state;
+  wire begin_run = start_run | join_now;
 
   // WRITE SIDE
   reg  [9:0]   write_pointer;                 // index of the next word
@@ -173,7 +180,7 @@ module skew_buffer (
 
   wire         available  = (rows_written != read_row);
   wire         row_marker = (read_row == record_row);
-  wire         consume    = word_enable & running_state & word_ready[head];
+  wire         consume    = ((word_enable & running_state) | join_now) & word_ready[head];
   wire [1:0]   tail_words = tail ? word_ready[3:2] : word_ready[1:0];
   wire         last_taken = (tail_words == 2'b10) & consume & (head == {tail, 1'b1});
   wire         tail_free  = (tail_words == 2'b00) | last_taken;
@@ -182,11 +189,23 @@ module skew_buffer (
   wire         probe_mark = ~write_pending & mode_seek & held_state;
   wire         read_now   = fetch | probe_row | probe_mark | stop;
 
+  // A held member reads the row after its marker row once into row1 (prefetched), and from then on
+  // reads the row after that in every free cycle. A joiner takes its marker word in the cycle
+  // that it starts, and keeps that read if it frees row0 (join_fetch), so its reader is as far
+  // ahead as a released member's when its next words are due. A prefetched member compares its
+  // marker row no more: the overflow still covers a write onto it.
+  reg          prefetched;
+  wire [8:0]   hold_rows  = rows_written - record_row;
+  wire         prefetch   = probe_mark & ~prefetched & (hold_rows > 9'd1);
+  wire         join_fetch = probe_mark & join_now & tail_free & (hold_rows > (prefetched ? 9'd2 : 9'd1));
+
   // A matching marker row is read again on the next cycle, so the reader stays on it.
   // Read data reaches the next address through the compare in one cycle, with no multicycle exception.
-  wire [7:0]   seek_address = held_state ? record_row[7:0] : read_row[7:0];
+  wire [1:0]   held_step    = prefetched ? 2'd2 : {1'b0, prefetch};
+  wire [8:0]   held_row     = record_row + {7'd0, held_step};
+  wire [7:0]   seek_address = held_state ? held_row[7:0] : read_row[7:0];
   wire [7:0]   base_address = write_pending ? write_row[7:0] : seek_address;
-  wire [7:0]   address      = stop ? record_row[7:0] : base_address;
+  wire [7:0]   address      = (stop & ~held_state) ? record_row[7:0] : base_address;
   wire         chip_enable  = write_pending | read_now;
 
   sram_sp_256x256 memory (
@@ -206,20 +225,29 @@ module skew_buffer (
       read_target <= 1'b0;
       seek_check  <= 1'b0;
       run_check   <= 1'b0;
-    end else if (start_run) begin
-      read_row    <= record_row + 9'd1;
-      read_fetch  <= 1'b0;
+    end else if (begin_run) begin
+      read_row    <= record_row + 9'd1 + {8'd0, prefetched} + {8'd0, join_fetch};
+      read_fetch  <= join_fetch;
       seek_check  <= 1'b0;
       run_check   <= 1'b0;
+      if (join_fetch)
+        read_target <= tail;
     end else begin
-      read_fetch  <= fetch;
-      seek_check  <= check_pending & (stop | probe_mark | (probe_row & row_marker));
+      read_fetch  <= fetch | prefetch;
+      seek_check  <= check_pending & ~prefetch & ~prefetched & (stop | probe_mark | (probe_row & row_marker));
       run_check   <= fetch & check_pending & row_marker;
-      if (fetch)
+      if (fetch | prefetch)
         read_target <= tail;
       if (fetch | probe_row)
         read_row <= read_row + 9'd1;
     end
+  end
+
+  always @(posedge clk) begin
+    if (rst | flush | begin_run)
+      prefetched <= 1'b0;
+    else if (prefetch)
+      prefetched <= 1'b1;
   end
 
   // ROW REGISTERS
@@ -273,7 +301,7 @@ module skew_buffer (
     end else begin
       word_ready <= (word_ready & ~consumed) | captured;
       head       <= head + {1'b0, consume};
-      tail       <= tail ^ fetch;
+      tail       <= tail ^ (fetch | prefetch | join_fetch);
     end
   end
 
@@ -301,7 +329,7 @@ module skew_buffer (
         exit_pending  <= 1'b1;
         behind_count  <= 9'd0;
       end else begin
-        if (start_run | (seek_check & mode_seek & ~match) | run_check)
+        if (begin_run | (seek_check & mode_seek & ~match) | run_check)
           check_pending <= 1'b0;
         if (consume & (out_pointer == record_word))
           exit_pending <= 1'b0;
@@ -316,8 +344,8 @@ module skew_buffer (
       held_state    <= 1'b0;
       running_state <= 1'b0;
     end else begin
-      held_state    <= mode_seek & (seek_check ? match : held_state);
-      running_state <= start_run | keep_run;
+      held_state    <= mode_seek & ~join_now & (seek_check ? match : held_state);
+      running_state <= begin_run | keep_run;
     end
   end
 
@@ -335,8 +363,8 @@ module skew_buffer (
   always @(posedge clk) begin
     if (rst | flush)
       out_pointer <= 10'd0;
-    else if (start_run)
-      out_pointer <= record_word;
+    else if (begin_run)
+      out_pointer <= record_word + {9'd0, consume};
     else if (running_state)
       out_pointer <= out_pointer + {9'd0, consume};
     else if (held_state)
@@ -355,7 +383,7 @@ module skew_buffer (
     end else begin
       fill_count <= write_pointer - out_pointer;
       full_event <= group_apply & target_full;
-      if (start_run) begin
+      if (begin_run) begin
         target         <= write_pointer - record_word;
         release_target <= write_pointer - record_word;
       end else if (group_apply & ~target_full) begin
@@ -389,6 +417,7 @@ module skew_buffer (
   reg         marker_exit_event;
   reg         underrun_event;
 
+  wire         marker_take = consume & exit_pending & (out_pointer == record_word);
   wire [127:0] head_word = head[1] ? (head[0] ? row1[255:128] : row1[127:0]) : (head[0] ? row0[255:128] : row0[127:0]);
 
   always @(posedge clk) begin
@@ -398,10 +427,10 @@ module skew_buffer (
       marker_exit_event <= 1'b0;
       underrun_event    <= 1'b0;
     end else begin
-      ctx_valid_port    <= word_enable;
-      marker_exit_event <= consume & exit_pending & (out_pointer == record_word);
+      ctx_valid_port    <= word_enable | join_now;
+      marker_exit_event <= marker_take;
       underrun_event    <= word_enable & running_state & ~word_ready[head];
-      if (word_enable)
+      if (word_enable | join_now)
         ctx_data_port <= consume ? head_word : {128{1'b1}};
     end
   end
@@ -411,6 +440,7 @@ module skew_buffer (
   assign ctx_valid    = ctx_valid_port;
   assign ctx_data     = ctx_data_port;
   assign marker_exit  = marker_exit_event;
+  assign marker_next  = marker_take;
   assign deskew_error = error_event;
   assign overflow     = overflow_event | full_event;
   assign underrun     = underrun_event;

@@ -41,6 +41,7 @@ module src_fifo (
 
   // READ SIDE STATE
   reg       flush_request;
+  reg       flush_ack_low;       // the acknowledge has been seen low since the request rose
   reg [6:0] read_pointer;
   reg [6:0] read_gray;
   reg       write_overflow_last;
@@ -50,6 +51,7 @@ module src_fifo (
   wire [6:0] write_gray_seen;
   wire       flush_seen;
   wire       flush_ack_seen;
+  wire       write_armed_seen;
   wire       write_overflow_seen;
 
   genvar bit_index;
@@ -84,6 +86,17 @@ module src_fifo (
     .rst (read_rst),
     .d   (flush_ack),
     .q   (flush_ack_seen)
+  );
+
+  // The write side's flops have no reset without member clock edges, so the read side trusts an
+  // acknowledge only after it has seen it low, and leaves FLUSH only while the write side is armed.
+  // A write side that is reset later, from its own reset synchronizer, drops write_armed, and the
+  // read side then flushes again.
+  sync_bit write_armed_crossing (
+    .clk (read_clk),
+    .rst (read_rst),
+    .d   (write_armed),
+    .q   (write_armed_seen)
   );
 
   sync_bit write_overflow_crossing (
@@ -184,6 +197,7 @@ module src_fifo (
     if (read_rst) begin
       state <= FLUSH;
       flush_request <= 1'b1;
+      flush_ack_low <= 1'b0;
       read_pointer <= 7'd0;
       read_gray <= 7'd0;
       fill <= 7'd0;
@@ -204,17 +218,34 @@ module src_fifo (
       write_overflow_event <= (write_overflow_seen ^ write_overflow_last) & (state != FLUSH);
       case (state)
         FLUSH: begin
-          if (flush_request & flush_ack_seen)
+          if (flush_request & ~flush_ack_seen)
+            flush_ack_low <= 1'b1;
+          if (flush_request & flush_ack_low & flush_ack_seen)
             flush_request <= 1'b0;
-          if (~flush_request & ~flush_ack_seen)
-            state <= FILL;
+          // An acknowledge that ended without arming the write side starts the handshake again
+          if (~flush_request & ~flush_ack_seen) begin
+            if (write_armed_seen) begin
+              state <= FILL;
+            end else begin
+              flush_request <= 1'b1;
+              flush_ack_low <= 1'b0;
+            end
+          end
         end
         FILL: begin
-          if (fill[6] | fill[5])
+          if (~write_armed_seen) begin
+            state <= FLUSH;
+            flush_request <= 1'b1;
+            flush_ack_low <= 1'b0;
+          end else if (fill[6] | fill[5])
             state <= RUN;
         end
         RUN: begin
-          if (overflow | underrun)
+          if (~write_armed_seen) begin
+            state <= FLUSH;
+            flush_request <= 1'b1;
+            flush_ack_low <= 1'b0;
+          end else if (overflow | underrun)
             state <= FILL;
         end
         default: begin

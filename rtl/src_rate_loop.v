@@ -86,8 +86,11 @@ module src_rate_loop (
     .clk       (clk),
     .rst       (rst),
     .clear     (1'b0),
-    .increment (increment),
-    .carry     (word_enable)
+    .increment   (increment),
+    .follow      (1'b0),
+    .follow_high (24'd0),
+    .carry       (word_enable),
+    .phase_high  ()
   );
 
 endmodule

@@ -47,6 +47,7 @@ module fiddlehead_bmp_tb;
   localparam bit [31:0] SPACING_RESET = 32'd168960;
   localparam bit [31:0] GAINS_RESET = 32'h0000_0E20;
   localparam bit [31:0] WATERMARK_RESET = 32'h0000_007F;
+  localparam bit [31:0] ENABLE_RESET = 32'h0000_0000;
   localparam int RUN_FILL = 32;
   localparam int OVERFLOW_FILL = 56;
 
@@ -1226,14 +1227,45 @@ module fiddlehead_bmp_tb;
   endtask
 
   // BRING-UP AND WAITS
-  task automatic program_group(input bit [3:0] enable);
+  task automatic program_settings();
     reg_write(MARKER_SPACING, spacing);
     reg_write(DESKEW_WINDOW, window);
-    reg_write(MEMBER_ENABLE, {28'h0, enable});
     for (int n = 0; n < MEMBERS; n++)
       for (int row = 0; row < 4; row++)
         write_overhead(n, row, lockstep_run ? {8'hA5, 8'(row), 16'hC0DE ^ 16'(row)} :
                                               {8'(n), 8'(row), 16'hC0DE ^ 16'(n * 4 + row)});
+  endtask
+
+  // MEMBER_ENABLE last, after the spacing, overhead fields and gains, so that no member enters the
+  // deskew before they are set.
+  task automatic program_group(input bit [3:0] enable);
+    program_settings();
+    reg_write(MEMBER_ENABLE, {28'h0, enable});
+  endtask
+
+  // With MEMBER_ENABLE at its reset value, every member in AM lock for two marker periods must
+  // still be IDLE, and its client port must carry the replacement alone.
+  task automatic expect_idle_until_enabled(input real timeout_ns);
+    bit [31:0] data;
+    realtime start;
+    start = $realtime;
+    do
+      reg_read(DESKEW_STATUS, data);
+    while (data[15:12] != 4'hF && $realtime - start < timeout_ns);
+    if (data[15:12] != 4'hF)
+      fail($sformatf("DESKEW_STATUS %h: not every member in AM lock within %0.0f ns", data, timeout_ns));
+    #(2.0 * real'(spacing) * member_period(0));
+    expect_reg(DESKEW_STATUS, 32'hFFFF_FFFF, 32'h0000_F000, "deskew with every member in AM lock and none enabled");
+    for (int n = 0; n < MEMBERS; n++)
+      expect_reg(member_base(n) + STATUS, 32'h700, 0, $sformatf("member %0d sink mode before it is enabled", n));
+  endtask
+
+  task automatic set_disabled_checks(input bit disabled);
+    for (int n = 0; n < MEMBERS; n++) begin
+      check_disabled[n] = disabled;
+      check_grace[n] = cycle;
+      check_state[n] = WAIT;
+    end
   endtask
 
   // Wait until every member of the mask is aligned and stays so for hold_ns.
@@ -1987,6 +2019,7 @@ module fiddlehead_bmp_tb;
     reg_access(0, SCRATCH, 0, data, 1);
     if (data != 32'h5A5A_1234)
       fail($sformatf("SCRATCH %h after a register port reset, expected it kept", data));
+    expect_reg(MEMBER_ENABLE, 32'hFFFF_FFFF, 32'hF, "MEMBER_ENABLE after a register port reset");
     trace_fills(3000.0, 4'hF);
     check_running(4'hF);
     // each member alone
@@ -1996,6 +2029,7 @@ module fiddlehead_bmp_tb;
       check_lenient[n] = 1;
       #(real'(random_range(100, 900)));
       member_reset_alone(n, 16, 0, 1);
+      expect_reg(MEMBER_ENABLE, 32'hFFFF_FFFF, 32'hF, $sformatf("MEMBER_ENABLE after member %0d reset", n));
       wait_stable(4'hF, 40000.0);
       src_quiet[n] = 1;
       check_lenient[n] = 0;
@@ -2022,6 +2056,7 @@ module fiddlehead_bmp_tb;
     join
     expect_reg(MARKER_SPACING, 32'hF_FFFF, SPACING_RESET, "spacing after core reset");
     expect_reg(REACQUIRE_COUNT, 32'hFFFF, 0, "re-acquire count after core reset");
+    expect_reg(MEMBER_ENABLE, 32'hFFFF_FFFF, ENABLE_RESET, "MEMBER_ENABLE after core reset");
     program_group(4'hF);
     wait_stable(4'hF, 30000.0);
     quiet = 1;
@@ -2036,13 +2071,17 @@ module fiddlehead_bmp_tb;
     loop_delay = '{5, 70, 140, 35};
     byte_offset = '{9, 1, 12, 5};
     marker_bit = '{88, 19, 127, 54};
+    set_disabled_checks(1);
     power_up(1);
     expect_reg(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after reset");
     expect_reg(SCRATCH, 32'hFFFF_FFFF, 0, "SCRATCH after reset");
-    expect_reg(MEMBER_ENABLE, 32'hF, 32'hF, "MEMBER_ENABLE after reset");
+    expect_reg(MEMBER_ENABLE, 32'hFFFF_FFFF, ENABLE_RESET, "MEMBER_ENABLE after reset");
     expect_reg(DESKEW_WINDOW, 32'hFF, 8, "DESKEW_WINDOW after reset");
     expect_reg(MARKER_SPACING, 32'hF_FFFF, SPACING_RESET, "MARKER_SPACING after reset");
-    program_group(4'hF);
+    program_settings();
+    expect_idle_until_enabled(30000.0);
+    set_disabled_checks(0);
+    reg_write(MEMBER_ENABLE, 32'hF);
     wait_stable(4'hF, 30000.0);
     for (int k = 0; k < 2; k++) begin
       quiet = 1;
@@ -2080,9 +2119,14 @@ module fiddlehead_bmp_tb;
         begin
           @(negedge core_clk);
           rearm_core();
+          set_disabled_checks(1);
         end
       join
-      program_group(4'hF);
+      expect_reg(MEMBER_ENABLE, 32'hFFFF_FFFF, ENABLE_RESET, "MEMBER_ENABLE after all resets in traffic");
+      program_settings();
+      expect_idle_until_enabled(30000.0);
+      set_disabled_checks(0);
+      reg_write(MEMBER_ENABLE, 32'hF);
       wait_stable(4'hF, 30000.0);
       quiet = 1;
       check_running(4'hF);
@@ -2113,6 +2157,7 @@ module fiddlehead_bmp_tb;
       repeat ((13 * k) % 64 + 1)
         @(posedge mrx_clk[0]);
     end
+    expect_reg(MEMBER_ENABLE, 32'hFFFF_FFFF, 32'hF, "MEMBER_ENABLE after 16 resets of member 0");
     wait_stable(4'hF, 40000.0);
     // clock stopped: the read side must stay flushed and the mapper keep its cadence
     member_clock_on[0] = 0;
@@ -2578,7 +2623,7 @@ module fiddlehead_bmp_tb;
     expect_reg(SCRATCH, 32'hFFFF_FFFF, 0, "SCRATCH reset");
     expect_reg(MARKER_SPACING, 32'hFFFF_FFFF, SPACING_RESET, "MARKER_SPACING reset");
     expect_reg(DESKEW_WINDOW, 32'hFFFF_FFFF, 8, "DESKEW_WINDOW reset");
-    expect_reg(MEMBER_ENABLE, 32'hFFFF_FFFF, 32'hF, "MEMBER_ENABLE reset");
+    expect_reg(MEMBER_ENABLE, 32'hFFFF_FFFF, ENABLE_RESET, "MEMBER_ENABLE reset");
     expect_reg(REACQUIRE_COUNT, 32'hFFFF_FFFF, 0, "REACQUIRE_COUNT reset");
     for (int n = 0; n < MEMBERS; n++) begin
       expect_reg(member_base(n) + SRC_GAINS, 32'hFFFF_FFFF, GAINS_RESET, "SRC_GAINS reset");
@@ -2659,6 +2704,31 @@ module fiddlehead_bmp_tb;
     join
     if (data != ID_VALUE)
       fail($sformatf("read pending across a core reset returned %h", data));
+    // MEMBER_ENABLE in the first access after a core reset, read and then written. No member has
+    // AM lock at the reset spacing, so the values start nothing.
+    reg_write(MEMBER_ENABLE, 32'h6);
+    core_reset_alone(32);
+    fork
+      begin
+        reg_access(0, MEMBER_ENABLE, 0, data, 1);
+        if (data != ENABLE_RESET)
+          fail($sformatf("MEMBER_ENABLE %h in the first access after a core reset, expected %h", data, ENABLE_RESET));
+      end
+      begin
+        @(negedge core_clk);
+        rearm_core();
+      end
+    join
+    core_reset_alone(32);
+    fork
+      reg_access(1, MEMBER_ENABLE, 32'h9, data, 1);
+      begin
+        @(negedge core_clk);
+        rearm_core();
+      end
+    join
+    expect_reg(MEMBER_ENABLE, 32'hFFFF_FFFF, 32'h9, "MEMBER_ENABLE written in the first access after a core reset");
+    reg_write(MEMBER_ENABLE, ENABLE_RESET);
     // traffic, then the event and counter clears
     program_group(4'hF);
     wait_stable(4'hF, 30000.0);
@@ -3377,7 +3447,7 @@ module fiddlehead_bmp_tb;
     longint seed;
     init_bench();
     if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 0.9412;
+      core_period = 0.941176;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))

@@ -153,10 +153,23 @@ def test_end_to_end_deskew():
 def test_skew_beyond_buffer_overflows():
     # skew of about 760 words, beyond the buffer and short of spacing minus the buffer
     streams = [model.MemberStream(10000, spacing=2112, seed=20 + n) for n in range(2)]
-    outputs, events, releases, _ = model.expected_client(streams, (0, 1000), (0, 0), 12000)
+    outputs, events, releases, _ = model.expected_client(streams, (0, 1000), (0, 0), 12000, [True, True])
     assert any(kind == "overflow" for _, _, kind in events)
     assert releases == []
     assert outputs == [[], []]
+
+
+def test_members_idle_until_enabled():
+    assert model.MEMBER_ENABLE_RESET == 0
+    streams = [model.MemberStream(6000, spacing=1056, seed=30 + n) for n in range(2)]
+    outputs, events, releases, _ = model.expected_client(streams, (0, 40), (0, 3), 6000)
+    assert releases == []
+    assert events == []
+    assert outputs == [[], []]
+    outputs, _, releases, details = model.expected_client(streams, (0, 40), (0, 3), 6000, [True, True])
+    assert releases != []
+    for n in range(2):
+        assert model.check_client(streams[n], details[n], outputs[n]) is None
 
 
 def test_client_check_rejects_lost_and_repeated_word(stream):
@@ -281,6 +294,23 @@ def test_increment_low_bits_are_nominal():
         assert increment & 0xFFFFFF == model.NOMINAL_SINK & 0xFFFFFF
         signed = frequency - (1 << 24) if frequency >> 23 else frequency
         assert increment == (model.NOMINAL_SINK + (signed << 24)) & model.NCO_MASK
+
+
+def test_increment_stays_within_48_bits():
+    assert model.FREQ_TOP == 0x3DE1E1
+    for p_term in (0, 1 << 46, (1 << 47) - 1, -(1 << 47)):
+        for i_term in (0, (1 << 47) - 1, -(1 << 47)):
+            frequency, increment = model.sink_increment(p_term, i_term)
+            signed = frequency - (1 << 24) if frequency >> 23 else frequency
+            assert signed <= model.FREQ_TOP
+            assert model.NOMINAL_SINK + (signed << 24) == increment < 1 << 48
+    frequency, increment = model.sink_increment(1 << 47, 1 << 47)
+    assert frequency == model.FREQ_TOP and increment >> 24 == 0xFFFFFF
+
+
+@pytest.mark.parametrize("window, minimum", [(0, 8), (3, 8), (4, 8), (5, 9), (8, 12), (255, 259)])
+def test_release_minimum_follows_the_window(window, minimum):
+    assert model.release_minimum(window) == minimum
 
 
 def test_command_line_self_test():

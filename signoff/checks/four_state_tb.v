@@ -22,8 +22,8 @@
 
 module four_state_tb;
 
-  localparam real CORE_PERIOD = 0.9412;
-  localparam real MEMBER_PERIOD = 1.2411;
+  localparam real CORE_PERIOD = 0.941176;
+  localparam real MEMBER_PERIOD = 1.241088;
   localparam real REGISTER_PERIOD = 4.0;
   localparam integer CORE_RESET_CYCLES = 32;
   localparam integer MEMBER_RESET_CYCLES = 16;
