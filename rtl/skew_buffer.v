@@ -418,6 +418,7 @@ module skew_buffer (
   reg         underrun_event;
 
   wire         marker_take = consume & exit_pending & (out_pointer == record_word);
+  wire         marker_run  = word_enable & running_state & word_ready[head] & exit_pending & (out_pointer == record_word);
   wire [127:0] head_word = head[1] ? (head[0] ? row1[255:128] : row1[127:0]) : (head[0] ? row0[255:128] : row0[127:0]);
 
   always @(posedge clk) begin
@@ -440,7 +441,8 @@ module skew_buffer (
   assign ctx_valid    = ctx_valid_port;
   assign ctx_data     = ctx_data_port;
   assign marker_exit  = marker_exit_event;
-  assign marker_next  = marker_take;
+  // Without the join term, so that deskew control's join decision does not loop back on itself
+  assign marker_next  = marker_run;
   assign deskew_error = error_event;
   assign overflow     = overflow_event | full_event;
   assign underrun     = underrun_event;
