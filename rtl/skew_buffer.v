@@ -180,7 +180,8 @@ module skew_buffer (
 
   wire         available  = (rows_written != read_row);
   wire         row_marker = (read_row == record_row);
-  wire         consume    = ((word_enable & running_state) | join_now) & word_ready[head];
+  wire         run_take   = word_enable & running_state & word_ready[head];
+  wire         consume    = run_take | (join_now & word_ready[head]);
   wire [1:0]   tail_words = tail ? word_ready[3:2] : word_ready[1:0];
   wire         last_taken = (tail_words == 2'b10) & consume & (head == {tail, 1'b1});
   wire         tail_free  = (tail_words == 2'b00) | last_taken;
@@ -418,7 +419,24 @@ module skew_buffer (
   reg         underrun_event;
 
   wire         marker_take = consume & exit_pending & (out_pointer == record_word);
-  wire         marker_run  = word_enable & running_state & word_ready[head] & exit_pending & (out_pointer == record_word);
+
+  // MARKER AT THE HEAD
+  // Registered one cycle ahead, so that deskew control's join decision starts from flops. A
+  // release leaves the marker word at the head, and a join takes it.
+  reg          marker_head;
+
+  wire [9:0]   record_word_next = record_make ? write_pointer : record_word;
+  wire         exit_next        = record_make | (exit_pending & ~(run_take & (out_pointer == record_word)));
+  wire [9:0]   run_pointer_next = out_pointer + {9'd0, run_take};
+
+  always @(posedge clk) begin
+    if (rst | flush | join_now)
+      marker_head <= 1'b0;
+    else if (start_run)
+      marker_head <= 1'b1;
+    else
+      marker_head <= keep_run & exit_next & (run_pointer_next == record_word_next);
+  end
   wire [127:0] head_word = head[1] ? (head[0] ? row1[255:128] : row1[127:0]) : (head[0] ? row0[255:128] : row0[127:0]);
 
   always @(posedge clk) begin
@@ -431,8 +449,10 @@ module skew_buffer (
       ctx_valid_port    <= word_enable | join_now;
       marker_exit_event <= marker_take;
       underrun_event    <= word_enable & running_state & ~word_ready[head];
-      if (word_enable | join_now)
-        ctx_data_port <= consume ? head_word : {128{1'b1}};
+      if (join_now)
+        ctx_data_port <= head_word;
+      else if (word_enable)
+        ctx_data_port <= run_take ? head_word : {128{1'b1}};
     end
   end
 
@@ -442,7 +462,7 @@ module skew_buffer (
   assign ctx_data     = ctx_data_port;
   assign marker_exit  = marker_exit_event;
   // Without the join term, so that deskew control's join decision does not loop back on itself
-  assign marker_next  = marker_run;
+  assign marker_next  = marker_head & word_enable & word_ready[head];
   assign deskew_error = error_event;
   assign overflow     = overflow_event | full_event;
   assign underrun     = underrun_event;
