@@ -21,6 +21,25 @@ top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=line_cut +seed=13"]
 
+# Member clocks held stopped through the power-up resets from a random start state, each started
+# 3,000 to 8,000 core cycles later. At these two seeds a read side that trusts a stale flush
+# acknowledge leaves every member's FIFO in FILL with no word written.
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=late_member_clock +seed=31 +verilator+rand+reset+2 +verilator+seed+31"]
+
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=late_member_clock +seed=35 +verilator+rand+reset+2 +verilator+seed+35"]
+
+# Reads with a core reset swept across the crossing of their acknowledge into reg_clk
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=read_at_core_reset +seed=22"]
+
 # FAULTS
 # One-bit changes in the watermark logic, which signoff's own draw may miss. Each is caught by the
 # exact watermark checks of the registers run, and the watermark sequence of the ppm_minus run

@@ -1077,6 +1077,10 @@ module fiddlehead_bmp_tb;
   bit ack_seen;
   bit [31:0] rdata_seen;
   int ack_after_request;
+  int ack_rises;
+
+  always @(posedge reg_ack)
+    ack_rises++;
 
   // checked just after the rising edge, before the bench moves the request at the falling edge
   always @(posedge reg_clk) begin
@@ -1624,6 +1628,7 @@ module fiddlehead_bmp_tb;
     ack_seen = 0;
     rdata_seen = 0;
     ack_after_request = 0;
+    ack_rises = 0;
     lockstep_armed = 0;
     lockstep_broken = 0;
     spacing = 1089;
@@ -2323,6 +2328,87 @@ module fiddlehead_bmp_tb;
       check_member_events(m, 0, 32'h38);
   endtask
 
+  // Every member clock is stopped through the power-up resets, from a random start state, and
+  // each starts on its own 3,000 to 8,000 core cycles after them. Until then the member's FIFO
+  // must stay in FLUSH and its container carry the replacement alone. Once the clock runs, the
+  // flush handshake must complete and the FIFO fill and run with the member words in order.
+  task automatic test_late_member_clock();
+    bit [31:0] data;
+    bit [31:0] fill;
+    longint start [MEMBERS];
+    longint started [MEMBERS];
+    longint ran [MEMBERS];
+    int slot [MEMBERS];
+    int pick;
+    int n;
+    longint last_start;
+    bit all;
+    loop_delay = '{30, 90, 15, 60};
+    marker_bit = '{5, 77, 40, 121};
+
+    // start order and cycles
+    slot = '{0, 1, 2, 3};
+    for (int k = MEMBERS - 1; k > 0; k--) begin
+      pick = random_range(0, k);
+      {slot[k], slot[pick]} = {slot[pick], slot[k]};
+    end
+    for (int m = 0; m < MEMBERS; m++) begin
+      member_clock_on[m] = 0;
+      src_replacement_only[m] = 1;
+      started[m] = -1;
+      ran[m] = -1;
+    end
+    power_up(0);
+    last_start = 0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      start[m] = cycle + 3000 + 1600 * slot[m] + random_range(0, 200);
+      if (start[m] > last_start)
+        last_start = start[m];
+    end
+
+    // clocks start between reads, so each read sees one clock state throughout
+    n = 0;
+    do begin
+      for (int m = 0; m < MEMBERS; m++)
+        if (started[m] < 0 && cycle >= start[m]) begin
+          src_replacement_only[m] = 0;
+          src_floor[m] = gen_words[m];
+          started[m] = cycle;
+          member_clock_on[m] = 1;
+          note($sformatf("member %0d clock started", m));
+        end
+      reg_read(member_base(n) + STATUS, data);
+      if (started[n] < 0 && data[5:4] != 0)
+        fail($sformatf("member %0d STATUS %h with its clock not yet started: FIFO must stay in FLUSH", n, data));
+      if (started[n] >= 0 && ran[n] < 0 && data[5:4] == 2) begin
+        ran[n] = cycle;
+        note($sformatf("member %0d FIFO in RUN %0d core cycles after its clock started", n, cycle - started[n]));
+      end
+      n = (n + 1) % MEMBERS;
+      all = 1;
+      for (int m = 0; m < MEMBERS; m++)
+        if (ran[m] < 0)
+          all = 0;
+    end while (!all && cycle < last_start + 3000);
+
+    for (int m = 0; m < MEMBERS; m++)
+      if (ran[m] < 0) begin
+        reg_read(member_base(m) + STATUS, data);
+        reg_read(member_base(m) + FIFO_FILL, fill);
+        fail($sformatf("member %0d FIFO not in RUN %0d core cycles after its clock started (STATUS %h, FIFO_FILL %0d)",
+                       m, cycle - started[m], data, fill));
+      end
+
+    // member words in order on every container, with no FIFO event
+    #(1000.0);
+    for (int m = 0; m < MEMBERS; m++) begin
+      if (src_segments[m] != 1)
+        fail($sformatf("member %0d container carried %0d runs of member words after its clock started, expected 1",
+                       m, src_segments[m]));
+      check_member_events(m, 0, 32'h38);
+    end
+  endtask
+
   // DR-2: frame, block lock and markers lost and recovered on member 2 only; BIP-8 counting.
   task automatic test_line_faults();
     bit [31:0] data;
@@ -2769,6 +2855,114 @@ module fiddlehead_bmp_tb;
     expect_reg(REACQUIRE_COUNT, 32'hFFFF, 0, "REACQUIRE_COUNT after clear");
     reg_write(DESKEW_EVENTS, 32'hF_FFFF);
     expect_reg(DESKEW_EVENTS, 32'hF_FFFF, 0, "DESKEW_EVENTS after clear");
+  endtask
+
+  // READ ACROSS A CORE RESET
+  // A read is issued and a core reset starts at swept times around the crossing of its acknowledge
+  // into reg_clk. Every read must be acknowledged once, with the value written before the reset or
+  // the reset value. A reset that starts after reg_ack has risen must leave the value before it,
+  // and one that starts well before the acknowledge can have risen must give the reset value.
+  task automatic read_across_core_reset(input bit [15:0] address, input bit [31:0] written,
+                                        input bit [31:0] reset_value, input real offset,
+                                        output bit [31:0] data);
+    int rises;
+    bit acknowledged;
+    if (address != ID)
+      reg_write(address, written);
+    rises = ack_rises;
+    @(negedge reg_clk);
+    fork
+      reg_access(0, address, 0, data, 1);
+      begin
+        #(offset);
+        acknowledged = reg_ack;
+        core_rst_n = 0;
+        core_reset_fall = $realtime;
+        core_armed = 0;
+        #(40 * core_period);
+        core_rst_n = 1;
+        @(negedge core_clk);
+        rearm_core();
+      end
+    join
+    repeat (4)
+      @(negedge reg_clk);
+    if (ack_rises - rises != 1)
+      fail($sformatf("read of %h with a core reset %0.2f ns after the request: %0d acknowledges, expected 1",
+                     address, offset, ack_rises - rises));
+    if (data != written && data != reset_value)
+      fail($sformatf("read of %h with a core reset %0.2f ns after the request returned %h, expected %h before the reset or %h after it",
+                     address, offset, data, written, reset_value));
+    else if (acknowledged && data != written)
+      fail($sformatf("read of %h acknowledged before a core reset %0.2f ns after the request returned %h, expected %h",
+                     address, offset, data, written));
+  endtask
+
+  task automatic test_read_at_core_reset();
+    bit [15:0] address [5];
+    bit [31:0] written [5];
+    bit [31:0] reset_value [5];
+    bit [31:0] data;
+    realtime issued;
+    real latency;
+    real latency_low;
+    real latency_high;
+    real offset;
+    real start;
+    int completed;
+    int served_again;
+    power_up(0);
+    address[0] = member_base(1) + SRC_GAINS;
+    address[1] = member_base(2) + SINK_GAINS;
+    address[2] = DESKEW_WINDOW;
+    address[3] = MARKER_SPACING;
+    address[4] = ID;
+    written = '{32'h0000_0E07, 32'h0000_0E07, 32'h0000_0017, 32'h0000_0441, ID_VALUE};
+    reset_value = '{GAINS_RESET, GAINS_RESET, 32'h0000_0008, SPACING_RESET, ID_VALUE};
+
+    // read latency, reg_req to reg_ack, once both resets have ended
+    repeat (16)
+      @(negedge reg_clk);
+    latency_low = 1.0e6;
+    latency_high = 0.0;
+    for (int k = 0; k < 16; k++) begin
+      @(negedge reg_clk);
+      issued = $realtime;
+      fork
+        reg_access(0, SCRATCH, 0, data, 1);
+        begin
+          @(posedge reg_ack);
+          latency = $realtime - issued;
+        end
+      join
+      if (latency < latency_low)
+        latency_low = latency;
+      if (latency > latency_high)
+        latency_high = latency;
+    end
+    note($sformatf("read latency %0.2f to %0.2f ns", latency_low, latency_high));
+
+    // reset start swept in quarter reg_clk cycles
+    completed = 0;
+    served_again = 0;
+    for (int r = 0; r < 5; r++) begin
+      offset = (latency_low > 24.5) ? latency_low - 24.0 : 0.5;
+      while (offset <= latency_high + 2.0) begin
+        start = offset + real'(random_range(0, 999)) * 0.001;
+        read_across_core_reset(address[r], written[r], reset_value[r], start, data);
+        if (offset < latency_low - 20.0 && data != reset_value[r])
+          fail($sformatf("read of %h with a core reset %0.2f ns after the request, long before its acknowledge, returned %h, expected the reset value %h",
+                         address[r], start, data, reset_value[r]));
+        if (written[r] != reset_value[r]) begin
+          if (data == written[r])
+            completed++;
+          else if (data == reset_value[r])
+            served_again++;
+        end
+        offset += 1.0;
+      end
+    end
+    note($sformatf("%0d reads gave the value before the core reset and %0d the reset value", completed, served_again));
   endtask
 
   // LOCKSTEP
@@ -3480,6 +3674,8 @@ module fiddlehead_bmp_tb;
       "lockstep": test_lockstep();
       "line_cut": test_line_cut();
       "delay_step_after_release": test_delay_step_after_release();
+      "late_member_clock": test_late_member_clock();
+      "read_at_core_reset": test_read_at_core_reset();
       "watermark": test_watermark();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
