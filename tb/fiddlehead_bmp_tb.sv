@@ -14,6 +14,10 @@ module fiddlehead_bmp_tb;
   localparam int FREEZE_SETTLE = 10;
   localparam int FREEZE_MARGIN = 768;
   localparam real REALIGN_CYCLES = 2.0;
+  localparam int JOIN_SPREAD = 1;                 // cycles between a group's marker words after a join
+  localparam int FREQUENCY_TOP = 24'h3D_E1E1;   // one client word a cycle
+  localparam int RATE_WINDOW = 128;
+  localparam int RATE_LAG = 3;
   localparam real WORDS_PER_CYCLE = 0.7583;
   localparam int ROW_WORDS = 239;
   localparam int FRAME_WORDS = 956;
@@ -274,6 +278,12 @@ module fiddlehead_bmp_tb;
   longint track_start [MEMBERS];
   longint track_cycles [MEMBERS];
   bit track_failed [MEMBERS];
+
+  // frequency word bound
+  bit bound_watch = 0;
+  int bound_peak [MEMBERS];
+  int bound_windows [MEMBERS];
+  int bound_fast [MEMBERS];         // windows at more than 0.9 words a cycle
 
   // frequency word through a re-acquire
   int freeze_step [MEMBERS];
@@ -2535,6 +2545,164 @@ module fiddlehead_bmp_tb;
     check_running(4'hF);
   endtask
 
+  // JOIN WITHIN THE WINDOW
+  // Waits until every member of mask has sent the marker word of group
+  task automatic wait_group_exit(input int group, input bit [3:0] mask);
+    realtime start;
+    bit all;
+    start = $realtime;
+    do begin
+      @(negedge core_clk);
+      all = 1;
+      for (int n = 0; n < MEMBERS; n++)
+        if (mask[n] && exit_tag[n][group % MARKER_RING] != group)
+          all = 0;
+    end while (!all && $realtime - start < 5000.0);
+    if (!all)
+      fail($sformatf("marker group %0d did not leave the client ports of members %b", group, mask));
+  endtask
+
+  // Joiner's marker exit less the first exit of the others, and the spread of all four
+  task automatic exit_offset(input int joiner, input int group, output int offset, output int spread);
+    longint first;
+    longint last;
+    longint joined;
+    first = -1;
+    last = -1;
+    for (int n = 0; n < MEMBERS; n++) begin
+      if (n == joiner)
+        continue;
+      if (first < 0 || exit_at[n][group % MARKER_RING] < first)
+        first = exit_at[n][group % MARKER_RING];
+      if (exit_at[n][group % MARKER_RING] > last)
+        last = exit_at[n][group % MARKER_RING];
+    end
+    joined = exit_at[joiner][group % MARKER_RING];
+    offset = int'(joined - first);
+    spread = int'(((joined > last) ? joined : last) - ((joined < first) ? joined : first));
+  endtask
+
+  // The three running members get the same stimulus, so that their word counts agree at every
+  // marker group, which a window of 0 words needs. The joiner's markers arrive 90 cycles (about
+  // 68 words) before theirs. It is enabled about 50 cycles after a window opening, so it is held
+  // with far more than enough words behind its marker long before the next opening, where it
+  // must join with its marker word inside the window. Its later markers must leave together with
+  // the group's, as after a release.
+  //
+  // The window goes to 8 straight after the join, before the next marker group. A joiner's
+  // release target is its fill in the cycle that it takes its marker word, which can leave its
+  // words behind the marker a few below the group's at each later marker group, and a window of
+  // 0 or 2 words then gives a window miss. +keep_window keeps the small window to show it.
+  task automatic join_in_window(input int joiner, input int setting, input bit first);
+    bit [31:0] data;
+    bit [3:0] others;
+    int leader;
+    int opened;
+    int group;
+    int offset;
+    int spread;
+    int worst;
+    string offsets;
+    realtime start;
+    others = 4'hF & ~(4'h1 << joiner);
+    leader = (joiner == 0) ? 1 : 0;
+    quiet = 0;
+    window = setting;
+    for (int n = 0; n < MEMBERS; n++)
+      loop_delay[n] = (n == joiner) ? 60 : 150;
+    if (first)
+      power_up(0);
+    else begin
+      core_reset_alone(32);
+      @(negedge core_clk);
+      rearm_core();
+    end
+    for (int n = 0; n < MEMBERS; n++) begin
+      check_disabled[n] = (n == joiner);
+      check_grace[n] = cycle;
+    end
+    program_group(others);
+    wait_stable(others, 30000.0);
+    quiet = 1;
+    check_running(others);
+    // members that lock after the first one is released join late at start-up, which is allowed
+    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
+    reg_write(REACQUIRE_COUNT, 0);
+    #(real'(spacing) * member_period(0));
+
+    // enable about 50 cycles after an opening
+    opened = last_exit_group[leader];
+    while (last_exit_group[leader] == opened)
+      @(negedge core_clk);
+    opened = last_exit_group[leader];
+    start = $realtime;
+    repeat (20)
+      @(negedge core_clk);
+    check_disabled[joiner] = 0;
+    check_state[joiner] = WAIT;
+    reg_write(MEMBER_ENABLE, 32'hF);
+    note($sformatf("member %0d enabled %0d cycles after the opening of marker group %0d, window %0d",
+                   joiner, int'(($realtime - start) / core_period), opened, setting));
+    while (check_state[joiner] != ALIGNED && $realtime - start < 4.0 * real'(spacing) * member_period(0))
+      @(negedge core_clk);
+    if (check_state[joiner] != ALIGNED) begin
+      fail($sformatf("member %0d did not join within four marker groups of its enable", joiner));
+      return;
+    end
+
+    // the join
+    group = last_exit_group[joiner];
+    if (setting < 8 && !$test$plusargs("keep_window")) begin
+      window = 8;
+      reg_write(DESKEW_WINDOW, window);
+    end
+    if (group != opened + 1)
+      fail($sformatf("member %0d joined on marker group %0d, expected the next opening (group %0d)",
+                     joiner, group, opened + 1));
+    wait_group_exit(group, 4'hF);
+    exit_offset(joiner, group, offset, spread);
+    note($sformatf("member %0d joined on marker group %0d, its marker word %0d cycles after the window opened, window %0d",
+                   joiner, group, offset, setting));
+    if (offset < 0 || offset > setting)
+      fail($sformatf("member %0d joined with its marker word %0d cycles after the window opened, window %0d",
+                     joiner, offset, setting));
+
+    // later marker groups
+    worst = 0;
+    offsets = "";
+    for (int k = 1; k <= 5; k++) begin
+      wait_group_exit(group + k, 4'hF);
+      exit_offset(joiner, group + k, offset, spread);
+      offsets = {offsets, $sformatf(" %0d", offset)};
+      if (spread > worst)
+        worst = spread;
+    end
+    note($sformatf("member %0d marker words in the 5 marker groups after its join, against the group's first:%s cycles",
+                   joiner, offsets));
+    if (worst > JOIN_SPREAD)
+      fail($sformatf("member %0d markers left up to %0d cycles apart from the group's after its join (offsets%s)",
+                     joiner, worst, offsets));
+
+    reg_read(REACQUIRE_COUNT, data);
+    if (data[15:0] != 0)
+      fail($sformatf("%0d re-acquires for member %0d joining at window %0d", data[15:0], joiner, setting));
+    reg_read(DESKEW_EVENTS, data);
+    if (data[19:0] != 0)
+      fail($sformatf("DESKEW_EVENTS %h for member %0d joining at window %0d", data, joiner, setting));
+    for (int n = 0; n < MEMBERS; n++)
+      check_member_events(n, 0, 32'h3F);
+    check_running(4'hF);
+  endtask
+
+  task automatic test_join_window();
+    lockstep_run = 1;
+    byte_offset = '{5, 5, 5, 5};
+    marker_bit = '{40, 40, 40, 40};
+    join_in_window(3, 0, 1);
+    join_in_window(1, 2, 0);
+    join_in_window(0, 8, 0);
+  endtask
+
   task automatic reset_during_transfer(input int phase);
     bit [31:0] data;
     int waited;
@@ -3122,6 +3290,148 @@ module fiddlehead_bmp_tb;
     check_running(4'hF);
   endtask
 
+  // FREQUENCY WORD BOUND
+  // In every cycle ctx_freq must stay at or below FREQUENCY_TOP. Over each window of RATE_WINDOW
+  // cycles in which a member stays aligned, its ctx_valid count must be the words that its
+  // increments give, each increment taken RATE_LAG cycles before the ctx_valid that it steers. A
+  // window starts at least 8 cycles after the member's release, which clears its client NCO.
+  task automatic watch_frequency_bound();
+    bit [23:0] lagged [MEMBERS][RATE_LAG + 1];
+    bit over [MEMBERS];
+    bit open [MEMBERS];
+    longint begun [MEMBERS];
+    longint counted [MEMBERS];
+    real predicted [MEMBERS];
+    real increment;
+    int value;
+    for (int n = 0; n < MEMBERS; n++) begin
+      over[n] = 0;
+      open[n] = 0;
+      for (int k = 0; k <= RATE_LAG; k++)
+        lagged[n][k] = ctx_freq[n];
+    end
+    while (bound_watch) begin
+      @(negedge core_clk);
+      for (int n = 0; n < MEMBERS; n++) begin
+        value = int'(signed'(ctx_freq[n]));
+        if (value > bound_peak[n])
+          bound_peak[n] = value;
+        if (value > FREQUENCY_TOP && !over[n]) begin
+          over[n] = 1;
+          fail($sformatf("member %0d ctx_freq %h is above %h, which asks for more than one client word a cycle",
+                         n, ctx_freq[n], 24'(FREQUENCY_TOP)));
+        end
+        for (int k = RATE_LAG; k > 0; k--)
+          lagged[n][k] = lagged[n][k - 1];
+        lagged[n][0] = ctx_freq[n];
+
+        // rate windows
+        if (!core_armed || !core_rst_n || check_state[n] != ALIGNED || cycle < check_aligned_at[n] + 8) begin
+          open[n] = 0;
+          continue;
+        end
+        if (!open[n]) begin
+          open[n] = 1;
+          begun[n] = cycle;
+          counted[n] = 0;
+          predicted[n] = 0.0;
+        end
+        increment = real'(NOMINAL_SINK) + real'(int'(signed'(lagged[n][RATE_LAG]))) * 16777216.0;
+        predicted[n] += increment / real'(NCO_ONE);
+        if (ctx_valid[n])
+          counted[n]++;
+        if (cycle - begun[n] + 1 == RATE_WINDOW) begin
+          bound_windows[n]++;
+          if (predicted[n] > 0.9 * real'(RATE_WINDOW))
+            bound_fast[n]++;
+          if (real'(counted[n]) - predicted[n] > 1.5 || predicted[n] - real'(counted[n]) > 1.5)
+            fail($sformatf("member %0d sent %0d client words in %0d cycles, where its ctx_freq (%h now) gives %0.1f",
+                           n, counted[n], RATE_WINDOW, ctx_freq[n], predicted[n]));
+          open[n] = 0;
+        end
+      end
+    end
+  endtask
+
+  // One member's sink loop at ki 37 and kp 32, with its container 40 words ahead of its cadence,
+  // drives its integrator to the top. Its frequency word must stop at one word a cycle and its
+  // client cadence must keep to that word. A core reset must then bring it back into the group.
+  task automatic test_sink_frequency_bound();
+    int member;
+    bit [31:0] count;
+    bit [31:0] events;
+    int windows_before;
+    int exits;
+    member = 1;
+    loop_delay = '{20, 160, 100, 60};
+    power_up(0);
+    program_group(4'hF);
+    wait_stable(4'hF, 30000.0);
+    quiet = 1;
+    check_running(4'hF);
+    for (int n = 0; n < MEMBERS; n++) begin
+      bound_peak[n] = -(1 << 23);
+      bound_windows[n] = 0;
+      bound_fast[n] = 0;
+    end
+    bound_watch = 1;
+    fork
+      watch_frequency_bound();
+    join_none
+
+    // reset gains: the rate check passes on every member
+    #(3000.0);
+    for (int n = 0; n < MEMBERS; n++)
+      if (bound_windows[n] == 0)
+        fail($sformatf("member %0d: no client rate window checked at the reset gains", n));
+
+    // ki 37, then 40 words more than the target just after a marker exit, so that the member
+    // runs at its top rate for some hundreds of cycles before the next marker group. An underrun
+    // can be followed by a few words before the re-acquire flushes the buffer.
+    quiet = 0;
+    check_lenient[member] = 1;
+    reg_write(member_base(member) + SINK_GAINS, 32'h0000_2520);
+    exits = last_exit_group[member];
+    while (last_exit_group[member] == exits)
+      @(negedge core_clk);
+    loop_delay[member] -= 53;
+    windows_before = bound_windows[member];
+    #(12000.0);
+    reg_read(DESKEW_EVENTS, events);
+    reg_read(REACQUIRE_COUNT, count);
+    note($sformatf("member %0d at ki 37: ctx_freq up to %h, %0d rate windows (%0d near one word a cycle), DESKEW_EVENTS %h, %0d re-acquires",
+                   member, 24'(bound_peak[member]), bound_windows[member] - windows_before, bound_fast[member],
+                   events, count[15:0]));
+    if (bound_fast[member] == 0)
+      fail($sformatf("member %0d: no client rate window checked near one word a cycle", member));
+
+    // core reset, then the group again at the reset gains
+    core_reset_alone(32);
+    loop_delay[member] += 53;
+    check_lenient[member] = 0;
+    @(negedge core_clk);
+    rearm_core();
+    expect_reg(member_base(member) + SINK_GAINS, 32'hFFFF_FFFF, GAINS_RESET, "SINK_GAINS after a core reset");
+    program_group(4'hF);
+    wait_stable(4'hF, 30000.0);
+    quiet = 1;
+    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
+    reg_write(REACQUIRE_COUNT, 0);
+    windows_before = bound_windows[member];
+    trace_fills(6000.0, 4'hF);
+    check_running(4'hF);
+    expect_reg(REACQUIRE_COUNT, 32'hFFFF, 0, "re-acquire after the core reset");
+    expect_reg(DESKEW_EVENTS, 32'hF_FFFF, 0, "deskew events after the core reset");
+    for (int n = 0; n < MEMBERS; n++)
+      check_member_events(n, 0, 32'h3F);
+    note($sformatf("member %0d after the core reset: ctx_freq %h, %0d rate windows", member, ctx_freq[member],
+                   bound_windows[member] - windows_before));
+    if (bound_windows[member] - windows_before < 8)
+      fail($sformatf("member %0d: only %0d client rate windows after the core reset", member,
+                     bound_windows[member] - windows_before));
+    bound_watch = 0;
+  endtask
+
   // FILL WATERMARK
   // The watermark of every cycle cannot be seen at the ports, so each read is held to what the
   // bench knows since the last clear: FIFO_FILL reads taken in RUN, the fill at which FILL ends,
@@ -3476,10 +3786,12 @@ module fiddlehead_bmp_tb;
       "member_reset": test_member_reset();
       "line_faults": test_line_faults();
       "join": test_join();
+      "join_window": test_join_window();
       "registers": test_registers();
       "lockstep": test_lockstep();
       "line_cut": test_line_cut();
       "delay_step_after_release": test_delay_step_after_release();
+      "sink_frequency_bound": test_sink_frequency_bound();
       "watermark": test_watermark();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
