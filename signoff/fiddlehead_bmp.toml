@@ -40,6 +40,18 @@ top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=read_at_core_reset +seed=22"]
 
+# A joiner at windows of 0, 2 and 8 cycles
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=join_window +seed=15"]
+
+# One member's frequency word at ki 37
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=sink_frequency_bound +seed=16"]
+
 # FAULTS
 # One-bit changes in the watermark logic, which signoff's own draw may miss. Each is caught by the
 # exact watermark checks of the registers run, and the watermark sequence of the ppm_minus run
