@@ -309,6 +309,8 @@ module skew_buffer (
   // RECORD AND STATE
   reg [9:0] out_pointer;                      // index of the next word to leave
 
+  wire      marker_take = consume & exit_pending & (out_pointer == record_word);
+
   always @(posedge clk) begin
     if (rst | flush) begin
       record_offset <= 8'd0;
@@ -356,6 +358,7 @@ module skew_buffer (
   reg  [9:0]  release_target;
   reg  [10:0] change;                         // words behind the marker less the release target
   reg         full_event;
+  reg         release_take;                   // a released member's marker word is still in the buffer
 
   // A member whose marker now comes earlier than the group's latest mover buffers that much more
   wire [11:0] corrected   = {2'b00, release_target} + {change[10], change} - {change_floor[10], change_floor};
@@ -384,7 +387,9 @@ module skew_buffer (
     end else begin
       fill_count <= write_pointer - out_pointer;
       full_event <= group_apply & target_full;
-      if (begin_run) begin
+      // The release target is the fill in the cycle the marker word is read out, for a released
+      // member as for a joiner, so that their changes compare word for word
+      if (begin_run | (release_take & marker_take)) begin
         target         <= write_pointer - record_word;
         release_target <= write_pointer - record_word;
       end else if (group_apply & ~target_full) begin
@@ -393,6 +398,15 @@ module skew_buffer (
       if (group_sample)
         change <= {2'b00, behind_count} - {1'b0, release_target};
     end
+  end
+
+  always @(posedge clk) begin
+    if (rst | flush)
+      release_take <= 1'b0;
+    else if (start_run)
+      release_take <= 1'b1;
+    else if (marker_take)
+      release_take <= 1'b0;
   end
 
   // EVENTS
@@ -418,7 +432,6 @@ module skew_buffer (
   reg         marker_exit_event;
   reg         underrun_event;
 
-  wire         marker_take = consume & exit_pending & (out_pointer == record_word);
 
   // MARKER AT THE HEAD
   // Registered one cycle ahead, so that deskew control's join decision starts from flops. A

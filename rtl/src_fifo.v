@@ -41,7 +41,7 @@ module src_fifo (
 
   // READ SIDE STATE
   reg       flush_request;
-  reg       flush_ack_low;       // the acknowledge has been seen low since the request rose
+  reg       flush_idle_seen;     // the acknowledge was low before the request rose
   reg [6:0] read_pointer;
   reg [6:0] read_gray;
   reg       write_overflow_last;
@@ -81,20 +81,24 @@ module src_fifo (
     .q   (flush_seen)
   );
 
+  // WRITE SIDE STATUS CROSSINGS
+  // The write side's flops reset only on member clock edges, so the read side must not trust an
+  // acknowledge or write_armed that it has not seen follow its own request. Both synchronizers
+  // have no reset, because a reset value of 0 would look like a real low acknowledge. The read
+  // side raises its request only once it sees the acknowledge low, takes the acknowledge that
+  // follows, and leaves FLUSH only if write_armed is set when the acknowledge falls again. A write
+  // side that is reset later, from its own reset synchronizer, drops write_armed, and the read
+  // side then flushes again.
   sync_bit flush_ack_crossing (
     .clk (read_clk),
-    .rst (read_rst),
+    .rst (1'b0),
     .d   (flush_ack),
     .q   (flush_ack_seen)
   );
 
-  // The write side's flops have no reset without member clock edges, so the read side trusts an
-  // acknowledge only after it has seen it low, and leaves FLUSH only while the write side is armed.
-  // A write side that is reset later, from its own reset synchronizer, drops write_armed, and the
-  // read side then flushes again.
   sync_bit write_armed_crossing (
     .clk (read_clk),
-    .rst (read_rst),
+    .rst (1'b0),
     .d   (write_armed),
     .q   (write_armed_seen)
   );
@@ -196,8 +200,8 @@ module src_fifo (
   always @(posedge read_clk) begin
     if (read_rst) begin
       state <= FLUSH;
-      flush_request <= 1'b1;
-      flush_ack_low <= 1'b0;
+      flush_request <= 1'b0;
+      flush_idle_seen <= 1'b0;
       read_pointer <= 7'd0;
       read_gray <= 7'd0;
       fill <= 7'd0;
@@ -218,33 +222,29 @@ module src_fifo (
       write_overflow_event <= (write_overflow_seen ^ write_overflow_last) & (state != FLUSH);
       case (state)
         FLUSH: begin
-          if (flush_request & ~flush_ack_seen)
-            flush_ack_low <= 1'b1;
-          if (flush_request & flush_ack_low & flush_ack_seen)
-            flush_request <= 1'b0;
-          // An acknowledge that ended without arming the write side starts the handshake again
-          if (~flush_request & ~flush_ack_seen) begin
-            if (write_armed_seen) begin
+          if (flush_request) begin
+            if (flush_ack_seen)
+              flush_request <= 1'b0;
+          end else if (~flush_ack_seen) begin
+            flush_idle_seen <= 1'b1;
+            // An acknowledge that ended without arming the write side starts the request again
+            if (flush_idle_seen & write_armed_seen)
               state <= FILL;
-            end else begin
+            else
               flush_request <= 1'b1;
-              flush_ack_low <= 1'b0;
-            end
           end
         end
         FILL: begin
           if (~write_armed_seen) begin
             state <= FLUSH;
-            flush_request <= 1'b1;
-            flush_ack_low <= 1'b0;
+            flush_idle_seen <= 1'b0;
           end else if (fill[6] | fill[5])
             state <= RUN;
         end
         RUN: begin
           if (~write_armed_seen) begin
             state <= FLUSH;
-            flush_request <= 1'b1;
-            flush_ack_low <= 1'b0;
+            flush_idle_seen <= 1'b0;
           end else if (overflow | underrun)
             state <= FILL;
         end
