@@ -14,7 +14,7 @@ module fiddlehead_bmp_tb;
   localparam int FREEZE_SETTLE = 10;
   localparam int FREEZE_MARGIN = 768;
   localparam real REALIGN_CYCLES = 2.0;
-  localparam real WORDS_PER_CYCLE = 0.7583;
+  localparam int SAMPLE_CYCLES = 5;
   localparam int ROW_WORDS = 239;
   localparam int FRAME_WORDS = 956;
   localparam bit [127:0] REPLACEMENT = '1;
@@ -189,6 +189,13 @@ module fiddlehead_bmp_tb;
   longint arrive_at [MEMBERS][MARKER_RING];
   int arrive_tag [MEMBERS][MARKER_RING];
   int release_group [MEMBERS];
+  longint sent_last [MEMBERS][RING];         // src_last in each core cycle
+  int release_target [MEMBERS];
+  int target_group;                          // release group of release_target
+  bit target_watch;
+  bit target_reading;
+  int lag_low [MEMBERS];
+  int lag_high [MEMBERS];
 
   // loopback
   bit [127:0] loop_data [MEMBERS][RING];
@@ -673,36 +680,60 @@ module fiddlehead_bmp_tb;
     end
   endtask
 
-  // Spread of the marker arrivals of the latest group that has reached every member, each
-  // against its own arrival at the release group, in core cycles
-  function automatic longint arrival_drift();
-    longint low;
-    longint high;
-    longint moved;
-    int group;
+  // Latest marker group whose markers had reached odu_rx on every member by core cycle by
+  function automatic int complete_group(input longint by, output longint last);
     bit all;
-    for (group = latest_group + 4; group > latest_group - MARKER_RING / 2; group--) begin
-      all = group >= 0;
+    for (int group = latest_group + 4; group >= 0 && group > latest_group - MARKER_RING / 2; group--) begin
+      all = 1;
+      last = 0;
       for (int n = 0; n < MEMBERS && all; n++)
-        if (arrive_tag[n][group % MARKER_RING] != group || arrive_at[n][group % MARKER_RING] > cycle ||
-            arrive_tag[n][release_group[n] % MARKER_RING] != release_group[n])
+        if (arrive_tag[n][group % MARKER_RING] != group || arrive_at[n][group % MARKER_RING] > by)
           all = 0;
+        else if (arrive_at[n][group % MARKER_RING] > last)
+          last = arrive_at[n][group % MARKER_RING];
       if (all)
-        break;
+        return group;
     end
-    if (!all)
-      return -1;
-    low = 1 << 40;
-    high = -(1 << 40);
-    for (int n = 0; n < MEMBERS; n++) begin
-      moved = arrive_at[n][group % MARKER_RING] - arrive_at[n][release_group[n] % MARKER_RING];
-      if (moved < low)
-        low = moved;
-      if (moved > high)
-        high = moved;
-    end
-    return high - low;
+    return -1;
   endfunction
+
+  // Member words that had reached odu_rx behind the marker of a group by core cycle at
+  function automatic longint words_behind(input int n, input int group, input longint at);
+    for (longint k = marker_count[n] - 1; k >= 0 && k >= marker_count[n] - MARKER_RING; k--)
+      if (marker_group[n][k % MARKER_RING] == group)
+        return sent_last[n][(at - loop_delay[n]) % RING] - marker_word[n][k % MARKER_RING];
+    return -1;
+  endfunction
+
+  // Lag of each member at a marker group: the highest change less its own, a change being the words
+  // behind the marker less the release target. The latency from odu_rx to the skew buffer is not
+  // stated and varies with the words that follow, so the block's sample cannot be placed to the
+  // cycle. The least and the greatest lag over SAMPLE_CYCLES cycles from the arrival of the group's
+  // last marker are kept.
+  task automatic measure_lags(input int group, input longint last);
+    longint change [MEMBERS];
+    longint high;
+    int lag;
+    for (int n = 0; n < MEMBERS; n++) begin
+      lag_low[n] = 1 << 20;
+      lag_high[n] = -(1 << 20);
+    end
+    for (longint at = last; at < last + SAMPLE_CYCLES; at++) begin
+      high = -(1 << 40);
+      for (int n = 0; n < MEMBERS; n++) begin
+        change[n] = words_behind(n, group, at) - release_target[n];
+        if (change[n] > high)
+          high = change[n];
+      end
+      for (int n = 0; n < MEMBERS; n++) begin
+        lag = int'(high - change[n]);
+        if (lag < lag_low[n])
+          lag_low[n] = lag;
+        if (lag > lag_high[n])
+          lag_high[n] = lag;
+      end
+    end
+  endtask
 
   // CLIENT CHECKER
   task automatic set_exit_pointer(input int n);
@@ -727,6 +758,14 @@ module fiddlehead_bmp_tb;
     sum = 0;
     for (int n = 0; n < MEMBERS; n++)
       sum += check_breaks[n];
+    return sum;
+  endfunction
+
+  function automatic int total_releases();
+    int sum;
+    sum = 0;
+    for (int n = 0; n < MEMBERS; n++)
+      sum += check_releases[n];
     return sum;
   endfunction
 
@@ -1049,6 +1088,7 @@ module fiddlehead_bmp_tb;
         odu_count[n]++;
         source_monitor(n, odu_tx_data[n]);
       end
+      sent_last[n][cycle % RING] = src_last[n];
       loopback(n);
       if (core_armed) begin
         if (ctx_valid[n]) begin
@@ -1621,6 +1661,9 @@ module fiddlehead_bmp_tb;
     cluster_group = 0;
     cluster_leader = 0;
     latest_group = -1;
+    target_group = -1;
+    target_watch = 0;
+    target_reading = 0;
     ack_seen = 0;
     rdata_seen = 0;
     ack_after_request = 0;
@@ -1676,6 +1719,7 @@ module fiddlehead_bmp_tb;
       freeze_held[n] = 0;
       arrive_next[n] = 0;
       release_group[n] = -1;
+      release_target[n] = 0;
       for (int k = 0; k < MARKER_RING; k++) begin
         exit_tag[n][k] = -1;
         arrive_tag[n][k] = -1;
@@ -1962,21 +2006,55 @@ module fiddlehead_bmp_tb;
     trace_fills(5000.0, 4'hF);
   endtask
 
+  // Release targets, read after each release of every member, before the next marker group
+  task automatic read_release_targets();
+    int seen;
+    bit all;
+    bit [31:0] data;
+    seen = total_releases();
+    while (target_watch) begin
+      @(negedge core_clk);
+      all = target_watch && total_releases() != seen;
+      for (int n = 0; n < MEMBERS; n++)
+        if (check_state[n] != ALIGNED)
+          all = 0;
+      if (!all)
+        continue;
+      seen = total_releases();
+      target_reading = 1;
+      for (int n = 0; n < MEMBERS; n++) begin
+        reg_read(member_base(n) + SKEW_FILL, data);
+        release_target[n] = int'(data[25:16]);
+      end
+      target_group = release_group[0];
+      target_reading = 0;
+    end
+  endtask
+
   // Members at different ppm drift apart; the deskew must flag it and re-acquire, never slip a word.
   // The fill targets follow the drift at each marker group, so the client markers stay together,
-  // and the window miss comes once the arrivals have moved more than 2 words since the release.
+  // and a window miss must come from a marker group whose changes spread by more than the window.
   task automatic test_split_ppm();
     bit [31:0] data;
     int breaks;
     int violations;
-    longint drift;
+    int group;
+    int released;
+    longint last;
+    string lags;
     realtime start;
     member_ppm = '{100.0, -100.0, 0.0, 50.0};
     loop_delay = '{30, 60, 90, 120};
     window = 2;
     power_up(0);
     program_group(4'hF);
+    target_watch = 1;
+    fork
+      read_release_targets();
+    join_none
     wait_stable(4'hF, 30000.0, 1000.0);
+    target_watch = 0;
+    wait (!target_reading);
     // staggered lock at start may leave events behind
     reg_write(DESKEW_EVENTS, 32'hF_FFFF);
     reg_write(REACQUIRE_COUNT, 0);
@@ -1986,16 +2064,38 @@ module fiddlehead_bmp_tb;
     while (total_breaks() == breaks && $realtime - start < 200000.0)
       @(negedge core_clk);
     note($sformatf("client streams broke %0.0f ns after the group ran with all members", $realtime - start));
+
+    // the group whose sample raised the break
+    released = release_group[0];
+    group = complete_group(last_break_cycle, last);
+    if (group >= 0)
+      measure_lags(group, last);
     #(1000.0);
     reg_read(DESKEW_EVENTS, data);
     note($sformatf("DESKEW_EVENTS %h at the first break at split ppm", data));
     if (data[7:4] == 0 && data[11:8] == 0)
       fail($sformatf("DESKEW_EVENTS %h: neither window miss nor overflow at split ppm", data));
+
+    // window miss for exactly the members whose change lies more than the window below the highest
     if (data[7:4] != 0 && window_violations == violations) begin
-      drift = arrival_drift();
-      note($sformatf("marker arrivals moved %0d cycles apart since the release", drift));
-      if (drift < 0 || real'(drift) * WORDS_PER_CYCLE < real'(window - 1))
-        fail("window miss flagged, but neither the client markers nor the marker arrivals moved by the window");
+      if (target_group < 0 || target_group != released) begin
+        fail($sformatf("no release targets read at the release on marker group %0d", released));
+      end else if (group <= released) begin
+        fail("window miss flagged, but no marker group after the release had reached every member before the break");
+      end else begin
+        lags = "";
+        for (int n = 0; n < MEMBERS; n++)
+          lags = {lags, $sformatf(" %0d..%0d", lag_low[n], lag_high[n])};
+        note($sformatf("marker group %0d, words of each change below the highest, members 0 to 3:%s", group, lags));
+        for (int n = 0; n < MEMBERS; n++) begin
+          if (data[4 + n] && lag_high[n] <= window)
+            fail($sformatf("member %0d window miss at marker group %0d, but its change is at most %0d words below the highest (window %0d)",
+                           n, group, lag_high[n], window));
+          if (!data[4 + n] && lag_low[n] > window)
+            fail($sformatf("member %0d change at marker group %0d is %0d words below the highest, beyond the window of %0d, but no window miss",
+                           n, group, lag_low[n], window));
+        end
+      end
     end
     reg_read(REACQUIRE_COUNT, data);
     if (data[15:0] == 0)
