@@ -14,6 +14,7 @@ module fiddlehead_bmp_tb;
   localparam int FREEZE_SETTLE = 10;
   localparam int FREEZE_MARGIN = 768;
   localparam real REALIGN_CYCLES = 2.0;
+  localparam int CHANGE_JITTER = 3;
   localparam real WORDS_PER_CYCLE = 0.7583;
   localparam int ROW_WORDS = 239;
   localparam int FRAME_WORDS = 956;
@@ -197,6 +198,10 @@ module fiddlehead_bmp_tb;
   longint loop_tail [MEMBERS];
   bit [127:0] loop_previous [MEMBERS];
   longint loop_stall_until [MEMBERS];
+  longint loop_lag [MEMBERS];         // container slots passed with no word since the last rearm
+  int loop_skip [MEMBERS];            // slots still to pass, one in every other slot
+  bit loop_skipped [MEMBERS];
+  longint loop_hold_until [MEMBERS];  // every slot passes with no word until this cycle
   int loop_cut [MEMBERS];
   int corrupt_fas [MEMBERS];
   int fas_every [MEMBERS];
@@ -979,6 +984,7 @@ module fiddlehead_bmp_tb;
   task automatic loopback(input int n);
     bit [127:0] word;
     longint slot;
+    bit due;
     if (core_armed && odu_tx_valid[n]) begin
       word = odu_tx_data[n];
       if (src_synced[n] && src_column[n] == 0 && src_row[n] == 0 &&
@@ -1001,7 +1007,16 @@ module fiddlehead_bmp_tb;
         fail($sformatf("member %0d loopback ring overflow", n));
     end
     odu_rx_valid[n] = 0;
-    if (loop_head[n] < loop_tail[n] && loop_due[n][loop_head[n] % RING] <= cycle && cycle >= loop_stall_until[n]) begin
+    // A slot that passes with no word delays every later word by one slot, at the same cadence
+    slot = loop_head[n] + loop_lag[n];
+    due = slot < loop_tail[n] && loop_due[n][slot % RING] <= cycle && cycle >= loop_stall_until[n];
+    if (due && (cycle < loop_hold_until[n] || (loop_skip[n] > 0 && !loop_skipped[n]))) begin
+      loop_lag[n]++;
+      if (cycle >= loop_hold_until[n])
+        loop_skip[n]--;
+      loop_skipped[n] = 1;
+    end else if (due) begin
+      loop_skipped[n] = 0;
       word = loop_data[n][loop_head[n] % RING];
       loop_head[n]++;
       if (loop_cut[n] > 0)
@@ -1193,6 +1208,9 @@ module fiddlehead_bmp_tb;
         tx_overhead_old[n][row] = 0;
       end
       loop_head[n] = loop_tail[n];
+      loop_lag[n] = 0;
+      loop_skip[n] = 0;
+      loop_hold_until[n] = 0;
       loop_previous[n] = 0;
     end
     last_break_cycle = cycle;
@@ -1647,6 +1665,10 @@ module fiddlehead_bmp_tb;
       loop_tail[n] = 0;
       loop_previous[n] = 0;
       loop_stall_until[n] = 0;
+      loop_lag[n] = 0;
+      loop_skip[n] = 0;
+      loop_skipped[n] = 0;
+      loop_hold_until[n] = 0;
       loop_cut[n] = 0;
       corrupt_fas[n] = 0;
       fas_every[n] = 0;
@@ -3122,6 +3144,165 @@ module fiddlehead_bmp_tb;
     check_running(4'hF);
   endtask
 
+  // LATEST MEMBER DELAY
+  // Marker exit of every member against the mean exit of the others in one group, in core cycles
+  task automatic exit_offsets(input int group, output real offset [MEMBERS], output bit all);
+    real total;
+    realtime start;
+    start = $realtime;
+    do begin
+      @(negedge core_clk);
+      all = 1;
+      for (int n = 0; n < MEMBERS; n++)
+        if (exit_tag[n][group % MARKER_RING] != group)
+          all = 0;
+    end while (!all && $realtime - start < 5000.0);
+    if (!all) begin
+      fail($sformatf("marker group %0d did not leave every client port", group));
+      return;
+    end
+    total = 0.0;
+    for (int n = 0; n < MEMBERS; n++)
+      total += real'(exit_at[n][group % MARKER_RING]);
+    for (int n = 0; n < MEMBERS; n++)
+      offset[n] = real'(exit_at[n][group % MARKER_RING]) - (total - real'(exit_at[n][group % MARKER_RING])) / real'(MEMBERS - 1);
+  endtask
+
+  // Peak move of each member's marker offset from offset_before over the next groups
+  task automatic follow_offsets(inout int group, input int groups, input real offset_before [MEMBERS],
+                                output real peak [MEMBERS]);
+    real offset [MEMBERS];
+    bit all;
+    peak = '{default: 0.0};
+    for (int k = 0; k < groups; k++, group++) begin
+      exit_offsets(group, offset, all);
+      if (!all)
+        return;
+      for (int n = 0; n < MEMBERS; n++) begin
+        if (offset[n] - offset_before[n] > peak[n])
+          peak[n] = offset[n] - offset_before[n];
+        if (offset_before[n] - offset[n] > peak[n])
+          peak[n] = offset_before[n] - offset[n];
+      end
+    end
+  endtask
+
+  task automatic expect_undisturbed(input string what, input bit [31:0] count, input real offset_before [MEMBERS],
+                                    input real peak [MEMBERS]);
+    for (int n = 0; n < MEMBERS; n++) begin
+      note($sformatf("%s: member %0d markers %0.2f cycles from the others before, moved by at most %0.2f after",
+                     what, n, offset_before[n], peak[n]));
+      if (peak[n] > REALIGN_CYCLES)
+        fail($sformatf("%s moved member %0d's markers by up to %0.2f cycles", what, n, peak[n]));
+    end
+    expect_reg(DESKEW_EVENTS, 32'hF_FFFF, 0, $sformatf("deskew events after %s", what));
+    expect_reg(REACQUIRE_COUNT, 32'hFFFF, count, $sformatf("re-acquire after %s", what));
+    for (int n = 0; n < MEMBERS; n++)
+      check_member_events(n, 0, 32'h3F);
+  endtask
+
+  // The member with the lowest fill target has the latest markers, and its release target must
+  // absorb a change of up to the window of the release. It is held back by that many words and
+  // catches up, and then its container is delayed by exactly that many words, one skipped slot in
+  // every other slot so that no gap comes near a loss of signal. Neither may disturb the group.
+  // Deskew control counts the words behind each marker at one instant, on container cadences of
+  // their own phase, so the changes of one group can differ by up to CHANGE_JITTER words with no
+  // marker moved. The window is raised by that much after the release to keep the delay within it.
+  task automatic latest_member_delay(input int release_window);
+    bit [31:0] count;
+    int target_before [MEMBERS];
+    int target_after [MEMBERS];
+    int latest;
+    int group;
+    int rise;
+    bit all;
+    longint lag;
+    string what;
+    real offset [MEMBERS];
+    real offset_before [MEMBERS];
+    real peak [MEMBERS];
+    read_targets(target_before);
+    latest = 0;
+    for (int n = 1; n < MEMBERS; n++)
+      if (target_before[n] < target_before[latest])
+        latest = n;
+    note($sformatf("released at window %0d: fill targets %0d %0d %0d %0d, member %0d latest", release_window,
+                   target_before[0], target_before[1], target_before[2], target_before[3], latest));
+    window = release_window + CHANGE_JITTER;
+    reg_write(DESKEW_WINDOW, window);
+    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
+    reg_read(REACQUIRE_COUNT, count);
+
+    // offsets before
+    offset_before = '{default: 0.0};
+    group = latest_group + 2;
+    for (int k = 0; k < 3; k++, group++) begin
+      exit_offsets(group, offset, all);
+      if (!all)
+        return;
+      for (int n = 0; n < MEMBERS; n++)
+        offset_before[n] += offset[n] / 3.0;
+    end
+
+    // hold, then back to back
+    lag = loop_lag[latest];
+    loop_hold_until[latest] = cycle + 1000;
+    while (loop_lag[latest] < lag + release_window)
+      @(negedge core_clk);
+    loop_hold_until[latest] = 0;
+    loop_lag[latest] = lag;
+    what = $sformatf("a hold of member %0d for %0d words", latest, release_window);
+    follow_offsets(group, 3, offset_before, peak);
+    expect_undisturbed(what, count, offset_before, peak);
+
+    // delay
+    loop_skip[latest] = release_window;
+    what = $sformatf("a delay of member %0d by %0d words", latest, release_window);
+    follow_offsets(group, 8, offset_before, peak);
+    if (loop_skip[latest] != 0)
+      fail($sformatf("member %0d container still has %0d slots to skip", latest, loop_skip[latest]));
+    expect_undisturbed(what, count, offset_before, peak);
+
+    // the latest member keeps its release target and the others buffer the delay
+    read_targets(target_after);
+    for (int n = 0; n < MEMBERS; n++) begin
+      rise = target_after[n] - target_before[n];
+      note($sformatf("member %0d fill target %0d before the delay, %0d after", n, target_before[n], target_after[n]));
+      if (n == latest ? (rise < -CHANGE_JITTER || rise > CHANGE_JITTER) :
+                        (rise < release_window - CHANGE_JITTER || rise > release_window + CHANGE_JITTER))
+        fail($sformatf("member %0d fill target moved from %0d to %0d after %s", n, target_before[n], target_after[n], what));
+    end
+  endtask
+
+  // Every member leaves the group and comes back, so the group releases again at the new window.
+  // The members seek from wherever their streams are, so they can be held at markers of two groups,
+  // and the one held at the earlier group then overflows and re-acquires.
+  task automatic release_again(input int window_value);
+    set_disabled_checks(1);
+    for (int n = 0; n < MEMBERS; n++)
+      check_grace[n] = cycle + 200;
+    reg_write(MEMBER_ENABLE, 0);
+    #(2000.0);
+    window = window_value;
+    reg_write(DESKEW_WINDOW, window);
+    set_disabled_checks(0);
+    reg_write(MEMBER_ENABLE, 32'hF);
+    wait_stable(4'hF, 30000.0);
+  endtask
+
+  task automatic test_latest_member_delay();
+    loop_delay = '{60, 150, 0, 110};
+    marker_bit = '{0, 62, 63, 72};
+    power_up(0);
+    program_group(4'hF);
+    wait_stable(4'hF, 30000.0);
+    quiet = 1;
+    latest_member_delay(8);
+    release_again(16);
+    latest_member_delay(16);
+    check_running(4'hF);
+  endtask
+
   // FILL WATERMARK
   // The watermark of every cycle cannot be seen at the ports, so each read is held to what the
   // bench knows since the last clear: FIFO_FILL reads taken in RUN, the fill at which FILL ends,
@@ -3480,6 +3661,7 @@ module fiddlehead_bmp_tb;
       "lockstep": test_lockstep();
       "line_cut": test_line_cut();
       "delay_step_after_release": test_delay_step_after_release();
+      "latest_member_delay": test_latest_member_delay();
       "watermark": test_watermark();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
