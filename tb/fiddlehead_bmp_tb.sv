@@ -2797,10 +2797,10 @@ module fiddlehead_bmp_tb;
   // must join with its marker word inside the window. Its later markers must leave together with
   // the group's, as after a release.
   //
-  // The window goes to 8 straight after the join, before the next marker group. A joiner's
-  // release target is its fill in the cycle that it takes its marker word, which can leave its
-  // words behind the marker a few below the group's at each later marker group, and a window of
-  // 0 or 2 words then gives a window miss. +keep_window keeps the small window to show it.
+  // At a window of 0 the window goes to 8 straight after the join, before the next marker group.
+  // The words behind each member's marker jitter by a word from group to group with the container
+  // cadence, so step 3 of the fill target rule sets a window miss at a window of 0 words even
+  // without a joiner. +keep_window keeps the window at 0 to show it.
   task automatic join_in_window(input int joiner, input int setting, input bit first);
     bit [31:0] data;
     bit [3:0] others;
@@ -2860,7 +2860,7 @@ module fiddlehead_bmp_tb;
 
     // the join
     group = last_exit_group[joiner];
-    if (setting < 8 && !$test$plusargs("keep_window")) begin
+    if (setting == 0 && !$test$plusargs("keep_window")) begin
       window = 8;
       reg_write(DESKEW_WINDOW, window);
     end
