@@ -170,7 +170,7 @@ Review of release 2.0
      - The spares cannot make a change of the 1.1 size in metal. Built from the first group mix, the 494 gates of the 1.1 patch need about 1,070 spare cells, more than half of the block's logic spares, while they take a quarter of its spare flops, so logic runs out first. The 56 watermark flops lie in the court, where only 9 to 14 of them get a spare flop within 15 um, and the 56 read cells rebuilt from the nearest free AOI21 and INV spares miss setup by 184 ps (30 of 56 bits) on the 1.1 database. OA211, the fourth most used logic cell, takes three spares to build, and a new flop on a scan link needs about 38 ps of hold delay at FF, which a BUFx2 gives only 11 ps of.
      - Serious
      - The plan states the size of fix the spares serve (a few gates and a flop or two beside their registers) and that a change of the 1.1 size needs a base-layer spin. The group trades its second flop for AO21, OA211 and an HB4xp67 delay cell, and its logic spares are SLVT.
-     - Partly. The 2.0.1 change (MEMBER_ENABLE resets to 0) was made in metal alone from six spares of one group on R27's database, with the base layers frozen. In the development run R28 signoff passed every group but record (no row yet), with frozen 7 of 7 and the six views as in 2.0, and every own check passed. The run of record of 2.0.1 is still to be made. A spare flop on a clock leaf and a scan link was not needed and stays untried.
+     - Partly. The 2.0.1 change (MEMBER_ENABLE resets to 0) was made in metal alone from six spares of one group on R27's database, with the base layers frozen. In the development run R28 signoff passed every group but record (no row yet), with frozen 7 of 7 and the six views as in 2.0, and every own check passed. 2.0.1 had no run of record, since release 2.1 makes the same change in the RTL with a new spin of the base layers. A spare flop on a clock leaf and a scan link was not needed and stays untried.
    * - SP-2
      - The group count of the plan did not come from its stated grid of 26 by 22 um with a 14 um reach. That grid's circumradius is 14.84 um, so nearly every gap that holds a register takes a group of its own, and on the 1.1 database it gives 130 to 157 groups depending on its phase. The quoted 108 groups came from the script's grid, whose pitches are divided evenly over the core.
      - Moderate
@@ -230,7 +230,7 @@ The plan of the 2.0.1 ECO was reviewed once before its scripts were written, by 
      - make rebuilds the 2.0 database and the [frozen] table compares against that rebuild, so a rebuild that differs from the taped-out 2.0 (another tool version, an edited script) would go unseen, since the net names would still match.
      - Serious
      - The start is the 2.0 final database rebuilt from stage inputs whose digests equal R27's, with runs that are deterministic at eight threads, and the 2.0.1 run record compares the rebuilt DEF with R27's. signoff's base_layers item defines the base layers as the same cells in the same places, fill included.
-     - Not yet: the comparison is part of the 2.0.1 run of record, which has not been made.
+     - Not done. Release 2.1 makes the change in the RTL and supersedes 2.0.1, so the 2.0.1 run of record, which held this comparison, was not made. The 2.0.1 ECO still rebuilds at 37bda06.
    * - ME-4
      - The plan named no DRC, LVS or antenna check of the merged layout, let the router use every signal layer, and did not say whether 2.0 has metal fill that new wires would meet.
      - Moderate

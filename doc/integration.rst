@@ -54,10 +54,19 @@ The scheduled offsets of the macro clock pins and loop registers, which the rang
 
 In functional mode test_mode and scan_en must be 0. The sixteen scan chains run from scan_in[N] to scan_out[N] on the south edge, shifting at up to 100 MHz with test_mode and scan_en at 1. At four members chains 0 to 3 run on the member clocks (172 flops each), chain 4 on reg_clk (91 flops) and chains 5 to 15 on core_clk (1,569 flops each, 1,570 on chain 15), 18,039 flops in all in R27 (release 2.0). Every scan stage inverts (SDFH has only QN). The placement stage writes the stitched order of each chain to scan_chains.txt beside the database, and the clock tree stage, which orders each chain by clock leaf, writes the final order to cts_scan_chains.txt. The spare flops are on no chain.
 
-Release 2.0
+Release 2.1
 -----------
 
-Release 2.0 is a new spin of the base layers with FIFO_WATERMARK (B+0x11, the interface document) in the RTL and spare cells for metal-only fixes. Its ports, pin order and outline are those of 1.0.1 and 1.1, so it replaces 1.1 as a drop-in. Its hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are in build/handoff (``make handoff``).
+Release 2.1 is a new spin of the base layers from corrected RTL. Its ports, pin order and outline are those of 2.0, 1.1 and 1.0.1, so it replaces 2.0 as a drop-in. Its hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are in build/handoff (``make handoff``). The chip's test patterns must be generated again from the 2.1 netlist.
+
+The software contract changes. MEMBER_ENABLE resets to 0 (the interface document, Register map), so after every core reset, and only then, no member runs until software enables it:
+
+- Enable all members of the group in one write, after the other settings (Reset sequencing below), and read MEMBER_ENABLE back. A member enabled later joins a running group, and a late joiner makes the group acquire again.
+- Clear EVENTS and DESKEW_EVENTS after the settings and before the MEMBER_ENABLE write, since a MARKER_SPACING write still costs a member in AM lock its lock.
+- A core reset that the chip raises without software, from a watchdog for example, leaves every member disabled until software writes MEMBER_ENABLE again. A member reset or a register-port reset leaves MEMBER_ENABLE as it is.
+- ID is the same in 2.0 and 2.1. Read after a core reset and before any write, MEMBER_ENABLE gives 0xF on 2.0 and 0 on 2.1.
+
+The other changes of 2.1 are corrections that software and the chip see only in corner cases: a member clock that first runs after the resets now starts its FIFO, the release and a join wait for DESKEW_WINDOW + 4 words (at least 8) behind every marker, a joiner's marker word leaves with the group's, ctx_freqN stays within the range that the client word rate follows, and a read whose acknowledge is crossing when the core reset comes returns its value. The interface document gives each rule.
 
 Spare cells
 ~~~~~~~~~~~
@@ -107,56 +116,13 @@ Spare groups lie over the standard-cell area so that every register has a spare 
 
 In R27 every one of the 18,039 registers lies within 14.30 um of a spare of each type. The spares serve small fixes: a few gates and at most a flop or two, taken from one or two groups beside the registers concerned. A change of the size of 1.1 needs a base-layer spin.
 
-A metal-only fix on the 2.0 routed database follows these steps.
+A metal-only fix on the 2.1 routed database follows these steps.
 
 1. Synthesize the corrected RTL and take the fan-in cones of the changed registers. Map the patch by hand or with the synthesis restricted to the spare types, and count it against the free spares near its registers.
 2. In a session on the signed-off database, start the incremental global route (global_route -start_incremental) first, since the router routes only the nets edited after it starts. Then take the spare's inputs off its group's tie nets and connect them to the patch nets, and connect its output. Inputs that the patch does not use stay on the tie cells. Lift dont_touch from the cells and nets that change first, since OpenROAD refuses to edit them otherwise. A net left with its driver alone has no route guide and stops the detailed router (DRT-0222), so remove it and let the old gate's output float. No cell is added, removed, moved or resized, and the fill stays.
 3. A spare flop takes its clock from the nearest leaf net of its clock's register tree, and its reset in logic as every register has it. Put it into the scan chain of its nearest flop of the same domain with the group's HB4xp67 on the link where hold needs it, or leave it off the chains and list the lost coverage.
 4. Route only the touched nets incrementally (destroy the wires of the touched nets, global_route -end_incremental, detailed_route), with no diode insertion. Check that every touched net has guides before the detailed route and wires after it, since the detailed router passes over a net without guides with no message. A timing miss is mended only with spare buffers and inverters or by rerouting.
-5. Sign off with a [frozen] table against the 2.0 database that keeps base_layers, ports, pins, pin order and outline, with the new register sinks listed as exceptions, and the resynthesized netlist as files.synth.
-
-Release 2.0.1
--------------
-
-Release 2.0.1 is 2.0 with one change, made in metal alone on the 2.0 routed database: MEMBER_ENABLE resets to 0 instead of all ones (the interface document, Register map). Ports, pins, pin order, outline, cells, their places, the clock tree and the fill are those of 2.0, and only signal wires and vias differ. The hand-off views are in build/member_enable/handoff (``make me-handoff``) and take the place of 2.0's. The chip's test patterns must be generated again from the 2.0.1 netlist, since a capture while the core reset is asserted now loads 0 into the four MEMBER_ENABLE registers.
-
-The software contract changes. After every core reset, and only then, MEMBER_ENABLE reads 0 and no member runs until software enables it:
-
-- Enable all members of the group in one write, after the other settings (Reset sequencing below), and read MEMBER_ENABLE back. A member enabled later joins a running group, and a late joiner makes the group acquire again.
-- Clear EVENTS and DESKEW_EVENTS after the settings and before the MEMBER_ENABLE write, since a MARKER_SPACING write still costs a member in AM lock its lock.
-- A core reset that the chip raises without software, from a watchdog for example, leaves every member disabled until software writes MEMBER_ENABLE again. A member reset or a register-port reset leaves MEMBER_ENABLE as it is.
-- ID is the same in 2.0 and 2.0.1. Read after a core reset and before any write, MEMBER_ENABLE gives 0xF on 2.0 and 0 on 2.0.1.
-
-The change took six spares of group 060, 9 to 11 um from the four registers: both INVx1, the NOR2x1, AOI21x1, OAI21x1 and OA211x2 (the plan, Release 2.0.1, and eco/member_enable_spares.tsv). The spare table after it:
-
-.. list-table:: Spares on the release 2.0.1 database
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Type
-     - Used
-     - Free
-     - Group 060
-   * - INVx1 SLVT
-     - 2
-     - 230
-     - none free
-   * - NOR2x1, AOI21x1, OAI21x1, OA211x2 SLVT
-     - 1 each
-     - 115 each
-     - none free
-   * - SDFHx1 LVT, BUFx2, NAND2x1, AO21x1, XNOR2x2 SLVT, HB4xp67 RVT
-     - 0
-     - 116 each
-     - one each
-   * - TIEHIx1, TIELOx1 RVT
-     - 0
-     - 116 each
-     - one each, the TIEHI still driving four inputs of the used cells
-
-After the ECO the farthest register lies 18.10 um from a free spare of some type (an OAI21x1), and 474 register and type pairs lie beyond the 15 um of the base spin, all around group 060 (own check spare_distance on the development run R28). The 15 um figure is the 2.0 target and is reported only on the 2.0.1 database.
-
-The trial used steps 1, 2, 4 and 5 of the procedure above. Step 3, a spare flop on a clock leaf and a scan link, was not needed and stays untried.
+5. Sign off with a [frozen] table against the 2.1 database that keeps base_layers, ports, pins, pin order and outline, with the new register sinks listed as exceptions, and the resynthesized netlist as files.synth.
 
 Reset sequencing
 ----------------
@@ -187,7 +153,7 @@ After a core reset every register holds its reset value. Software then sets, in 
 #. Any gain changes.
 #. MEMBER_ENABLE, with a bit set for each member to run.
 
-The deskew starts by itself once the enabled members have marker lock. From release 2.0.1 MEMBER_ENABLE resets to 0, so no member enters the deskew before the last step. Up to release 2.0 it reset to all ones, so a member could enter the deskew as soon as it had marker lock, before software had set the spacing, the overhead fields and the gains.
+The deskew starts by itself once the enabled members have marker lock. From release 2.1 MEMBER_ENABLE resets to 0, so no member enters the deskew before the last step. Up to release 2.0 it reset to all ones, so a member could enter the deskew as soon as it had marker lock, before software had set the spacing, the overhead fields and the gains.
 
 A member PHY that restarts needs only its own member reset, and the other members carry on undisturbed. A member reset is not needed when a member clock stops and returns. The block sends the replacement meanwhile and resumes by itself.
 
@@ -322,7 +288,7 @@ Known limits
 - Deskew assumes that the members of a group share one frequency, as FlexE group members do. Members at different frequencies give a window miss and a re-acquire at each marker group.
 - After the release, a change of differential delay is taken up by the fill targets at the next marker group. Until then it reaches the client ports, so a member's markers can leave up to the change apart for one marker period (0.16 ms at the 100GBASE-R spacing). A change of more than DESKEW_WINDOW words gives a window miss and a re-acquire.
 - The members leave aligned to the word that holds each marker's first bit. Up to 127 bits of skew within a word remain for the client side to remove.
-- The skew buffer covers about 500 ns (403 words) of differential delay with margin. Above about 502 words the early member overflows while it waits and the group re-acquires.
+- The skew buffer covers about 500 ns (403 words) of differential delay with margin at the reset window of 8 cycles, and about 1.76 words less for each cycle of window above 8. Above about 498 words at the reset window the early member overflows while it waits and the group re-acquires.
 - The container input must be aligned to whole bytes.
 - The replacement word is all ones, which a far end sees as a loss of block lock.
 - Marker spacings must be multiples of 33 words and at least 1,056 words.
@@ -330,6 +296,6 @@ Known limits
 - At the reset gains ctx_freqN moves in steps of 256 (20.1 ppm, or 16.2 kHz of word rate) for each word of skew-buffer fill error, because its proportional part is the error shifted up by 32 and divided by 2^24. The fill moves a word at each buffer write and client read, so ctx_freqN can change by 256 from one core cycle to the next with the member on frequency, and by up to three times that where a two-word buffer write meets a client read. The integral part adds one step per 1,024 cycles for each word of error. In the bench workload each member's ctx_freqN changed 15,591 to 15,665 times in 40 us, about 390 times per microsecond or 460 times per container frame. The step was 256 (20.1 ppm) in 99.7% of the changes and at most 768 (60.4 ppm). The specification sets no bound on the step of the frequency word, so the synthesizer must filter it. Each step down of the kp shift halves the step and also halves the damping at the same ki shift.
 - The SRAM figures rest on typical-only Liberty with a 10% derate and are estimates.
 - Each input's hold counts from its budget's reference register at that register's early clock arrival, against the first register's late arrival, with no common-path credit, so every input carries the reference's own spread of about 27 ps at FF (the plan, Hold at the input ports). The flow holds every timed input to at least 5 ps of hold in both modes at TT and FF against a minimum input delay of 0 ps: the route stage's hold repair and, for inputs still under 5 ps, delay cells placed at the port by the ECO (three in R21). A chip whose inputs may change before the block's mean clock arrival at FF has only that margin.
-- At three members the ports and registers of member 3 are absent and ID reads 0x4642_0003.
+- At three members the ports of member 3 remain, with its outputs at 0 and its inputs ignored, its registers are unmapped, and ID reads 0x4642_0003.
 - The clock tree is routed with the default rule. A rule of double spacing on the trunk and the upper levels would cut their coupling, but the sign-off flow has no crosstalk analysis to show what it gains, and no routed trial of it has been made (the plan, Clock trees).
 - The ECO on the routed database repairs setup only by sizing and by swapping threshold flavours (``repair_timing -skip_buffering -skip_gate_cloning -skip_buffer_removal``). With buffering allowed, the resizer stopped in R17 on ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'place9748/Y' and net 'net9723' at grid (90915, 232845): found route to 1 pins, expected 25``. A setup miss after routing that needs a new buffer is not repaired there, and signoff reports it.

@@ -8,7 +8,7 @@ This document gives what can be seen at the ports and registers. A testbench is 
 Ports
 -----
 
-N is the member number, 0 to MEMBERS - 1 (MEMBERS is 4, or 3 if the first synthesis chooses it). Every input is registered before use and every output comes straight from a register.
+N is the member number, 0 to MEMBERS - 1 (MEMBERS is 4, or 3 if the first synthesis chooses it). At three members the ports of member 3 remain, with its outputs at 0 and its inputs ignored. Every input is registered before use and every output comes straight from a register.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -243,16 +243,16 @@ Each member has a FIFO of 64 words from mrx_clkN into core_clk. Its read side ha
      - Behaviour
      - Leaves for
    * - FLUSH (0)
-     - Payload columns carry the replacement. The read side raises a flush request. The write side, seeing it, holds its pointer at 0, writes nothing and acknowledges. The read side, seeing the acknowledge, clears its pointer and drops the request.
-     - FILL, once the acknowledge has fallen
+     - Payload columns carry the replacement. The read side waits until it sees the acknowledge low and then raises a flush request. The write side, seeing it, holds its pointer at 0, writes nothing, arms itself for writing and acknowledges. The read side, seeing the acknowledge, clears its pointer and drops the request.
+     - FILL, once the acknowledge has fallen with the write side armed
    * - FILL (1)
      - Payload columns carry the replacement while member words collect.
-     - RUN, at a fill of 32 or more
+     - RUN, at a fill of 32 or more. FLUSH, if the write side is no longer armed
    * - RUN (2)
      - Each payload column reads one FIFO word.
-     - FILL, on an underrun or an overflow
+     - FILL, on an underrun or an overflow. FLUSH, if the write side is no longer armed
 
-The read side enters FLUSH on a core reset and on a reset of its member, and stays there while the member reset is held. If the member clock is stopped, the acknowledge does not come and FLUSH lasts until the clock returns.
+The read side enters FLUSH on a core reset and on a reset of its member, and stays there while the member reset is held. If the member clock is stopped, the acknowledge does not come and FLUSH lasts until the clock returns. The write side and its synchronizers have no reset without member clock edges, so they may start from any state when the clock first runs, and a reset may reach the write side from its own synchronizer after the handshake. An acknowledge left high from power-up keeps the read side waiting, with its request low, until the write side has seen the request low. If the acknowledge falls with the write side not armed, the read side raises the request again. A write side that is reset later loses its arming, and the read side then returns to FLUSH and repeats the handshake. The read side therefore leaves FLUSH only with the write side flushed and armed, whatever state the write side starts from.
 
 In RUN a payload column that finds the FIFO empty is an underrun. That column carries the replacement, the FIFO underrun event is set and the read side goes to FILL. A fill of 56 or more is an overflow. The read side sees the write pointer two synchronizer stages late, and the write side stops at 64 by its own late copy of the read pointer, so 56 is the fullest fill that the read side can be sure to see. The read pointer then skips 32 words, the FIFO overflow event is set and the read side goes to FILL. Apart from that skip and a flush, FIFO_FILL moves by at most one word in a core cycle, because member words arrive more slowly than core cycles. The first RUN cycle after FILL therefore sees a fill of 32 or 33, and an overflow is seen at a fill of exactly 56.
 
@@ -260,7 +260,7 @@ The write side drops a member word that arrives while the FIFO holds 64 words by
 
 Between these events the container carries the member words in order, none lost and none repeated. After each return to RUN the stream resumes with a later member word.
 
-The source loop runs only in RUN. Outside RUN its phase error is forced to 0 and its integrator holds, so the container keeps the last good rate. A member reset clears the integrator, and the container then runs at the nominal rate. The loop sets the increment from the fill with the gains of SRC_GAINS (P = error << kp, I = I + (error << ki), both 48-bit two's complement and saturating). The new increment is registered no later than 7 core_clk edges after the first synchronizer flop captures a changed write pointer, and the NCO adds it from the next edge, 8 cycles after the capture.
+The source loop runs only in RUN. Outside RUN its phase error is forced to 0 and its integrator holds, so the container keeps the last good rate. A member reset clears the integrator, and the container then runs at the nominal rate. The loop sets the increment from the fill with the gains of SRC_GAINS (P = error << kp, I = I + (error << ki), both 48-bit two's complement and saturating). The new increment is registered no later than 7 core_clk edges after the first synchronizer flop captures a changed write pointer, and the NCO adds it from the next edge, 8 cycles after the capture. At the ports, a member word sampled on mrx_dataN at one mrx_clkN edge changes the write pointer at the next mrx_clkN edge. An NCO add that carries is seen as odu_tx_validN high from the second core_clk edge after that add.
 
 Sink side
 ---------
@@ -281,7 +281,7 @@ The framer keeps a window of two container words (the previous word as bytes 0 t
    * - VERIFY
      - The FAS must appear at offset k again 956 valid words later. Then IN_FRAME, else back to OOF.
    * - IN_FRAME
-     - Checks the FAS once per frame at the expected position. Five frames in a row with an errored FAS return it to OOF and set the OOF event. 63 core cycles without a container word (loss of signal) also return it to OOF at once, from VERIFY or IN_FRAME, and set the OOF event when it was in frame.
+     - Checks the FAS once per frame at the expected position. A FAS is errored when any bit of its six bytes differs. Five frames in a row with an errored FAS return it to OOF and set the OOF event. 63 core cycles without a container word (loss of signal) also return it to OOF at once, from VERIFY or IN_FRAME, and set the OOF event when it was in frame.
 
 In frame, each aligned word has a known row and column. Bytes 12 to 15 of the overhead word of row r are captured into RX_OHr. Out of frame RX_OHr keeps its last value.
 
@@ -297,7 +297,7 @@ In frame, the payload columns (238 words per row) form the member stream again, 
 
 Block lock works on that bit stream in the manner of IEEE 802.3 clause 82. Out of lock it tests one candidate phase, and an invalid header slips the candidate by one bit and restarts the count. After 64 valid headers in a row the member is in block lock. In lock, 65 invalid headers in a window of 1,024 lose the lock, set the block lock lost event and slip.
 
-Marker lock works on the locked block stream. A lane-0 marker found at a block start starts a verify, in which the next marker must appear MARKER_SPACING words later at the same bit. If it does, the member is in AM lock, and if not the search starts again. In AM lock, four missing markers in a row at the expected position lose the lock and set the AM lock lost event. Each marker at its expected position, the one that completes the lock included, is recorded for the skew buffer.
+Marker lock works on the locked block stream. A loss of block lock also loses AM lock and sets the AM lock lost event. A lane-0 marker found at a block start starts a verify, in which the next marker must appear MARKER_SPACING words later at the same bit. If it does, the member is in AM lock, and if not the search starts again. In AM lock, four missing markers in a row at the expected position lose the lock and set the AM lock lost event. Each marker at its expected position, the one that completes the lock included, is recorded for the skew buffer.
 
 Skew buffer and deskew
 ----------------------
@@ -315,17 +315,17 @@ Each member has a skew buffer of 512 words. It writes every member word that com
    * - SEEK (1)
      - Words before the marker row are read and discarded. At the marker row a matching compare stops the reader, and the member is held. A held member's buffer keeps filling. The client port carries the replacement.
    * - RUN (2)
-     - Entered from held only. The client port starts with the word that holds the marker's first bit. The fill at that moment becomes the member's release target and its first fill target.
+     - Entered from held only. The client port starts with the word that holds the marker's first bit. The fill in the cycle that this word is read out of the buffer becomes the member's release target and its fill target. Until then a released member's fill target is its fill at the release.
 
 The marker compare checks the fixed fields of the lane-0 marker at the recorded bit offset, across two rows where the marker straddles them. A mismatch is a deskew error. While a member is held, a write that would overwrite its marker row is an overflow. In RUN, a client word slot with no word in the buffer is an underrun and carries the replacement, and a write onto a row not yet read is an overflow.
 
-``deskew_control`` runs the group of members. A member is a candidate when it is enabled in MEMBER_ENABLE and in AM lock. From release 2.0.1 no member is enabled after a core reset, so the deskew does not start until software writes MEMBER_ENABLE.
+``deskew_control`` runs the group of members. A member is a candidate when it is enabled in MEMBER_ENABLE and in AM lock. From release 2.1 no member is enabled after a core reset, so the deskew does not start until software writes MEMBER_ENABLE.
 
 Acquire
 ~~~~~~~
 
 1. Every candidate gets SEEK and every other member IDLE.
-2. When every candidate (at least one) is held with at least 8 words written behind its marker, all of them get RUN in the same cycle, and the group runs.
+2. When every candidate (at least one) is held with at least the release minimum of words written behind its marker, all of them get RUN in the same cycle, and the group runs. The release minimum is DESKEW_WINDOW + 4 words, and 8 words at windows below 4.
 3. Their client NCOs start from zero together, so their marker words leave on the client ports in the same core cycle.
 
 A member that stops being a candidate during acquire goes to IDLE and is no longer waited for. A deskew error of a seeking member, or an overflow of a held one, restarts the group (a re-acquire). If the release and such an error come in the same cycle, the re-acquire wins.
@@ -342,10 +342,10 @@ After the release no member is held again at a marker. Each later marker group i
 Fill target
 ~~~~~~~~~~~
 
-The sink rate loop of each running member holds its skew-buffer fill at a target. The target is first the fill at the member's release (or its join), which is its release target. After that it follows each marker group, so a change of a member's differential delay is taken up by the buffers and does not reach the client ports:
+The sink rate loop of each running member holds its skew-buffer fill at a target. The target is first the member's release target, its fill when its first marker word after the release or join is read out (RUN in the table above). After that it follows each marker group, so a change of a member's differential delay is taken up by the buffers and does not reach the client ports:
 
 1. A marker group is complete in the cycle after every running member has written its marker into its skew buffer. A joiner that joins while its group is incomplete counts that group's marker as written.
-2. One cycle later each running member takes its change, which is the number of words written behind its marker at that moment less its release target. The changes of one group differ only by how far each member's marker has moved against the others since the release, in words.
+2. One cycle later each running member takes its change, which is the number of words written behind its marker at that moment less its release target. The changes of one group differ by how far each member's marker has moved against the others since the release, in words, and by up to 2 words more, because each member's count is taken at its own phase of its container cadence.
 3. Two cycles after that, with L the lowest and H the highest change of the group, a member whose change is more than DESKEW_WINDOW below H (H - change > DESKEW_WINDOW, in words) sets its window miss event, and the group re-acquires.
 4. In the same cycle every running member's target becomes its release target plus its change less L. The member whose marker moved latest keeps its release target, and every other member buffers its lead on it.
 5. A target that would exceed 511 words is not taken. The member sets its overflow event instead, and the group re-acquires.
@@ -357,8 +357,10 @@ Joining
 
 A candidate that appears while the group runs (a joiner) gets SEEK.
 
-- At the group's next window opening, a joiner that is held with at least 8 words behind its marker gets RUN in that cycle. Its marker word leaves within the window.
-- A joiner that is not held at that moment (its marker is later than the group's) sets its late joiner event, and the group re-acquires.
+- At the group's next window opening, a joiner that is held with at least the release minimum of words behind its marker gets RUN in that cycle, and its marker word leaves in that cycle with the first of the group's. The join is decided in the cycle before, in which the first running member takes its marker word from its buffer, and the joiner takes its own marker word in that cycle.
+- A joiner that is not held at that moment, because its marker is later than the group's or has not come since it was enabled, sets its late joiner event, and the group re-acquires.
+
+While the group runs, the client NCO of every member that does not run follows the lowest running member's, so a joiner's client words come in step with the group's from its first word on.
 - A joiner that has a deskew error or an overflow before it joins is flushed alone and seeks again, and the running members are not disturbed.
 
 Re-acquire
@@ -371,11 +373,11 @@ Deskew assumes that the members of a group share one frequency. Members at diffe
 Client port and frequency word
 ------------------------------
 
-ctx_validN is high for one cycle on each carry of the member's client NCO, in every sink mode, about 75.83% of core cycles. In RUN ctx_dataN carries the next buffered word, and otherwise the replacement.
+ctx_validN is high for one cycle on each carry of the member's client NCO, in every sink mode, about 75.83% of core cycles. In RUN ctx_dataN carries the next buffered word, and otherwise the replacement. While the group runs, a member that does not run takes the top 24 bits of its NCO phase from the lowest running member in each cycle (Joining), so its ctx_validN keeps that member's cadence. A joiner's marker word is sent in the opening cycle even where its NCO does not carry in the cycle before.
 
 The client NCO adds NOMINAL_SINK + (ctx_freqN << 24) each cycle, with NOMINAL_SINK = 213,434,610,097,694. The client word rate is therefore 1.0625 GHz x (NOMINAL_SINK + ctx_freqN x 2^24) / 2^48. One step of ctx_freqN is 63.33 Hz of word rate (0.0786 ppm), and ±100 ppm is about ±1,272 steps.
 
-ctx_freqN is round((P + I) / 2^24), saturated to 24 bits, where P = error << kp and I = I + (error << ki) with the gains of SINK_GAINS and error = fill - target in words (the fill target of the deskew section). Outside RUN the error is forced to 0, so ctx_freqN holds the rounded integrator value through a hold and a re-acquire. The low 24 bits of the increment are always those of NOMINAL_SINK.
+ctx_freqN is round((P + I) / 2^24), held between -2^23 and 0x3D_E1E1 (4,055,521), where P = error << kp and I = I + (error << ki) with the gains of SINK_GAINS and error = fill - target in words (the fill target of the deskew section). Outside RUN the error is forced to 0, so ctx_freqN holds the rounded integrator value through a hold and a re-acquire. The low 24 bits of the increment are always those of NOMINAL_SINK. At the upper bound the increment is 2^48 - 1 or just under, which is one word a cycle, so the increment never passes 48 bits and the client word rate follows ctx_freqN over its whole range.
 
 Register port
 -------------
@@ -516,7 +518,7 @@ The per-member registers of member N start at B = 0x100 + 0x20 x N (0x100, 0x120
      - 0x0000_007F
      - 6:0 lowest and 22:16 highest FIFO_FILL since the last clear (from release 1.1)
 
-Gain shifts from 0 to 37 are supported. Larger values are accepted, and the block keeps the increment within 48 bits, but the loop behaviour is then not specified.
+Both loops have a damping of 2^(kp - ki/2 - 25) (the plan, Rate loops), 1.0 at the reset gains. The loops are specified for kp from 32 to 36 with ki no more than 2 x kp - 50 (14 at kp 32, 22 at kp 36), which gives a damping of 1.0 or more. Every other pair of shifts from 0 to 63 is accepted, and the block keeps the increment within 48 bits, but the loop behaviour is then not specified, and pairs with much less damping can give a loop that never settles. A sink integrator that winds up under such gains holds outside RUN, so only a core reset clears it.
 
 An RW1C bit is set by its event and cleared by writing 1 to it. Writing 0 has no effect. A write-clear counter is cleared by any write, whatever the data.
 
@@ -529,7 +531,7 @@ Settings take effect as follows:
 - SRC_GAINS and SINK_GAINS from the next loop update.
 - TX_OHr from the next overhead word of row r. A write in the cycle that the word is built gives the old or the new value, never a mix.
 - MARKER_SPACING from the next expected marker. A change while a member is in AM lock will normally lose the lock, so the spacing is set before traffic starts or while the members are disabled.
-- DESKEW_WINDOW from the next window opening, and for the check of a marker group's changes from its next complete group.
+- DESKEW_WINDOW from the next window opening, and for the check of a marker group's changes from its next complete group. The release minimum follows it at the next release or join, so a window raised while the group runs does not give the latest member more words.
 - MEMBER_ENABLE at once, by the rules of the deskew section.
 
 Resets

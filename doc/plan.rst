@@ -124,7 +124,11 @@ Source FIFO
 
 The FIFO runs around half full. The source loop holds the fill at 32 words, so 31 words of margin remain on each side for the NCO pattern, the two or three cycles of synchronizer lag, and the loop transient when RUN starts.
 
-The read side starts in FLUSH after any reset and raises a flush request. The write side, seeing the request, holds its pointer at 0, writes nothing and acknowledges. The read side then clears its pointer, drops the request, waits for the acknowledge to fall and enters FILL. In FILL the payload columns carry the replacement word while the FIFO fills. It takes 32 member words, or 39.7 ns (about 42 core cycles), to reach half full and enter RUN.
+The read side starts in FLUSH after any reset, with its request low. Once it sees the acknowledge low it raises a flush request. The write side, seeing the request, holds its pointer at 0, writes nothing, sets write_armed and acknowledges. The read side then clears its pointer, drops the request and waits for the acknowledge to fall. It enters FILL if write_armed, which crosses on a synchronizer of its own, is set, and otherwise raises the request again.
+
+The write side's flops, its synchronizers and the member's reset synchronizer in mrx_clkN reset only on member clock edges, so a member clock that first runs after the resets starts them in whatever state they powered up in. The read side's four phases make that harmless. A stale high acknowledge holds it before the request, until the write side has seen the request low, and the acknowledge it then takes is the answer to its own request. The acknowledge and write_armed synchronizers have no reset, since a reset value of 0 would pass for a low acknowledge. A reset that the member's synchronizer releases after the handshake clears write_armed, and the read side then goes back to FLUSH from FILL or RUN and repeats the handshake.
+
+In FILL the payload columns carry the replacement word while the FIFO fills. It takes 32 member words, or 39.7 ns (about 42 core cycles), to reach half full and enter RUN.
 
 In RUN an empty FIFO at a payload column is an underrun. The column carries the replacement word and the read side goes back to FILL. A fill of 56 or more is an overflow, and the read pointer skips 32 words and the read side goes to FILL. The write side drops a word that finds the FIFO full by its own view of the read pointer. Outside RUN the loop's phase error is forced to 0 and its integrator holds, so the container keeps the last good rate. A member reset clears the integrator, which returns the container to the nominal rate.
 
@@ -162,11 +166,11 @@ Both loops have the same structure. The phase error is a fill against a set poin
 
 The specification allows 8 core cycles from the pointer sample to the new increment, counted from the capture in the first synchronizer flop. That is two synchronizer flops and at most six stages after them, so the increment register changes at edge 7 at the latest and the NCO adds the new increment from edge 8. The loop uses all six stages, so the design sits exactly at the bound. The unit testbench of the source loop (tb/src_loop_latency_tb.sv, ``make latency``) counts the edges and fails above 8.
 
-At the reset gains (kp shift 32, ki shift 14) one word of error moves the rate by 2^32 / 2^48 = 2^-16 words per cycle, which is 20 ppm. The integral gain is 2^-34 per cycle squared. The loop therefore has a natural frequency of 2^-17 rad per cycle, or 1.29 kHz, and a damping of 2^-16 / (2 x 2^-17) = 1.0. The 8-cycle latency costs 8 x 2^-17 rad at that frequency, so the latency bound has a wide margin.
+At the reset gains (kp shift 32, ki shift 14) one word of error moves the rate by 2^32 / 2^48 = 2^-16 words per cycle, which is 20 ppm. The integral gain is 2^-34 per cycle squared. The loop therefore has a natural frequency of 2^-17 rad per cycle, or 1.29 kHz, and a damping of 2^-16 / (2 x 2^-17) = 1.0. In general the damping is 2^(kp-48) / (2 x 2^((ki-48)/2)) = 2^(kp - ki/2 - 25), so ki at most 2 x kp - 50 keeps it at 1.0 or more. The 8-cycle latency costs 8 x 2^-17 rad at that frequency, so the latency bound has a wide margin.
 
 A member 100 ppm off nominal at the start of RUN is 7.6e-5 words per cycle off. The proportional path holds the fill about 5 words from its set point until the integrator takes over, in about 1 / 2^-17 cycles, or 123 us. The first reset values (ki shift 20) gave a damping of 0.125, and a 5-cycle delay step inside the deskew window then overshot into a window miss, so the reset value was changed to 14.
 
-The sink loop's set point is the fill captured when the member is released, at least 8 words, and from the next marker group on it follows the group as the interface document gives under Fill target. A change of differential delay after the release then moves the targets instead of being pulled back by the loops, so the markers stay together at the client ports. Its phase error is forced to 0 outside RUN, so ctx_freq holds at the rounded integrator value while a member is held or re-acquired. Its output is rounded to 24 bits before it is added, which makes the increment exactly NOMINAL_SINK + (ctx_freq << 24).
+The sink loop's set point is the fill captured when the member is released, at least the release minimum (Skew buffer), and from the next marker group on it follows the group as the interface document gives under Fill target. A change of differential delay after the release then moves the targets instead of being pulled back by the loops, so the markers stay together at the client ports. Its phase error is forced to 0 outside RUN, so ctx_freq holds at the rounded integrator value while a member is held or re-acquired. Its output is rounded to 24 bits before it is added, which makes the increment exactly NOMINAL_SINK + (ctx_freq << 24). The rounded value is held at or below 0x3DE1E1, at which the upper half of the increment is 0xFF_FFFF, so the increment never wraps past 48 bits and a higher ctx_freq never gives a slower client.
 
 Skew buffer
 -----------
@@ -183,20 +187,20 @@ The skew buffer holds 512 words in one 256x256 macro, two words per row. A row i
      - 512
    * - Marker row, which the early member keeps while held
      - -2
-   * - Release minimum behind the latest member's marker
-     - -8
+   * - Release minimum behind the latest member's marker, at the reset window of 8
+     - -12
    * - Deskew window, 8 core cycles at 0.758 words a cycle
      - -6
    * - Reserve for pipeline depth and sink loop wander
-     - -93
+     - -89
    * - Differential delay covered
      - 403 (500 ns)
 
-Above about 502 words of skew the early member's writes reach its own marker row while it waits, which raises an overflow and a re-acquire.
+Above about 498 words of skew at the reset window (510 words less the release minimum) the early member's writes reach its own marker row while it waits, which raises an overflow and a re-acquire.
 
 Write and read alternate by core cycle. Each side gets one 256-bit access every two cycles, which is one word a cycle against the 0.758 words a cycle that each side needs at +100 ppm, a margin of 32%.
 
-The release waits until the latest member has at least 8 words behind its marker. At release the latest member's reader is then clear of the overhead gap (one word in 239) and the NCO pattern, which can each take it a word or two ahead of the writer. Eight words is also the smallest set point of the sink loop.
+The release waits until the latest member has at least DESKEW_WINDOW + 4 words behind its marker, and at least 8. The latest member's reader can run a word or two ahead of its writer across the overhead gap (one word in 239) and the NCO pattern, so 4 words beyond the window let it absorb any change that the window accepts at a marker group. Eight words is also the smallest set point of the sink loop. Each core cycle of window above 8 takes about 1.76 words from the differential delay covered, 0.76 for the window row and 1 for the release minimum.
 
 The marker spacing is a register, reset to the 100GBASE-R value of 168,960 words. Its minimum of 1,056 words is more than twice the buffer, so the buffer never holds two marker groups of one member and one marker record per member is enough. Spacings are multiples of 33 words (64 blocks), so that each group's marker starts at the same bit of its word.
 
@@ -229,9 +233,9 @@ We expect about 420 ps of logic and wire, or 441 ps with the 5% late derate, whi
 Deskew
 ------
 
-``deskew_control`` aligns the members once per acquisition. It waits for every member that is enabled and in marker lock. Each such member reads up to its marker row and holds there. When all of them hold and the latest has at least 8 words behind its marker, all of them are released in the same cycle and their client NCOs start from zero together, so their marker words leave in the same core cycle.
+``deskew_control`` aligns the members once per acquisition. It waits for every member that is enabled and in marker lock. Each such member reads up to its marker row and holds there. When all of them hold and the latest has at least DESKEW_WINDOW + 4 words behind its marker (8 at windows below 4), all of them are released in the same cycle and their client NCOs start from zero together, so their marker words leave in the same core cycle.
 
-After the release each later marker group is only checked. Every running member must send its marker within the deskew window (8 core cycles at reset) of the first one. A member that locks after the release joins at the group's next marker if it is already holding then, and otherwise it starts a re-acquire.
+After the release each later marker group is only checked. Every running member must send its marker within the deskew window (8 core cycles at reset) of the first one. A member that locks after the release joins at the group's next marker if it is already holding then, and otherwise it starts a re-acquire. The join is decided in the cycle in which the first running member takes its marker word, one cycle ahead of the window opening, and the joiner takes its own marker word in the same cycle. While it does not run, its client NCO takes the top half of its phase from the lowest running member's, so its words come in step with the group's from the join on. A held member prefetches the row after its marker row into its second row register, and a joiner keeps the read that refills its first row register in the join cycle, so its reader is as far ahead of its client port as a released member's three cycles after the release.
 
 A lost marker lock, a deskew error, an overflow, an underrun, a window miss or a late joiner starts a re-acquire. The buffers are flushed, the sink integrators hold, the client ports carry the replacement word at their cadence, and alignment restarts at the next markers.
 
