@@ -218,7 +218,7 @@ BIP-8 is the XOR of every byte of every payload word (columns 1 to 238, rows 0 t
 
 The container word enable is the carry of the source NCO. Each enable sends one word, with odu_tx_validN high for that cycle. At the nominal rate the valid is high on 76.15% of core cycles, and it is never low for two cycles in a row at the rates of normal operation.
 
-On the receive side odu_rx_validN may be high in any pattern, every cycle included. The stream must be aligned to whole bytes, because the framer searches byte offsets only.
+On the receive side odu_rx_validN may be high in any pattern, every cycle included. After a release, a member's container words may stop for up to (DESKEW_WINDOW + 4) / 0.758 core cycles, and for up to 10 cycles at windows below 4, without an underrun, provided they then come at more than the container rate until they have caught up (16 cycles at the reset window of 8 and 27 at a window of 16 in the testbench). A stop after which the words come at the container rate again delays that member's stream for good, which step 3 of the fill target rule judges as a change (Skew buffer and deskew). The stream must be aligned to whole bytes, because the framer searches byte offsets only.
 
 Replacement words
 -----------------
@@ -325,7 +325,7 @@ Acquire
 ~~~~~~~
 
 1. Every candidate gets SEEK and every other member IDLE.
-2. When every candidate (at least one) is held with at least the release minimum of words written behind its marker, all of them get RUN in the same cycle, and the group runs. The release minimum is DESKEW_WINDOW + 4 words, and 8 words at windows below 4.
+2. When every candidate (at least one) is held with at least the release minimum of words written behind its marker, all of them get RUN in the same cycle, and the group runs. The release minimum is DESKEW_WINDOW + 4 words, and 8 words at windows below 4. The latest member's release target (RUN in the table above) then comes to about 4 words more than the release minimum, 16 words at the reset window of 8 (12 at windows up to 4, 24 at 16, 71 to 72 at 64 in the testbench), since words keep arriving until its marker word is read out.
 3. Their client NCOs start from zero together, so their marker words leave on the client ports in the same core cycle.
 
 A member that stops being a candidate during acquire goes to IDLE and is no longer waited for. A deskew error of a seeking member, or an overflow of a held one, restarts the group (a re-acquire). If the release and such an error come in the same cycle, the re-acquire wins.
@@ -350,7 +350,7 @@ The sink rate loop of each running member holds its skew-buffer fill at a target
 4. In the same cycle every running member's target becomes its release target plus its change less L. The member whose marker moved latest keeps its release target, and every other member buffers its lead on it.
 5. A target that would exceed 511 words is not taken. The member sets its overflow event instead, and the group re-acquires.
 
-A target is never below its release target, so the latest member keeps the 8 words of its release. Where the marker spacing is short against the settling time of the sink loops, the targets move before the loops have moved the fills, and a change of up to the window leaves each member's markers within 2 core cycles of their offset against the others before the change, in every marker group after it, with no event. The testbench shows this at a spacing of 1,089 words and sink gains of kp 32 and kp 36. At the 100GBASE-R spacing the loops settle within one marker period, so the markers of the first group after a change can leave up to the change apart before the targets follow; they are expected back together from the next group on, which has not been simulated at that spacing. A sudden step larger than the window is seen at the client ports as a window miss. A slow drift, as from members at different frequencies, is seen at step 3 once the markers have moved more than DESKEW_WINDOW words since the release. A step that delays a member's words by more than its buffer holds runs that buffer empty and sets its underrun event.
+A target is never below its release target, so the latest member keeps the words of its release, and a change of up to the window leaves it with enough words that its buffer does not run empty. Where the marker spacing is short against the settling time of the sink loops, the targets move before the loops have moved the fills. At a spacing of 1,089 words the testbench shows steps of 4 to 6 core cycles on a member that is not the latest leaving each member's markers within 2 core cycles of their offset against the others, in every marker group after the step, with no event, at sink gains of kp 32 and kp 36, and a delay of the release's window on the latest member doing the same at kp 32, with the window raised by 3 words after the release for the spread of step 2. At kp 36 the loop's time constant (about 4,096 cycles) is not long against a marker period, and a change of the whole window on a member that is not the latest can leave its marker word 3 core cycles off its offset in the first marker group after the change, and within 2 cycles from the next group on. At the 100GBASE-R spacing the loops settle within one marker period, so the markers of the first group after a change can leave up to the change apart before the targets follow; they are expected back together from the next group on, which has not been simulated at that spacing. A sudden step larger than the window is seen at the client ports as a window miss. A slow drift, as from members at different frequencies, is seen at step 3 once the markers have moved more than DESKEW_WINDOW words since the release. A step that delays a member's words by more than its buffer holds runs that buffer empty and sets its underrun event.
 
 Joining
 ~~~~~~~

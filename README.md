@@ -93,9 +93,8 @@ Figures of release 2.0 (R27):
 ## Build and test
 
 The test command is `make ci`. It runs the model's tests, the source loop's latency bench
-(`make latency`), `signoff run --only lock,design,bench,mutants,coverage`, the patched 2.0.1
-copy's model tests and `signoff run --only lock,design,bench` on its configuration (`make me-ci`),
-the flow through placement with the spare cells (`make place`), the floorplan, scan and spare check
+(`make latency`), `signoff run --only lock,design,bench,mutants,coverage` (the twelve runs of
+design.json and the [[extra_bench]] runs of signoff/fiddlehead_bmp.toml), the flow through placement with the spare cells (`make place`), the floorplan, scan and spare check
 (`make check-floorplan`), the spare checks on a bad copy (`make check-spare-faults`), the
 used-spare list on good and bad copies (`make check-used-spare-faults`) and `signoff run --early`
 on the placed database.
@@ -110,11 +109,7 @@ on the placed database.
 | `make function` | signoff's function checks on the RTL |
 | `make cts route eco final` | clock trees and scheduled offsets, global and detailed route, the ECO on the routed database (judged in signoff's six timing views, flow/timing_view.tcl), GDS |
 | `make handoff` | hand-off views in build/handoff: GDS, LEF, Liberty at SS and FF for func and shift (each from a session of its own), netlist, SPEF of each corner, SDC of both modes, the pin table |
-| `make signoff` | everything above from synthesis, then `signoff run` and the project's own checks on 2.0, then the 2.0.1 ECO, its final stage and views, `signoff run` on its configuration and the own checks on its database, with all four verdicts |
-| `make me-source me-synth` | the 2.0.1 sources (eco/member_enable.patch on a copy in build/member_enable/source) and their synthesis |
-| `make me-eco me-final me-handoff` | the 2.0.1 metal-only ECO on the 2.0 final database (eco/member_enable.tcl), its GDS and its hand-off views, in build/member_enable |
-| `make me-checks` | the own checks on the 2.0.1 database, with the list of used spares |
-| `make me-spares-list` | rewrites eco/member_enable_spares.tsv, the spares that the ECO took, from the ECO stage's output |
+| `make signoff` | everything above from synthesis, then `signoff run` and the project's own checks, with both verdicts |
 | `make check-used-spare-faults` | the spare check with a list of used spares on good and bad copies of the placed database |
 | `make own-checks` | the project's checks of what signoff does not measure: clock skew and insertion per domain and corner, the slew at every clock-tree pin against the SDC's clock-path limit at SS, TT and FF, the offset table and each offset within 20 ps of its plan, the pin table, the hand-off views' consistency, SLVT share, hold-buffer area, barred cell masters, utilization and aspect, the spare cells, scan shift through every chain, four-state outputs after reset |
 | `make offset-table` | rewrites the generated offset table in doc/offsets.rst from the routed database |
@@ -136,7 +131,7 @@ with pytest and the klayout module (`$PYTHON_EXE`), ImageMagick for the pictures
 | model/, tests/ | the Python reference model and its tests; tests/faults holds the planted faults and tests/cases the bad inputs of the own checks |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS synthesis settings and the project's OpenROAD stages |
-| signoff/ | the sign-off configurations of 2.0 and 2.0.1, the locked limits, the pending list and the own checks |
-| eco/ | the 2.0.1 ECO: the RTL, model and bench patch, its make rules, the metal-only ECO scripts and the generated list of used spares |
+| signoff/ | the sign-off configuration, the locked limits, the pending list and the own checks; fiddlehead_bmp_member_enable.toml is the 2.0.1 configuration, used only at 37bda06 |
+| eco/ | the 2.0.1 metal-only ECO (patch, make rules, scripts, list of used spares), outside the build and CI; it runs at 37bda06 (`git checkout 37bda06 && make signoff`) |
 | doc/ | the plan (specification), the interface, the design review, integration notes |
 | runs/ | the run table and records |
