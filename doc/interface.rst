@@ -218,7 +218,7 @@ BIP-8 is the XOR of every byte of every payload word (columns 1 to 238, rows 0 t
 
 The container word enable is the carry of the source NCO. Each enable sends one word, with odu_tx_validN high for that cycle. At the nominal rate the valid is high on 76.15% of core cycles, and it is never low for two cycles in a row at the rates of normal operation.
 
-On the receive side odu_rx_validN may be high in any pattern, every cycle included. After a release, a member's container words may stop for up to (DESKEW_WINDOW + 4) / 0.758 core cycles, and for up to 10 cycles at windows below 4, without an underrun, provided they then come at more than the container rate until they have caught up (16 cycles at the reset window of 8 and 27 at a window of 16 in the testbench). A stop after which the words come at the container rate again delays that member's stream for good, which step 3 of the fill target rule judges as a change (Skew buffer and deskew). The stream must be aligned to whole bytes, because the framer searches byte offsets only.
+On the receive side odu_rx_validN may be high in any pattern, every cycle included. After a release, a member's container words may stop for up to (DESKEW_WINDOW + 4) / 0.758 core cycles, and for up to 10 cycles at windows below 4, without an underrun, provided they then come at more than the container rate until they have caught up (16 cycles at the reset window of 8 and 27 at a window of 16, measured in simulation at the ports). A stop after which the words come at the container rate again delays that member's stream for good, which step 3 of the fill target rule judges as a change (Skew buffer and deskew). The stream must be aligned to whole bytes, because the framer searches byte offsets only.
 
 Replacement words
 -----------------
@@ -325,7 +325,7 @@ Acquire
 ~~~~~~~
 
 1. Every candidate gets SEEK and every other member IDLE.
-2. When every candidate (at least one) is held with at least the release minimum of words written behind its marker, all of them get RUN in the same cycle, and the group runs. The release minimum is DESKEW_WINDOW + 4 words, and 8 words at windows below 4. The latest member's release target (RUN in the table above) then comes to about 4 words more than the release minimum, 16 words at the reset window of 8 (12 at windows up to 4, 24 at 16, 71 to 72 at 64 in the testbench), since words keep arriving until its marker word is read out.
+2. When every candidate (at least one) is held with at least the release minimum of words written behind its marker, all of them get RUN in the same cycle, and the group runs. The release minimum is DESKEW_WINDOW + 4 words, and 8 words at windows below 4. The latest member's release target (RUN in the table above) then comes to about 4 words more than the release minimum, 16 words at the reset window of 8 (12 at windows up to 4, 24 at 16, 71 to 72 at 64, measured in simulation), since words keep arriving until its marker word is read out.
 3. Their client NCOs start from zero together, so their marker words leave on the client ports in the same core cycle.
 
 A member that stops being a candidate during acquire goes to IDLE and is no longer waited for. A deskew error of a seeking member, or an overflow of a held one, restarts the group (a re-acquire). If the release and such an error come in the same cycle, the re-acquire wins.
