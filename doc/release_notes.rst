@@ -1,6 +1,42 @@
 fiddlehead-bmp release notes
 ============================
 
+Release 2.1
+-----------
+
+Release 2.1 is in development at the head and is not signed off. It is a new spin of the base
+layers from corrected RTL, with the ports, pin order and outline of 2.0.
+
+What changes and why
+~~~~~~~~~~~~~~~~~~~~
+
+- MEMBER_ENABLE resets to 0, the change that 2.0.1 was to make in metal, now in the RTL, the model
+  and the bench. Software enables the members after it has set the other registers (the
+  integration notes, Release 2.1).
+- The source FIFO's flush handshake works from any state of the write side when a member clock
+  first runs after the resets. The read side waits with its request low for a low acknowledge,
+  takes the acknowledge that answers its request, and leaves FLUSH only with the write side armed.
+- A release and a join need DESKEW_WINDOW + 4 words behind every marker, at least 8, so that the
+  latest member absorbs any change that step 3 accepts.
+- A joiner's marker word leaves in the group's opening cycle. Its client NCO follows the group's
+  while it waits, and every member's release target is its fill when its marker word is read out.
+- ctx_freqN stays at or below 0x3DE1E1, so the client NCO's increment never wraps past 48 bits.
+- ack_rdata has no reset, so a read whose acknowledge crosses a core reset returns its value, and
+  reg_port's held request fields keep theirs through reg_rst_n.
+- core_clk is constrained at 941.176 ps and the member clocks at 1,241.088 ps, the specification's
+  periods.
+- The bench gains six [[extra_bench]] runs, one or two for each mend, and split_ppm judges the
+  window miss in words as step 3 does.
+- The 2.0.1 ECO's make rules leave the build and CI. Its patch, scripts and configuration stay in
+  eco/ and signoff/ and run at 37bda06 (``git checkout 37bda06 && make signoff``).
+
+Sign-off status
+~~~~~~~~~~~~~~~
+
+Not signed off. lock, design, bench, coverage and mutants pass at d718d04 (runs/r29). The layout
+of a865faf (R29) had not reached sign-off when these notes were written, so 2.1 has no figures of
+timing, power or IR drop yet.
+
 Release 2.0
 -----------
 

@@ -24,8 +24,9 @@ in grey with the ties. The routing metals of the same database are in
 
 | release | what it is | signed off by | rebuilt by |
 |---|---|---|---|
-| 2.0.1 | 2.0 with MEMBER_ENABLE resetting to 0, made in metal alone from six spare cells on the 2.0 routed database (the plan, Release 2.0.1) | not yet: development run R28 on R27's database gave every signoff group but record (no run of record yet) and every own check | `make signoff` at the head (2.0.1 in build/member_enable, after 2.0 in build/flow) |
-| 2.0 | the next base spin: FIFO_WATERMARK in the RTL and spare cells for metal-only fixes, same ports, pin order and outline as 1.1 (the plan, Release 2.0) | R27: SIGNOFF PASS, 29 groups, every own check; release run at e3b6bb0: SIGNOFF PASS, 30 groups | `make signoff` at the head (2.0 in build/flow), or `git checkout e3b6bb0 && make signoff` |
+| 2.1 | a new spin of the base layers from the corrected RTL: MEMBER_ENABLE resets to 0, five defects mended (FIFO start from a late member clock, the release minimum, the joiner's timing, the sink frequency bound, a read across a core reset), core_clk at 941.176 ps and the member clocks at 1,241.088 ps; same ports, pin order and outline as 2.0 | not yet: its layout R29 had not reached sign-off when these notes were written (runs/r29) | `make signoff` at the head |
+| 2.0.1 | 2.0 with MEMBER_ENABLE resetting to 0 in metal alone from six spares (the plan, Release 2.0.1); superseded by 2.1 before its run of record | never signed off: development run R28 gave every signoff group but record | `git checkout 37bda06 && make signoff` (eco/ holds its scripts, outside the build and CI) |
+| 2.0 | FIFO_WATERMARK in the RTL and spare cells for metal-only fixes (the plan, Release 2.0) | R27: SIGNOFF PASS, 29 groups, every own check; release run at e3b6bb0: SIGNOFF PASS, 30 groups | `git checkout e3b6bb0 && make signoff` |
 | 1.1 | 1.0.1 with FIFO_WATERMARK (B+0x11), made as an ECO on the 1.0.1 routed database | R24: SIGNOFF PASS, 30 groups, every own check; release run at d0ce9c1: SIGNOFF PASS, 31 groups | `git checkout d0ce9c1 && make -j2 signoff` (1.1 in build/watermark) |
 | 1.0.1 | the block | R21: SIGNOFF PASS, 28 groups; R22 and R24 repeat it with every own check; release runs at b88846b and d0ce9c1 | `git checkout d0ce9c1 && make -j2 signoff` (1.0.1 in build/flow), or `git checkout b88846b && make signoff` |
 
@@ -34,32 +35,36 @@ run of record of 2.0 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 
 The release notes (doc/release_notes.rst) give each release's changes and figures, and runs/ the
 history of the runs.
 
-Closed in 2.0: FIFO_WATERMARK as RTL, model and bench, its checks folded into test=ppm_minus so
-that the twelve runs keep every check of 1.1, and its five faults in signoff/fiddlehead_bmp.toml;
-116 spare groups (1,624 cells, 172.5 um2) with every register within 14.30 um of a spare of each
-type, checked on the placed and the final database; every target of 1.1 held in the same outline.
-
-**Release 2.0.1 is in development and not signed off.** Its ECO (eco/member_enable.tcl) takes six
-spares of one group in metal alone, and its configuration is
-signoff/fiddlehead_bmp_member_enable.toml. In the development run R28 (runs/r28, at 11d3fe2 on a
-copy of R27's build) signoff passed 30 groups and failed only record, since no run of record has
-written its rows yet: frozen 7 of 7 with no cell added, removed, moved or resized, 16 nets
-rerouted (goal 64), the six views' worst slack as in 2.0, and every own check on its database. A
-rehearsal of its part of the run of record at a537aa8, in a fresh clone over copies of R27's 2.0
-stages, gave SIGNOFF PASS with 30 groups and every own check, with the same layout as R28. Its
-run of record (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone, which rebuilds 2.0 first)
-and its release run are still to be made.
+**The head is release 2.1, in development and not signed off.** Its RTL takes the 2.0.1 change
+(MEMBER_ENABLE resets to 0) and mends five defects found at the block's ports: a member clock that
+first runs after the resets left its FIFO in FILL, a delay within the deskew window could empty the
+latest member's skew buffer, a joiner's marker word left five cycles after the group's, the client
+NCO increment wrapped past 48 bits, and a read whose acknowledge crossed a core reset returned 0.
+Each has a bench run that fails on the RTL before the mend and passes on the head's, and the
+interface document and integration notes state the corrected rules. The clocks are constrained at
+the specification's periods (941.176 and 1,241.088 ps). At d718d04 lock, design, bench (20 runs),
+coverage (98.2% lines, 98.0% branches) and mutants (28 of 30, 19 of 20) pass. The layout R29 of
+a865faf, whose stage inputs the head keeps, @@STAGE@@ (runs/r29). Sign-off and the own checks
+are still to run on it, so the 2.1 figures are not known yet. The 2.0.1 ECO was superseded before
+its run of record.
 
 Open, and known limits:
 
-- 2.0.1 has no run of record and no release run. Its check that the rebuilt 2.0 database equals
-  R27's (the design review, ME-3) belongs to that run.
+- 2.1 is not signed off: signoff and the own checks have not run on its layout. Its ports, pin
+  order and outline come from the unchanged floorplan and pin scripts, but the pin-table check on
+  its routed database is still to run.
+- Step 3 of the fill target rule compares word counts taken at each member's own phase of its
+  container cadence, so one group's changes spread by up to 2 words with no marker moved. A
+  DESKEW_WINDOW of 0 re-acquires a running group at most marker groups, and a change of exactly
+  the window can give a window miss (the integration notes, Known limits). A re-acquire raised at
+  step 3 still applies step 4's targets of that group. Both predate 2.1 and are not mended.
+- 2.0.1 had no run of record, since 2.1 supersedes it; its check that the rebuilt 2.0 database
+  equals R27's (the design review, ME-3) was not made.
 - The first metal-only fix took only logic spares (the design review, SP-1). A spare flop on a
   clock leaf and a scan link stays untried, and a change of the size of 1.1 needs a base-layer
-  spin. After 2.0.1 the farthest register lies 18.10 um from a free spare of some type, around
-  the group that the fix used.
-- Setup at SS is +8.2 ps, 6.5 ps less than 1.1's. Lane 0's and lane 3's framer window gates stay
-  20 and 24 ps late in the tree stage with no earlier tap.
+  spin.
+- In 2.0 (R27) setup at SS is +8.2 ps, 6.5 ps less than 1.1's, and lane 0's and lane 3's framer
+  window gates stay 20 and 24 ps late in the tree stage with no earlier tap.
 - signoff's drc runs the deck on 108 of the die's 540 windows, and lvs traces metal to the cells'
   pins (the kit has no LVS deck). The SRAMs and register files have typical views only, so power
   and IR drop are estimates. signoff/pending is empty.
