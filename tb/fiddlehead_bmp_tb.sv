@@ -1647,24 +1647,14 @@ module fiddlehead_bmp_tb;
     bit all;
     real others;
     real offset;
-    realtime start;
     mean = 0.0;
     low = 1.0e9;
     high = -1.0e9;
     group = latest_group + 1;
     for (int k = 0; k < groups; k++, group++) begin
-      start = $realtime;
-      do begin
-        @(negedge core_clk);
-        all = 1;
-        for (int m = 0; m < MEMBERS; m++)
-          if (exit_tag[m][group % MARKER_RING] != group)
-            all = 0;
-      end while (!all && $realtime - start < 5000.0);
-      if (!all) begin
-        fail($sformatf("marker group %0d did not leave every client port", group));
+      wait_group_exit(group, 4'hF, all);
+      if (!all)
         return;
-      end
       others = 0.0;
       for (int m = 0; m < MEMBERS; m++)
         if (m != n)
@@ -2755,9 +2745,8 @@ module fiddlehead_bmp_tb;
 
   // JOIN WITHIN THE WINDOW
   // Waits until every member of mask has sent the marker word of group
-  task automatic wait_group_exit(input int group, input bit [3:0] mask);
+  task automatic wait_group_exit(input int group, input bit [3:0] mask, output bit all);
     realtime start;
-    bit all;
     start = $realtime;
     do begin
       @(negedge core_clk);
@@ -2804,6 +2793,7 @@ module fiddlehead_bmp_tb;
   task automatic join_in_window(input int joiner, input int setting, input bit first);
     bit [31:0] data;
     bit [3:0] others;
+    bit left;
     int leader;
     int opened;
     int group;
@@ -2867,7 +2857,7 @@ module fiddlehead_bmp_tb;
     if (group != opened + 1)
       fail($sformatf("member %0d joined on marker group %0d, expected the next opening (group %0d)",
                      joiner, group, opened + 1));
-    wait_group_exit(group, 4'hF);
+    wait_group_exit(group, 4'hF, left);
     exit_offset(joiner, group, offset, spread);
     note($sformatf("member %0d joined on marker group %0d, its marker word %0d cycles after the window opened, window %0d",
                    joiner, group, offset, setting));
@@ -2879,7 +2869,7 @@ module fiddlehead_bmp_tb;
     worst = 0;
     offsets = "";
     for (int k = 1; k <= 5; k++) begin
-      wait_group_exit(group + k, 4'hF);
+      wait_group_exit(group + k, 4'hF, left);
       exit_offset(joiner, group + k, offset, spread);
       offsets = {offsets, $sformatf(" %0d", offset)};
       if (spread > worst)
@@ -3752,19 +3742,9 @@ module fiddlehead_bmp_tb;
   // Marker exit of every member against the mean exit of the others in one group, in core cycles
   task automatic exit_offsets(input int group, output real offset [MEMBERS], output bit all);
     real total;
-    realtime start;
-    start = $realtime;
-    do begin
-      @(negedge core_clk);
-      all = 1;
-      for (int n = 0; n < MEMBERS; n++)
-        if (exit_tag[n][group % MARKER_RING] != group)
-          all = 0;
-    end while (!all && $realtime - start < 5000.0);
-    if (!all) begin
-      fail($sformatf("marker group %0d did not leave every client port", group));
+    wait_group_exit(group, 4'hF, all);
+    if (!all)
       return;
-    end
     total = 0.0;
     for (int n = 0; n < MEMBERS; n++)
       total += real'(exit_at[n][group % MARKER_RING]);
