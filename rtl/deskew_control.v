@@ -15,11 +15,11 @@ module deskew_control #(
   input  [MEMBERS-1:0]   underrun,
   input  [MEMBERS*9-1:0] behind,
   input  [MEMBERS-1:0]   marker_write,
-  input  [MEMBERS*11-1:0] skew_change,
+  input  [MEMBERS*18-1:0] skew_change,
   input  [7:0]           window,
   output                 group_sample,
   output [MEMBERS-1:0]   group_apply,
-  output [10:0]          change_floor,
+  output [17:0]          change_floor,
   output [MEMBERS*2-1:0] dk_mode,
   output                 group_running,
   output [MEMBERS-1:0]   running,
@@ -98,43 +98,49 @@ module deskew_control #(
   wire [MEMBERS-1:0] exit_miss     = window_end ? still_pending : ((round_start & (window == 8'd0)) ? first_pending : {MEMBERS{1'b0}});
 
   // RUN: ARRIVAL SKEW
-  // Each running member reports its words behind the marker less its release target once every
-  // running member has written the group's marker. The lowest report is the member whose marker
-  // moved latest since the release, and every other member's target rises by its lead on it.
+  // Each running member reports how far it is behind its marker less its release target, in 1/128
+  // words from the marker's first bit, once every running member has written the group's marker.
+  // The lowest report is the member whose marker moved latest since the release, and every other
+  // member's target rises by its lead on it.
   reg [MEMBERS-1:0] written;
   reg [MEMBERS-1:0] sampled;
   reg               sample;
   reg               compare;
   reg               apply;
-  reg [10:0]        lowest_change;
-  reg [10:0]        highest_change;
+  reg [17:0]        lowest_change;
+  reg [17:0]        highest_change;
 
   // A joiner is held at the group's current marker, which counts as written if the group is open
   wire [MEMBERS-1:0] written_now   = written | (marker_write & staying) | ((written != {MEMBERS{1'b0}}) ? joiner_join : {MEMBERS{1'b0}});
   wire               group_written = (staying != {MEMBERS{1'b0}}) & ((staying & ~written_now) == {MEMBERS{1'b0}});
   wire [MEMBERS-1:0] reported      = sampled & staying;
 
-  reg [10:0] lowest;
-  reg [10:0] highest;
+  reg [17:0] lowest;
+  reg [17:0] highest;
   reg [MEMBERS-1:0] spread_miss;
-  reg [11:0] lag;
+  reg [18:0] lag;
 
   always @(*) begin
-    lowest  = 11'h3FF;
-    highest = 11'h400;
+    lowest  = 18'h1FFFF;
+    highest = 18'h20000;
     for (index = 0; index < MEMBERS; index = index + 1) begin
-      if (reported[index] & ($signed(skew_change[index*11 +: 11]) < $signed(lowest)))
-        lowest = skew_change[index*11 +: 11];
-      if (reported[index] & ($signed(skew_change[index*11 +: 11]) > $signed(highest)))
-        highest = skew_change[index*11 +: 11];
+      if (reported[index] & ($signed(skew_change[index*18 +: 18]) < $signed(lowest)))
+        lowest = skew_change[index*18 +: 18];
+      if (reported[index] & ($signed(skew_change[index*18 +: 18]) > $signed(highest)))
+        highest = skew_change[index*18 +: 18];
     end
   end
 
-  // Counted in words against the window's value
+  // Changes are in 1/128 words. Each is counted in one cycle at the phase of its member's container
+  // cadence at both of its ends, which leaves it less than a word off the move of its marker either
+  // way, so two members' changes differ by less than two words where neither marker moved. A lag
+  // of DESKEW_WINDOW + 2 words or more is a move of more than the window.
+  wire [18:0] lag_limit = {3'b000, ({1'b0, window} + 9'd2), 7'd0};
+
   always @(*) begin
     for (index = 0; index < MEMBERS; index = index + 1) begin
-      lag = {highest_change[10], highest_change} - {skew_change[index*11 + 10], skew_change[index*11 +: 11]};
-      spread_miss[index] = apply & reported[index] & (lag > {4'd0, window});
+      lag = {highest_change[17], highest_change} - {skew_change[index*18 + 17], skew_change[index*18 +: 18]};
+      spread_miss[index] = apply & reported[index] & (lag >= lag_limit);
     end
   end
 
@@ -236,8 +242,8 @@ module deskew_control #(
 
   always @(posedge clk) begin
     if (rst) begin
-      lowest_change  <= 11'd0;
-      highest_change <= 11'd0;
+      lowest_change  <= 18'd0;
+      highest_change <= 18'd0;
     end else if (compare) begin
       lowest_change  <= lowest;
       highest_change <= highest;
@@ -283,7 +289,8 @@ module deskew_control #(
   assign running           = running_mask;
   assign window_miss_event = miss_event;
   assign group_sample      = sample;
-  assign group_apply       = apply ? reported : {MEMBERS{1'b0}};
+  // A re-acquire in the cycle of step 4 wins, and no target changes
+  assign group_apply       = (apply & ~run_reacquire) ? reported : {MEMBERS{1'b0}};
   assign change_floor      = lowest_change;
   assign late_join_event   = late_event;
   assign reacquire_event   = flush_event;

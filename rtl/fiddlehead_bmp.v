@@ -193,10 +193,10 @@ module fiddlehead_bmp #(
   wire [23:0]        follow_phase;
   wire [MEMBERS*9-1:0] behind;
   wire [MEMBERS-1:0] marker_write;
-  wire [MEMBERS*11-1:0] skew_change;
+  wire [MEMBERS*18-1:0] skew_change;
   wire group_sample;
   wire [MEMBERS-1:0] group_apply;
-  wire [10:0] change_floor;
+  wire [17:0] change_floor;
 
   reg_file #(
     .MEMBERS (MEMBERS)
@@ -336,7 +336,7 @@ module fiddlehead_bmp #(
         .underrun        (underrun[member]),
         .behind          (behind[member*9 +: 9]),
         .marker_write    (marker_write[member]),
-        .skew_change     (skew_change[member*11 +: 11]),
+        .skew_change     (skew_change[member*18 +: 18]),
         .in_frame        (in_frame[member]),
         .block_lock      (block_lock[member]),
         .am_lock         (am_lock[member]),

@@ -11,7 +11,7 @@ module skew_buffer (
   input          word_enable,
   input          group_sample,
   input          group_apply,
-  input  [10:0]  change_floor,
+  input  [17:0]  change_floor,
   input          join_start,
   output         start_run,
   output         running,
@@ -25,7 +25,7 @@ module skew_buffer (
   output         underrun,
   output [8:0]   behind,
   output         marker_write,
-  output [10:0]  skew_change,
+  output [17:0]  skew_change,
   output [9:0]   fill,
   output [9:0]   fill_target
 );
@@ -353,16 +353,25 @@ module skew_buffer (
   end
 
   // FILL AND TARGET
+  // The change is counted in 1/128 words from the marker's first bit, not from the start of its
+  // word, so that a marker that is not moving changes by the same amount in every member; only the
+  // phase of each member's container cadence in the two cycles of its count remains, which is
+  // less than a word either way.
   reg  [9:0]  fill_count;
   reg  [9:0]  target;
   reg  [9:0]  release_target;
-  reg  [10:0] change;                         // words behind the marker less the release target
+  reg  [6:0]  release_bit;                    // marker bit within its word at the release target
+  reg  [17:0] change;                         // behind the marker less the release target, 1/128 words
   reg         full_event;
   reg         release_take;                   // a released member's marker word is still in the buffer
 
-  // A member whose marker now comes earlier than the group's latest mover buffers that much more
-  wire [11:0] corrected   = {2'b00, release_target} + {change[10], change} - {change_floor[10], change_floor};
+  // A member whose marker now comes earlier than the group's latest mover buffers that much more,
+  // rounded to whole words
+  wire [18:0] lead        = {change[17], change} - {change_floor[17], change_floor};
+  wire [11:0] lead_words  = lead[18:7] + {11'd0, lead[6]};
+  wire [11:0] corrected   = {2'b00, release_target} + lead_words;
   wire        target_full = (corrected[11:9] != 3'd0);
+  wire [10:0] behind_words = {2'b00, behind_count} - {1'b0, release_target};
 
   always @(posedge clk) begin
     if (rst | flush)
@@ -382,7 +391,8 @@ module skew_buffer (
       fill_count     <= 10'd0;
       target         <= 10'd0;
       release_target <= 10'd0;
-      change         <= 11'd0;
+      release_bit    <= 7'd0;
+      change         <= 18'd0;
       full_event     <= 1'b0;
     end else begin
       fill_count <= write_pointer - out_pointer;
@@ -392,11 +402,12 @@ module skew_buffer (
       if (begin_run | (release_take & marker_take)) begin
         target         <= write_pointer - record_word;
         release_target <= write_pointer - record_word;
+        release_bit    <= record_offset[6:0];
       end else if (group_apply & ~target_full) begin
         target <= corrected[9:0];
       end
       if (group_sample)
-        change <= {2'b00, behind_count} - {1'b0, release_target};
+        change <= {behind_words, 7'd0} - {11'd0, record_offset[6:0]} + {11'd0, release_bit};
     end
   end
 

@@ -52,8 +52,8 @@ reason = "FIFO pointers cross in Gray code, one bit into each two-flop synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane[*].source.fifo.flush_request", "lane[*].source.fifo.flush_ack", "lane[*].source.fifo.write_overflow_toggle"]
-reason = "flush request and acknowledge are levels of a four-phase handshake, and the write overflow is a toggle"
+from = ["lane[*].source.fifo.flush_request", "lane[*].source.fifo.flush_ack", "lane[*].source.fifo.write_overflow_toggle", "lane[*].source.fifo.write_armed"]
+reason = "flush request and acknowledge are levels of a four-phase handshake, write_armed is a level that a member reset clears and the first flush after it sets, and the write overflow is a toggle"
 
 [[crossing]]
 scheme = "synchroniser"
