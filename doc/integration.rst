@@ -286,9 +286,7 @@ Known limits
 ------------
 
 - Deskew assumes that the members of a group share one frequency, as FlexE group members do. Members at different frequencies give a window miss and a re-acquire at each marker group.
-- After the release, a change of differential delay is taken up by the fill targets at the next marker group. Until then it reaches the client ports, so a member's markers can leave up to the change apart for one marker period (0.16 ms at the 100GBASE-R spacing). A change of more than DESKEW_WINDOW words gives a window miss and a re-acquire.
-- The words behind each marker that step 3 of the fill target rule compares are counted at each member's own phase of its container cadence, so the changes of one group spread by up to 2 words with no marker moved. At a DESKEW_WINDOW of 0 a running group therefore sets window misses and re-acquires at most marker groups, and at any window a change of exactly the window can give a window miss.
-- A re-acquire raised at step 3 does not stop step 4 of the same group, so SKEW_FILL shows that group's targets until the next release, where the interface document's table of requests that meet says that no target changes. The targets are taken again at the release, so the client ports do not see it.
+- After the release, a change of differential delay is taken up by the fill targets at the next marker group. Until then it reaches the client ports, so a member's markers can leave up to the change apart for one marker period (0.16 ms at the 100GBASE-R spacing). A change of up to DESKEW_WINDOW words never gives a window miss, and one of DESKEW_WINDOW + 4 words or more always gives a window miss and a re-acquire. In between, step 3 decides on counts that can each be a word off (the interface document, Fill target), and a change that it passes is taken up by the targets like any other.
 - The members leave aligned to the word that holds each marker's first bit. Up to 127 bits of skew within a word remain for the client side to remove.
 - The skew buffer covers about 500 ns (403 words) of differential delay with margin at the reset window of 8 cycles, and about 1.76 words less for each cycle of window above 8. Above about 498 words at the reset window the early member overflows while it waits and the group re-acquires.
 - The container input must be aligned to whole bytes.

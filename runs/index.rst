@@ -259,3 +259,12 @@ for hold, in ps; area is the design area with macros.
      - 0 (signoff drc)
      - 14,753 of cells, 6 of 1,624 spares used, 16 nets rerouted; 30 signoff groups passed, record failed (no row yet), every own check
      - r28_member_enable_eco_development.rst
+   * - R29
+     - clock tree (routing cut short by a machine change)
+     - +9.1 (tree stage, SS)
+     - n/a
+     - +4.7 (tree stage)
+     - n/a
+     - n/a
+     - n/a (88,471 cells synthesized)
+     - r29_release_2_1_mends_and_layout.rst

@@ -117,22 +117,45 @@ Layout at a865faf
 ``make handoff`` in a fresh clone of a865faf with an empty build folder and an empty HOME, 8
 threads a stage, started at 20:46 on a machine shared with the bench runs.
 
-@@LAYOUT@@
+.. list-table:: R29 stages (SS, func)
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - stage
+     - ended
+     - result
+   * - synthesis
+     - 20:52
+     - 88,471 cells
+   * - placement
+     - 21:11
+     - worst setup -94.4 ps with ideal clocks, on lane[3]'s skew-buffer read loop from the memory
+       back to its own address
+   * - clock tree
+     - 22:46
+     - worst setup +9.1 ps (registers.enable_mask to deskew.highest_change), worst hold +4.7 ps at
+       the inputs, two clock offsets made
+   * - detailed routing
+     - not ended
+     - started 22:57; the machine was replaced before the stage ended, so R29 has no routed
+       database and no routed figures
+
+R29 is superseded by R30 (runs/r30), the layout of the same release with the mends of step 3 and
+step 4 of the fill target rule, which change the RTL and so rebuild every stage.
 
 Not done, and limits found
 --------------------------
 
-- signoff and the own checks have not run on 2.1, so 2.1 is not signed off and has no figures of
-  timing, power or IR drop. Its stage input digests at the head equal a865faf's, since the later
-  commits change only the bench, the signoff configuration's extra runs and documents.
+- signoff and the own checks did not run on R29, which did not finish routing.
 - Step 3 compares word counts taken at each member's own phase of its container cadence, so one
   group's changes spread by up to 2 words with no marker moved. At a DESKEW_WINDOW of 0 a running
   group re-acquires at most marker groups (test=join_window +keep_window shows it at window 0,
   and test=join_window therefore sets the window to 8 after its window-0 join), and at any window
   a change of exactly the window can give a window miss (test=latest_member_delay raises the
-  window by 3 after the release). This is older than 2.1 and is not mended here.
+  window by 3 after the release). This is older than 2.1 and is not mended in R29 (R30 mends it).
 - A re-acquire raised at step 3 does not stop step 4 of the same group, against the interface
-  document's table of requests that meet. It is older than 2.1 and is not mended here.
+  document's table of requests that meet. It is older than 2.1 and is not mended in R29 (R30
+  mends it).
 - The release minimum follows DESKEW_WINDOW only at a release or a join, so a window raised while
   the group runs does not protect the latest member; the interface document says so.
 - The reg_port mend has no test at the ports (above).
