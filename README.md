@@ -44,7 +44,10 @@ Each has a bench run that fails on the RTL before the mend and passes on the hea
 interface document and integration notes state the corrected rules. The clocks are constrained at
 the specification's periods (941.176 and 1,241.088 ps). At d718d04 lock, design, bench (20 runs),
 coverage (98.2% lines, 98.0% branches) and mutants (28 of 30, 19 of 20) pass. The layout R29 of
-a865faf, whose stage inputs the head keeps, @@STAGE@@ (runs/r29). Sign-off and the own checks
+a865faf reached the clock tree (+9.1 ps of setup at SS) and was cut short in routing (runs/r29).
+Since 660df79 step 3 of the fill target rule counts each member's change from its marker's first
+bit and allows for the cadence phase of its counts, and step 4 sets no target in a group that
+re-acquires, so the layout R30 of 660df79 replaces R29 (runs/r30). Sign-off and the own checks
 are still to run on it, so the 2.1 figures are not known yet. The 2.0.1 ECO was superseded before
 its run of record.
 
@@ -53,11 +56,6 @@ Open, and known limits:
 - 2.1 is not signed off: signoff and the own checks have not run on its layout. Its ports, pin
   order and outline come from the unchanged floorplan and pin scripts, but the pin-table check on
   its routed database is still to run.
-- Step 3 of the fill target rule compares word counts taken at each member's own phase of its
-  container cadence, so one group's changes spread by up to 2 words with no marker moved. A
-  DESKEW_WINDOW of 0 re-acquires a running group at most marker groups, and a change of exactly
-  the window can give a window miss (the integration notes, Known limits). A re-acquire raised at
-  step 3 still applies step 4's targets of that group. Both predate 2.1 and are not mended.
 - 2.0.1 had no run of record, since 2.1 supersedes it; its check that the rebuilt 2.0 database
   equals R27's (the design review, ME-3) was not made.
 - The first metal-only fix took only logic spares (the design review, SP-1). A spare flop on a
