@@ -20,6 +20,10 @@ What changes and why
   latest member absorbs any change that step 3 accepts.
 - A joiner's marker word leaves in the group's opening cycle. Its client NCO follows the group's
   while it waits, and every member's release target is its fill when its marker word is read out.
+- Step 3 of the fill target rule counts each member's change in 1/128 words from its marker's
+  first bit and flags a lag of DESKEW_WINDOW + 2 words or more, so a group whose markers do not move
+  stays running at every window, a window of 0 included, and a change of up to the window never
+  gives a window miss. Step 4 sets no target in a group that re-acquires.
 - ctx_freqN stays at or below 0x3DE1E1, so the client NCO's increment never wraps past 48 bits.
 - ack_rdata has no reset, so a read whose acknowledge crosses a core reset returns its value, and
   reg_port's held request fields keep theirs through reg_rst_n.
@@ -27,6 +31,7 @@ What changes and why
   periods.
 - The bench gains six [[extra_bench]] runs, one or two for each mend, and split_ppm judges the
   window miss in words as step 3 does.
+- write_armed, which the FIFO mend brings into core_clk, is declared as a crossing.
 - The 2.0.1 ECO's make rules leave the build and CI. Its patch, scripts and configuration stay in
   eco/ and signoff/ and run at 37bda06 (``git checkout 37bda06 && make signoff``).
 
