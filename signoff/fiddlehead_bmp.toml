@@ -58,6 +58,13 @@ top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=latest_member_delay +seed=15"]
 
+# Four members at a window of 0, each on a clean container cadence at a phase of its own, through
+# 20 marker periods with no marker moving: no deskew event and no re-acquire.
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=steady_window_zero +seed=1"]
+
 # FAULTS
 # One-bit changes in the watermark logic, which signoff's own draw may miss. Each is caught by the
 # exact watermark checks of the registers run, and the watermark sequence of the ppm_minus run

@@ -25,6 +25,8 @@ module fiddlehead_bmp_tb;
   localparam bit [127:0] REPLACEMENT = '1;
   localparam longint unsigned NCO_ONE = 64'h1_0000_0000_0000;
   localparam longint unsigned NOMINAL_SINK = 64'd213434610097694;
+  localparam longint unsigned NOMINAL_SOURCE = 64'd214331394173735;
+  localparam int CADENCE_MARGIN = 8;            // container words waiting before a cadence of the bench starts
   localparam real MEMBER_MHZ = 805.6640625;
 
   // register map
@@ -213,6 +215,9 @@ module fiddlehead_bmp_tb;
   int loop_skip [MEMBERS];            // slots still to pass, one in every other slot
   bit loop_skipped [MEMBERS];
   longint loop_hold_until [MEMBERS];  // every slot passes with no word until this cycle
+  bit loop_own_cadence [MEMBERS];     // slots at the carries of a nominal NCO of the bench
+  longint unsigned loop_phase [MEMBERS];
+  bit loop_primed [MEMBERS];
   int loop_cut [MEMBERS];
   int corrupt_fas [MEMBERS];
   int fas_every [MEMBERS];
@@ -1034,6 +1039,7 @@ module fiddlehead_bmp_tb;
     bit [127:0] word;
     longint slot;
     bit due;
+    bit carry;
     if (core_armed && odu_tx_valid[n]) begin
       word = odu_tx_data[n];
       if (src_synced[n] && src_column[n] == 0 && src_row[n] == 0 &&
@@ -1059,6 +1065,19 @@ module fiddlehead_bmp_tb;
     // A slot that passes with no word delays every later word by one slot, at the same cadence
     slot = loop_head[n] + loop_lag[n];
     due = slot < loop_tail[n] && loop_due[n][slot % RING] <= cycle && cycle >= loop_stall_until[n];
+    // The source loop's wander stays in the words that wait, off the cadence of odu_rx
+    if (loop_own_cadence[n]) begin
+      if (slot + CADENCE_MARGIN - 1 < loop_tail[n] && loop_due[n][(slot + CADENCE_MARGIN - 1) % RING] <= cycle)
+        loop_primed[n] = 1;
+      loop_phase[n] += NOMINAL_SOURCE;
+      carry = loop_phase[n] >= NCO_ONE;
+      loop_phase[n] &= NCO_ONE - 1;
+      if (carry && loop_primed[n] && !due) begin
+        fail($sformatf("member %0d has no container word waiting at a carry of the bench's cadence", n));
+        loop_primed[n] = 0;
+      end
+      due = due && carry && loop_primed[n];
+    end
     if (due && (cycle < loop_hold_until[n] || (loop_skip[n] > 0 && !loop_skipped[n]))) begin
       loop_lag[n]++;
       if (cycle >= loop_hold_until[n])
@@ -1265,6 +1284,7 @@ module fiddlehead_bmp_tb;
       loop_lag[n] = 0;
       loop_skip[n] = 0;
       loop_hold_until[n] = 0;
+      loop_primed[n] = 0;
       loop_previous[n] = 0;
     end
     last_break_cycle = cycle;
@@ -1717,6 +1737,9 @@ module fiddlehead_bmp_tb;
       loop_skip[n] = 0;
       loop_skipped[n] = 0;
       loop_hold_until[n] = 0;
+      loop_own_cadence[n] = 0;
+      loop_phase[n] = 0;
+      loop_primed[n] = 0;
       loop_cut[n] = 0;
       corrupt_fas[n] = 0;
       fas_every[n] = 0;
@@ -3887,6 +3910,74 @@ module fiddlehead_bmp_tb;
     check_running(4'hF);
   endtask
 
+  // STEADY GROUP
+  // Each member's odu_rx cadence is the carry of a nominal NCO of the bench, started at a phase of
+  // its own at least 1/8 of a slot from the others. The loopback delays put the markers up to about
+  // 120 blocks apart. With no marker moving, the group must run through 20 marker periods at a
+  // window of 0.
+  task automatic test_steady_window_zero();
+    bit [31:0] events;
+    bit [31:0] count;
+    bit [31:0] data;
+    bit [3:0] left;
+    bit apart;
+    int first;
+    longint unsigned gap;
+    realtime start;
+    do begin
+      for (int n = 0; n < MEMBERS; n++)
+        loop_phase[n] = random64() & (NCO_ONE - 1);
+      apart = 1;
+      for (int a = 0; a < MEMBERS; a++)
+        for (int b = a + 1; b < MEMBERS; b++) begin
+          gap = (loop_phase[a] - loop_phase[b]) & (NCO_ONE - 1);
+          if (gap < NCO_ONE / 8 || gap > NCO_ONE - NCO_ONE / 8)
+            apart = 0;
+        end
+    end while (!apart);
+    for (int n = 0; n < MEMBERS; n++) begin
+      loop_own_cadence[n] = 1;
+      loop_delay[n] = random_range(0, 80);
+      marker_bit[n] = random_range(0, 127);
+      byte_offset[n] = random_range(0, 15);
+    end
+    note($sformatf("cadence phases %0.3f %0.3f %0.3f %0.3f, loopback delays %0d %0d %0d %0d cycles",
+                   real'(loop_phase[0]) / real'(NCO_ONE), real'(loop_phase[1]) / real'(NCO_ONE),
+                   real'(loop_phase[2]) / real'(NCO_ONE), real'(loop_phase[3]) / real'(NCO_ONE),
+                   loop_delay[0], loop_delay[1], loop_delay[2], loop_delay[3]));
+    window = 0;
+    power_up(0);
+    program_group(4'hF);
+    wait_stable(4'hF, 30000.0);
+    check_running(4'hF);
+    quiet = 1;
+    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
+    reg_write(REACQUIRE_COUNT, 0);
+
+    // 20 marker periods
+    first = latest_group;
+    left = 0;
+    start = $realtime;
+    while ($realtime - start < 20.0 * real'(spacing) * member_period(0))
+      for (int n = 0; n < MEMBERS; n++) begin
+        reg_read(member_base(n) + STATUS, data);
+        if (data[9:8] != 2 && !left[n]) begin
+          left[n] = 1;
+          fail($sformatf("member %0d STATUS %h: left RUN at window 0 with no marker moved", n, data));
+        end
+      end
+    reg_read(DESKEW_EVENTS, events);
+    reg_read(REACQUIRE_COUNT, count);
+    note($sformatf("%0d marker groups left the client ports, DESKEW_EVENTS %h, REACQUIRE_COUNT %0d",
+                   latest_group - first, events, count[15:0]));
+    if (events[19:0] != 0 || count[15:0] != 0)
+      fail($sformatf("DESKEW_EVENTS %h and %0d re-acquires in 20 marker periods at window 0 with no marker moved",
+                     events, count[15:0]));
+    for (int n = 0; n < MEMBERS; n++)
+      check_member_events(n, 0, 32'h3F);
+    check_running(4'hF);
+  endtask
+
   // FILL WATERMARK
   // The watermark of every cycle cannot be seen at the ports, so each read is held to what the
   // bench knows since the last clear: FIFO_FILL reads taken in RUN, the fill at which FILL ends,
@@ -4250,6 +4341,7 @@ module fiddlehead_bmp_tb;
       "read_at_core_reset": test_read_at_core_reset();
       "sink_frequency_bound": test_sink_frequency_bound();
       "latest_member_delay": test_latest_member_delay();
+      "steady_window_zero": test_steady_window_zero();
       "watermark": test_watermark();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
