@@ -52,7 +52,8 @@ top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=sink_frequency_bound +seed=16"]
 
-# The latest member held back and delayed by the window in words, at windows 8 and 16.
+# The latest member held back and delayed by the window in words, at windows 8 and 16, each
+# kept from the release on.
 [[extra_bench]]
 top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]

@@ -19,7 +19,7 @@ module fiddlehead_bmp_tb;
   localparam int RATE_WINDOW = 128;
   localparam int RATE_LAG = 3;
   localparam int SAMPLE_CYCLES = 5;
-  localparam int CHANGE_JITTER = 3;
+  localparam int LEAD_ERROR = 2;                  // words between a fill target and its marker's move
   localparam int ROW_WORDS = 239;
   localparam int FRAME_WORDS = 956;
   localparam bit [127:0] REPLACEMENT = '1;
@@ -3808,13 +3808,16 @@ module fiddlehead_bmp_tb;
       check_member_events(n, 0, 32'h3F);
   endtask
 
-  // The member with the lowest fill target has the latest markers, and its release target must
-  // absorb a change of up to the window of the release. It is held back by that many words and
-  // catches up, and then its container is delayed by exactly that many words, one skipped slot in
-  // every other slot so that no gap comes near a loss of signal. Neither may disturb the group.
-  // Deskew control counts the words behind each marker at one instant, on container cadences of
-  // their own phase, so the changes of one group can differ by up to CHANGE_JITTER words with no
-  // marker moved. The window is raised by that much after the release to keep the delay within it.
+  // The member with the lowest release target has the latest markers, and that target must absorb
+  // a change of up to the window of the release. It is held back by that many words and catches
+  // up, and then its container is delayed by exactly that many words, one skipped slot in every
+  // other slot so that no gap comes near a loss of signal. Neither may disturb the group, which
+  // keeps the window of its release.
+  //
+  // A fill target is the release target plus the member's lead, rounded to whole words. Each change
+  // is within a word of its marker's move, so a lead is within 2 words of the move of its marker
+  // against the latest member's, and the rounded target within LEAD_ERROR words. After the delay
+  // the latest member's change is the lowest by far, so it keeps its release target exactly.
   task automatic latest_member_delay(input int release_window);
     bit [31:0] count;
     int target_before [MEMBERS];
@@ -3828,15 +3831,22 @@ module fiddlehead_bmp_tb;
     real offset [MEMBERS];
     real offset_before [MEMBERS];
     real peak [MEMBERS];
+    if (target_group != release_group[0])
+      fail($sformatf("no release targets read at the release on marker group %0d", release_group[0]));
     read_targets(target_before);
     latest = 0;
     for (int n = 1; n < MEMBERS; n++)
-      if (target_before[n] < target_before[latest])
+      if (release_target[n] < release_target[latest])
         latest = n;
-    note($sformatf("released at window %0d: fill targets %0d %0d %0d %0d, member %0d latest", release_window,
+    note($sformatf("released at window %0d: release targets %0d %0d %0d %0d, fill targets %0d %0d %0d %0d, member %0d latest",
+                   release_window, release_target[0], release_target[1], release_target[2], release_target[3],
                    target_before[0], target_before[1], target_before[2], target_before[3], latest));
-    window = release_window + CHANGE_JITTER;
-    reg_write(DESKEW_WINDOW, window);
+    for (int n = 0; n < MEMBERS; n++) begin
+      rise = target_before[n] - release_target[n];
+      if (rise < 0 || rise > LEAD_ERROR)
+        fail($sformatf("member %0d fill target %0d with no marker moved, release target %0d",
+                       n, target_before[n], release_target[n]));
+    end
     reg_write(DESKEW_EVENTS, 32'hF_FFFF);
     reg_read(REACQUIRE_COUNT, count);
 
@@ -3873,11 +3883,12 @@ module fiddlehead_bmp_tb;
     // the latest member keeps its release target and the others buffer the delay
     read_targets(target_after);
     for (int n = 0; n < MEMBERS; n++) begin
-      rise = target_after[n] - target_before[n];
-      note($sformatf("member %0d fill target %0d before the delay, %0d after", n, target_before[n], target_after[n]));
-      if (n == latest ? (rise < -CHANGE_JITTER || rise > CHANGE_JITTER) :
-                        (rise < release_window - CHANGE_JITTER || rise > release_window + CHANGE_JITTER))
-        fail($sformatf("member %0d fill target moved from %0d to %0d after %s", n, target_before[n], target_after[n], what));
+      rise = target_after[n] - release_target[n];
+      note($sformatf("member %0d fill target %0d before the delay, %0d after, release target %0d",
+                     n, target_before[n], target_after[n], release_target[n]));
+      if (n == latest ? rise != 0 : (rise < release_window - LEAD_ERROR || rise > release_window + LEAD_ERROR))
+        fail($sformatf("member %0d fill target %0d after %s, release target %0d",
+                       n, target_after[n], what, release_target[n]));
     end
   endtask
 
@@ -3900,12 +3911,24 @@ module fiddlehead_bmp_tb;
   task automatic test_latest_member_delay();
     loop_delay = '{60, 150, 0, 110};
     marker_bit = '{0, 62, 63, 72};
+    target_watch = 1;
+    fork
+      read_release_targets();
+    join_none
     power_up(0);
     program_group(4'hF);
     wait_stable(4'hF, 30000.0);
+    target_watch = 0;
+    wait (!target_reading);
     quiet = 1;
     latest_member_delay(8);
+    target_watch = 1;
+    fork
+      read_release_targets();
+    join_none
     release_again(16);
+    target_watch = 0;
+    wait (!target_reading);
     latest_member_delay(16);
     check_running(4'hF);
   endtask
