@@ -40,7 +40,7 @@ top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=read_at_core_reset +seed=22"]
 
-# A joiner at windows of 0, 2 and 8 cycles
+# A joiner at windows of 0, 2 and 8 cycles, each kept through the marker groups after the join
 [[extra_bench]]
 top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]

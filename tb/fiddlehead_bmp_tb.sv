@@ -2803,16 +2803,11 @@ module fiddlehead_bmp_tb;
   endtask
 
   // The three running members get the same stimulus, so that their word counts agree at every
-  // marker group, which a window of 0 words needs. The joiner's markers arrive 90 cycles (about
-  // 68 words) before theirs. It is enabled about 50 cycles after a window opening, so it is held
-  // with far more than enough words behind its marker long before the next opening, where it
-  // must join with its marker word inside the window. Its later markers must leave together with
-  // the group's, as after a release.
-  //
-  // At a window of 0 the window goes to 8 straight after the join, before the next marker group.
-  // The words behind each member's marker jitter by a word from group to group with the container
-  // cadence, so step 3 of the fill target rule sets a window miss at a window of 0 words even
-  // without a joiner. +keep_window keeps the window at 0 to show it.
+  // marker group. The joiner's markers arrive 90 cycles (about 68 words) before theirs. It is
+  // enabled about 50 cycles after a window opening, so it is held with far more than enough words
+  // behind its marker long before the next opening, where it must join with its marker word inside
+  // the window. Its later markers must leave together with the group's, as after a release, at the
+  // window that it joined at.
   task automatic join_in_window(input int joiner, input int setting, input bit first);
     bit [31:0] data;
     bit [3:0] others;
@@ -2873,10 +2868,6 @@ module fiddlehead_bmp_tb;
 
     // the join
     group = last_exit_group[joiner];
-    if (setting == 0 && !$test$plusargs("keep_window")) begin
-      window = 8;
-      reg_write(DESKEW_WINDOW, window);
-    end
     if (group != opened + 1)
       fail($sformatf("member %0d joined on marker group %0d, expected the next opening (group %0d)",
                      joiner, group, opened + 1));
