@@ -196,6 +196,7 @@ module fiddlehead_bmp_tb;
   longint arrive_at [MEMBERS][MARKER_RING];
   int arrive_tag [MEMBERS][MARKER_RING];
   int release_group [MEMBERS];
+  int release_bit [MEMBERS];                 // marker bit within its word at each member's release
   longint sent_last [MEMBERS][RING];         // src_last in each core cycle
   int release_target [MEMBERS];
   int target_group;                          // release group of release_target
@@ -717,19 +718,22 @@ module fiddlehead_bmp_tb;
     return -1;
   endfunction
 
-  // Member words that had reached odu_rx behind the marker of a group by core cycle at
-  function automatic longint words_behind(input int n, input int group, input longint at);
+  // Member words that had reached odu_rx behind the first bit of the marker of a group by core
+  // cycle at, in 1/128 words
+  function automatic longint bits_behind(input int n, input int group, input longint at);
     for (longint k = marker_count[n] - 1; k >= 0 && k >= marker_count[n] - MARKER_RING; k--)
       if (marker_group[n][k % MARKER_RING] == group)
-        return sent_last[n][(at - loop_delay[n]) % RING] - marker_word[n][k % MARKER_RING];
+        return (sent_last[n][(at - loop_delay[n]) % RING] - marker_word[n][k % MARKER_RING]) * 128 -
+               longint'(marker_offset[n][k % MARKER_RING]);
     return -1;
   endfunction
 
-  // Lag of each member at a marker group: the highest change less its own, a change being the words
-  // behind the marker less the release target. The latency from odu_rx to the skew buffer is not
-  // stated and varies with the words that follow, so the block's sample cannot be placed to the
-  // cycle. The least and the greatest lag over SAMPLE_CYCLES cycles from the arrival of the group's
-  // last marker are kept.
+  // Lag of each member at a marker group in 1/128 words: the highest change less its own. A change
+  // is counted as deskew control counts it, the words behind the marker from its first bit less the
+  // release target taken from the first bit of the release marker. The latency from odu_rx to the
+  // skew buffer is not stated and varies with the words that follow, so the block's sample cannot
+  // be placed to the cycle. The least and the greatest lag over SAMPLE_CYCLES cycles from the
+  // arrival of the group's last marker are kept.
   task automatic measure_lags(input int group, input longint last);
     longint change [MEMBERS];
     longint high;
@@ -741,7 +745,7 @@ module fiddlehead_bmp_tb;
     for (longint at = last; at < last + SAMPLE_CYCLES; at++) begin
       high = -(1 << 40);
       for (int n = 0; n < MEMBERS; n++) begin
-        change[n] = words_behind(n, group, at) - release_target[n];
+        change[n] = bits_behind(n, group, at) - (longint'(release_target[n]) * 128 - longint'(release_bit[n]));
         if (change[n] > high)
           high = change[n];
       end
@@ -897,6 +901,7 @@ module fiddlehead_bmp_tb;
           if (member_word(n, marker_word[n][k % MARKER_RING]) == word) begin
             client_aligned(n, marker_word[n][k % MARKER_RING]);
             release_group[n] = marker_group[n][k % MARKER_RING];
+            release_bit[n] = marker_offset[n][k % MARKER_RING];
             marker_exit(n, marker_group[n][k % MARKER_RING]);
             check_exit_pointer[n] = k + 1;
             if (!quiet)
@@ -1769,6 +1774,7 @@ module fiddlehead_bmp_tb;
       freeze_held[n] = 0;
       arrive_next[n] = 0;
       release_group[n] = -1;
+      release_bit[n] = 0;
       release_target[n] = 0;
       for (int k = 0; k < MARKER_RING; k++) begin
         exit_tag[n][k] = -1;
@@ -2083,13 +2089,16 @@ module fiddlehead_bmp_tb;
 
   // Members at different ppm drift apart; the deskew must flag it and re-acquire, never slip a word.
   // The fill targets follow the drift at each marker group, so the client markers stay together,
-  // and a window miss must come from a marker group whose changes spread by more than the window.
+  // and a window miss must come from a marker group whose changes spread by DESKEW_WINDOW + 2 words
+  // or more. The 2 words are the cadence phases at the counts, each change being within a word of
+  // its marker's move.
   task automatic test_split_ppm();
     bit [31:0] data;
     int breaks;
     int violations;
     int group;
     int released;
+    int limit;
     longint last;
     string lags;
     realtime start;
@@ -2126,7 +2135,8 @@ module fiddlehead_bmp_tb;
     if (data[7:4] == 0 && data[11:8] == 0)
       fail($sformatf("DESKEW_EVENTS %h: neither window miss nor overflow at split ppm", data));
 
-    // window miss for exactly the members whose change lies more than the window below the highest
+    // window miss for exactly the members whose change lies the window and 2 words or more below the highest
+    limit = (window + 2) * 128;
     if (data[7:4] != 0 && window_violations == violations) begin
       if (target_group < 0 || target_group != released) begin
         fail($sformatf("no release targets read at the release on marker group %0d", released));
@@ -2135,15 +2145,15 @@ module fiddlehead_bmp_tb;
       end else begin
         lags = "";
         for (int n = 0; n < MEMBERS; n++)
-          lags = {lags, $sformatf(" %0d..%0d", lag_low[n], lag_high[n])};
+          lags = {lags, $sformatf(" %0.2f..%0.2f", real'(lag_low[n]) / 128.0, real'(lag_high[n]) / 128.0)};
         note($sformatf("marker group %0d, words of each change below the highest, members 0 to 3:%s", group, lags));
         for (int n = 0; n < MEMBERS; n++) begin
-          if (data[4 + n] && lag_high[n] <= window)
-            fail($sformatf("member %0d window miss at marker group %0d, but its change is at most %0d words below the highest (window %0d)",
-                           n, group, lag_high[n], window));
-          if (!data[4 + n] && lag_low[n] > window)
-            fail($sformatf("member %0d change at marker group %0d is %0d words below the highest, beyond the window of %0d, but no window miss",
-                           n, group, lag_low[n], window));
+          if (data[4 + n] && lag_high[n] < limit)
+            fail($sformatf("member %0d window miss at marker group %0d, but its change is at most %0.2f words below the highest (window %0d)",
+                           n, group, real'(lag_high[n]) / 128.0, window));
+          if (!data[4 + n] && lag_low[n] >= limit)
+            fail($sformatf("member %0d change at marker group %0d is %0.2f words below the highest, at least the window of %0d and 2 words, but no window miss",
+                           n, group, real'(lag_low[n]) / 128.0, window));
         end
       end
     end
