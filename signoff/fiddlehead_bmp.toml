@@ -40,7 +40,7 @@ top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=read_at_core_reset +seed=22"]
 
-# A joiner at windows of 0, 2 and 8 cycles
+# A joiner at windows of 0, 2 and 8 cycles, each kept through the marker groups after the join
 [[extra_bench]]
 top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]
@@ -52,11 +52,19 @@ top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=sink_frequency_bound +seed=16"]
 
-# The latest member held back and delayed by the window in words, at windows 8 and 16.
+# The latest member held back and delayed by the window in words, at windows 8 and 16, each
+# kept from the release on.
 [[extra_bench]]
 top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=latest_member_delay +seed=15"]
+
+# Four members at a window of 0, each on a clean container cadence at a phase of its own, through
+# 20 marker periods with no marker moving: no deskew event and no re-acquire.
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=steady_window_zero +seed=1"]
 
 # FAULTS
 # One-bit changes in the watermark logic, which signoff's own draw may miss. Each is caught by the

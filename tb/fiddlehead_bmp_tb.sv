@@ -19,12 +19,14 @@ module fiddlehead_bmp_tb;
   localparam int RATE_WINDOW = 128;
   localparam int RATE_LAG = 3;
   localparam int SAMPLE_CYCLES = 5;
-  localparam int CHANGE_JITTER = 3;
+  localparam int LEAD_ERROR = 2;                  // words between a fill target and its marker's move
   localparam int ROW_WORDS = 239;
   localparam int FRAME_WORDS = 956;
   localparam bit [127:0] REPLACEMENT = '1;
   localparam longint unsigned NCO_ONE = 64'h1_0000_0000_0000;
   localparam longint unsigned NOMINAL_SINK = 64'd213434610097694;
+  localparam longint unsigned NOMINAL_SOURCE = 64'd214331394173735;
+  localparam int CADENCE_MARGIN = 8;            // container words waiting before a cadence of the bench starts
   localparam real MEMBER_MHZ = 805.6640625;
 
   // register map
@@ -194,6 +196,7 @@ module fiddlehead_bmp_tb;
   longint arrive_at [MEMBERS][MARKER_RING];
   int arrive_tag [MEMBERS][MARKER_RING];
   int release_group [MEMBERS];
+  int release_bit [MEMBERS];                 // marker bit within its word at each member's release
   longint sent_last [MEMBERS][RING];         // src_last in each core cycle
   int release_target [MEMBERS];
   int target_group;                          // release group of release_target
@@ -213,6 +216,9 @@ module fiddlehead_bmp_tb;
   int loop_skip [MEMBERS];            // slots still to pass, one in every other slot
   bit loop_skipped [MEMBERS];
   longint loop_hold_until [MEMBERS];  // every slot passes with no word until this cycle
+  bit loop_own_cadence [MEMBERS];     // slots at the carries of a nominal NCO of the bench
+  longint unsigned loop_phase [MEMBERS];
+  bit loop_primed [MEMBERS];
   int loop_cut [MEMBERS];
   int corrupt_fas [MEMBERS];
   int fas_every [MEMBERS];
@@ -712,19 +718,22 @@ module fiddlehead_bmp_tb;
     return -1;
   endfunction
 
-  // Member words that had reached odu_rx behind the marker of a group by core cycle at
-  function automatic longint words_behind(input int n, input int group, input longint at);
+  // Member words that had reached odu_rx behind the first bit of the marker of a group by core
+  // cycle at, in 1/128 words
+  function automatic longint bits_behind(input int n, input int group, input longint at);
     for (longint k = marker_count[n] - 1; k >= 0 && k >= marker_count[n] - MARKER_RING; k--)
       if (marker_group[n][k % MARKER_RING] == group)
-        return sent_last[n][(at - loop_delay[n]) % RING] - marker_word[n][k % MARKER_RING];
+        return (sent_last[n][(at - loop_delay[n]) % RING] - marker_word[n][k % MARKER_RING]) * 128 -
+               longint'(marker_offset[n][k % MARKER_RING]);
     return -1;
   endfunction
 
-  // Lag of each member at a marker group: the highest change less its own, a change being the words
-  // behind the marker less the release target. The latency from odu_rx to the skew buffer is not
-  // stated and varies with the words that follow, so the block's sample cannot be placed to the
-  // cycle. The least and the greatest lag over SAMPLE_CYCLES cycles from the arrival of the group's
-  // last marker are kept.
+  // Lag of each member at a marker group in 1/128 words: the highest change less its own. A change
+  // is counted as deskew control counts it, the words behind the marker from its first bit less the
+  // release target taken from the first bit of the release marker. The latency from odu_rx to the
+  // skew buffer is not stated and varies with the words that follow, so the block's sample cannot
+  // be placed to the cycle. The least and the greatest lag over SAMPLE_CYCLES cycles from the
+  // arrival of the group's last marker are kept.
   task automatic measure_lags(input int group, input longint last);
     longint change [MEMBERS];
     longint high;
@@ -736,7 +745,7 @@ module fiddlehead_bmp_tb;
     for (longint at = last; at < last + SAMPLE_CYCLES; at++) begin
       high = -(1 << 40);
       for (int n = 0; n < MEMBERS; n++) begin
-        change[n] = words_behind(n, group, at) - release_target[n];
+        change[n] = bits_behind(n, group, at) - (longint'(release_target[n]) * 128 - longint'(release_bit[n]));
         if (change[n] > high)
           high = change[n];
       end
@@ -892,6 +901,7 @@ module fiddlehead_bmp_tb;
           if (member_word(n, marker_word[n][k % MARKER_RING]) == word) begin
             client_aligned(n, marker_word[n][k % MARKER_RING]);
             release_group[n] = marker_group[n][k % MARKER_RING];
+            release_bit[n] = marker_offset[n][k % MARKER_RING];
             marker_exit(n, marker_group[n][k % MARKER_RING]);
             check_exit_pointer[n] = k + 1;
             if (!quiet)
@@ -1034,6 +1044,7 @@ module fiddlehead_bmp_tb;
     bit [127:0] word;
     longint slot;
     bit due;
+    bit carry;
     if (core_armed && odu_tx_valid[n]) begin
       word = odu_tx_data[n];
       if (src_synced[n] && src_column[n] == 0 && src_row[n] == 0 &&
@@ -1059,6 +1070,19 @@ module fiddlehead_bmp_tb;
     // A slot that passes with no word delays every later word by one slot, at the same cadence
     slot = loop_head[n] + loop_lag[n];
     due = slot < loop_tail[n] && loop_due[n][slot % RING] <= cycle && cycle >= loop_stall_until[n];
+    // The source loop's wander stays in the words that wait, off the cadence of odu_rx
+    if (loop_own_cadence[n]) begin
+      if (slot + CADENCE_MARGIN - 1 < loop_tail[n] && loop_due[n][(slot + CADENCE_MARGIN - 1) % RING] <= cycle)
+        loop_primed[n] = 1;
+      loop_phase[n] += NOMINAL_SOURCE;
+      carry = loop_phase[n] >= NCO_ONE;
+      loop_phase[n] &= NCO_ONE - 1;
+      if (carry && loop_primed[n] && !due) begin
+        fail($sformatf("member %0d has no container word waiting at a carry of the bench's cadence", n));
+        loop_primed[n] = 0;
+      end
+      due = due && carry && loop_primed[n];
+    end
     if (due && (cycle < loop_hold_until[n] || (loop_skip[n] > 0 && !loop_skipped[n]))) begin
       loop_lag[n]++;
       if (cycle >= loop_hold_until[n])
@@ -1265,6 +1289,7 @@ module fiddlehead_bmp_tb;
       loop_lag[n] = 0;
       loop_skip[n] = 0;
       loop_hold_until[n] = 0;
+      loop_primed[n] = 0;
       loop_previous[n] = 0;
     end
     last_break_cycle = cycle;
@@ -1717,6 +1742,9 @@ module fiddlehead_bmp_tb;
       loop_skip[n] = 0;
       loop_skipped[n] = 0;
       loop_hold_until[n] = 0;
+      loop_own_cadence[n] = 0;
+      loop_phase[n] = 0;
+      loop_primed[n] = 0;
       loop_cut[n] = 0;
       corrupt_fas[n] = 0;
       fas_every[n] = 0;
@@ -1746,6 +1774,7 @@ module fiddlehead_bmp_tb;
       freeze_held[n] = 0;
       arrive_next[n] = 0;
       release_group[n] = -1;
+      release_bit[n] = 0;
       release_target[n] = 0;
       for (int k = 0; k < MARKER_RING; k++) begin
         exit_tag[n][k] = -1;
@@ -2060,13 +2089,16 @@ module fiddlehead_bmp_tb;
 
   // Members at different ppm drift apart; the deskew must flag it and re-acquire, never slip a word.
   // The fill targets follow the drift at each marker group, so the client markers stay together,
-  // and a window miss must come from a marker group whose changes spread by more than the window.
+  // and a window miss must come from a marker group whose changes spread by DESKEW_WINDOW + 2 words
+  // or more. The 2 words are the cadence phases at the counts, each change being within a word of
+  // its marker's move.
   task automatic test_split_ppm();
     bit [31:0] data;
     int breaks;
     int violations;
     int group;
     int released;
+    int limit;
     longint last;
     string lags;
     realtime start;
@@ -2103,7 +2135,8 @@ module fiddlehead_bmp_tb;
     if (data[7:4] == 0 && data[11:8] == 0)
       fail($sformatf("DESKEW_EVENTS %h: neither window miss nor overflow at split ppm", data));
 
-    // window miss for exactly the members whose change lies more than the window below the highest
+    // window miss for exactly the members whose change lies the window and 2 words or more below the highest
+    limit = (window + 2) * 128;
     if (data[7:4] != 0 && window_violations == violations) begin
       if (target_group < 0 || target_group != released) begin
         fail($sformatf("no release targets read at the release on marker group %0d", released));
@@ -2112,15 +2145,15 @@ module fiddlehead_bmp_tb;
       end else begin
         lags = "";
         for (int n = 0; n < MEMBERS; n++)
-          lags = {lags, $sformatf(" %0d..%0d", lag_low[n], lag_high[n])};
+          lags = {lags, $sformatf(" %0.2f..%0.2f", real'(lag_low[n]) / 128.0, real'(lag_high[n]) / 128.0)};
         note($sformatf("marker group %0d, words of each change below the highest, members 0 to 3:%s", group, lags));
         for (int n = 0; n < MEMBERS; n++) begin
-          if (data[4 + n] && lag_high[n] <= window)
-            fail($sformatf("member %0d window miss at marker group %0d, but its change is at most %0d words below the highest (window %0d)",
-                           n, group, lag_high[n], window));
-          if (!data[4 + n] && lag_low[n] > window)
-            fail($sformatf("member %0d change at marker group %0d is %0d words below the highest, beyond the window of %0d, but no window miss",
-                           n, group, lag_low[n], window));
+          if (data[4 + n] && lag_high[n] < limit)
+            fail($sformatf("member %0d window miss at marker group %0d, but its change is at most %0.2f words below the highest (window %0d)",
+                           n, group, real'(lag_high[n]) / 128.0, window));
+          if (!data[4 + n] && lag_low[n] >= limit)
+            fail($sformatf("member %0d change at marker group %0d is %0.2f words below the highest, at least the window of %0d and 2 words, but no window miss",
+                           n, group, real'(lag_low[n]) / 128.0, window));
         end
       end
     end
@@ -2780,16 +2813,11 @@ module fiddlehead_bmp_tb;
   endtask
 
   // The three running members get the same stimulus, so that their word counts agree at every
-  // marker group, which a window of 0 words needs. The joiner's markers arrive 90 cycles (about
-  // 68 words) before theirs. It is enabled about 50 cycles after a window opening, so it is held
-  // with far more than enough words behind its marker long before the next opening, where it
-  // must join with its marker word inside the window. Its later markers must leave together with
-  // the group's, as after a release.
-  //
-  // At a window of 0 the window goes to 8 straight after the join, before the next marker group.
-  // The words behind each member's marker jitter by a word from group to group with the container
-  // cadence, so step 3 of the fill target rule sets a window miss at a window of 0 words even
-  // without a joiner. +keep_window keeps the window at 0 to show it.
+  // marker group. The joiner's markers arrive 90 cycles (about 68 words) before theirs. It is
+  // enabled about 50 cycles after a window opening, so it is held with far more than enough words
+  // behind its marker long before the next opening, where it must join with its marker word inside
+  // the window. Its later markers must leave together with the group's, as after a release, at the
+  // window that it joined at.
   task automatic join_in_window(input int joiner, input int setting, input bit first);
     bit [31:0] data;
     bit [3:0] others;
@@ -2850,10 +2878,6 @@ module fiddlehead_bmp_tb;
 
     // the join
     group = last_exit_group[joiner];
-    if (setting == 0 && !$test$plusargs("keep_window")) begin
-      window = 8;
-      reg_write(DESKEW_WINDOW, window);
-    end
     if (group != opened + 1)
       fail($sformatf("member %0d joined on marker group %0d, expected the next opening (group %0d)",
                      joiner, group, opened + 1));
@@ -3785,13 +3809,16 @@ module fiddlehead_bmp_tb;
       check_member_events(n, 0, 32'h3F);
   endtask
 
-  // The member with the lowest fill target has the latest markers, and its release target must
-  // absorb a change of up to the window of the release. It is held back by that many words and
-  // catches up, and then its container is delayed by exactly that many words, one skipped slot in
-  // every other slot so that no gap comes near a loss of signal. Neither may disturb the group.
-  // Deskew control counts the words behind each marker at one instant, on container cadences of
-  // their own phase, so the changes of one group can differ by up to CHANGE_JITTER words with no
-  // marker moved. The window is raised by that much after the release to keep the delay within it.
+  // The member with the lowest release target has the latest markers, and that target must absorb
+  // a change of up to the window of the release. It is held back by that many words and catches
+  // up, and then its container is delayed by exactly that many words, one skipped slot in every
+  // other slot so that no gap comes near a loss of signal. Neither may disturb the group, which
+  // keeps the window of its release.
+  //
+  // A fill target is the release target plus the member's lead, rounded to whole words. Each change
+  // is within a word of its marker's move, so a lead is within 2 words of the move of its marker
+  // against the latest member's, and the rounded target within LEAD_ERROR words. After the delay
+  // the latest member's change is the lowest by far, so it keeps its release target exactly.
   task automatic latest_member_delay(input int release_window);
     bit [31:0] count;
     int target_before [MEMBERS];
@@ -3805,15 +3832,22 @@ module fiddlehead_bmp_tb;
     real offset [MEMBERS];
     real offset_before [MEMBERS];
     real peak [MEMBERS];
+    if (target_group != release_group[0])
+      fail($sformatf("no release targets read at the release on marker group %0d", release_group[0]));
     read_targets(target_before);
     latest = 0;
     for (int n = 1; n < MEMBERS; n++)
-      if (target_before[n] < target_before[latest])
+      if (release_target[n] < release_target[latest])
         latest = n;
-    note($sformatf("released at window %0d: fill targets %0d %0d %0d %0d, member %0d latest", release_window,
+    note($sformatf("released at window %0d: release targets %0d %0d %0d %0d, fill targets %0d %0d %0d %0d, member %0d latest",
+                   release_window, release_target[0], release_target[1], release_target[2], release_target[3],
                    target_before[0], target_before[1], target_before[2], target_before[3], latest));
-    window = release_window + CHANGE_JITTER;
-    reg_write(DESKEW_WINDOW, window);
+    for (int n = 0; n < MEMBERS; n++) begin
+      rise = target_before[n] - release_target[n];
+      if (rise < 0 || rise > LEAD_ERROR)
+        fail($sformatf("member %0d fill target %0d with no marker moved, release target %0d",
+                       n, target_before[n], release_target[n]));
+    end
     reg_write(DESKEW_EVENTS, 32'hF_FFFF);
     reg_read(REACQUIRE_COUNT, count);
 
@@ -3850,11 +3884,12 @@ module fiddlehead_bmp_tb;
     // the latest member keeps its release target and the others buffer the delay
     read_targets(target_after);
     for (int n = 0; n < MEMBERS; n++) begin
-      rise = target_after[n] - target_before[n];
-      note($sformatf("member %0d fill target %0d before the delay, %0d after", n, target_before[n], target_after[n]));
-      if (n == latest ? (rise < -CHANGE_JITTER || rise > CHANGE_JITTER) :
-                        (rise < release_window - CHANGE_JITTER || rise > release_window + CHANGE_JITTER))
-        fail($sformatf("member %0d fill target moved from %0d to %0d after %s", n, target_before[n], target_after[n], what));
+      rise = target_after[n] - release_target[n];
+      note($sformatf("member %0d fill target %0d before the delay, %0d after, release target %0d",
+                     n, target_before[n], target_after[n], release_target[n]));
+      if (n == latest ? rise != 0 : (rise < release_window - LEAD_ERROR || rise > release_window + LEAD_ERROR))
+        fail($sformatf("member %0d fill target %0d after %s, release target %0d",
+                       n, target_after[n], what, release_target[n]));
     end
   endtask
 
@@ -3877,13 +3912,93 @@ module fiddlehead_bmp_tb;
   task automatic test_latest_member_delay();
     loop_delay = '{60, 150, 0, 110};
     marker_bit = '{0, 62, 63, 72};
+    target_watch = 1;
+    fork
+      read_release_targets();
+    join_none
     power_up(0);
     program_group(4'hF);
     wait_stable(4'hF, 30000.0);
+    target_watch = 0;
+    wait (!target_reading);
     quiet = 1;
     latest_member_delay(8);
+    target_watch = 1;
+    fork
+      read_release_targets();
+    join_none
     release_again(16);
+    target_watch = 0;
+    wait (!target_reading);
     latest_member_delay(16);
+    check_running(4'hF);
+  endtask
+
+  // STEADY GROUP
+  // Each member's odu_rx cadence is the carry of a nominal NCO of the bench, started at a phase of
+  // its own at least 1/8 of a slot from the others. The loopback delays put the markers up to about
+  // 120 blocks apart. With no marker moving, the group must run through 20 marker periods at a
+  // window of 0.
+  task automatic test_steady_window_zero();
+    bit [31:0] events;
+    bit [31:0] count;
+    bit [31:0] data;
+    bit [3:0] left;
+    bit apart;
+    int first;
+    longint unsigned gap;
+    realtime start;
+    do begin
+      for (int n = 0; n < MEMBERS; n++)
+        loop_phase[n] = random64() & (NCO_ONE - 1);
+      apart = 1;
+      for (int a = 0; a < MEMBERS; a++)
+        for (int b = a + 1; b < MEMBERS; b++) begin
+          gap = (loop_phase[a] - loop_phase[b]) & (NCO_ONE - 1);
+          if (gap < NCO_ONE / 8 || gap > NCO_ONE - NCO_ONE / 8)
+            apart = 0;
+        end
+    end while (!apart);
+    for (int n = 0; n < MEMBERS; n++) begin
+      loop_own_cadence[n] = 1;
+      loop_delay[n] = random_range(0, 80);
+      marker_bit[n] = random_range(0, 127);
+      byte_offset[n] = random_range(0, 15);
+    end
+    note($sformatf("cadence phases %0.3f %0.3f %0.3f %0.3f, loopback delays %0d %0d %0d %0d cycles",
+                   real'(loop_phase[0]) / real'(NCO_ONE), real'(loop_phase[1]) / real'(NCO_ONE),
+                   real'(loop_phase[2]) / real'(NCO_ONE), real'(loop_phase[3]) / real'(NCO_ONE),
+                   loop_delay[0], loop_delay[1], loop_delay[2], loop_delay[3]));
+    window = 0;
+    power_up(0);
+    program_group(4'hF);
+    wait_stable(4'hF, 30000.0);
+    check_running(4'hF);
+    quiet = 1;
+    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
+    reg_write(REACQUIRE_COUNT, 0);
+
+    // 20 marker periods
+    first = latest_group;
+    left = 0;
+    start = $realtime;
+    while ($realtime - start < 20.0 * real'(spacing) * member_period(0))
+      for (int n = 0; n < MEMBERS; n++) begin
+        reg_read(member_base(n) + STATUS, data);
+        if (data[9:8] != 2 && !left[n]) begin
+          left[n] = 1;
+          fail($sformatf("member %0d STATUS %h: left RUN at window 0 with no marker moved", n, data));
+        end
+      end
+    reg_read(DESKEW_EVENTS, events);
+    reg_read(REACQUIRE_COUNT, count);
+    note($sformatf("%0d marker groups left the client ports, DESKEW_EVENTS %h, REACQUIRE_COUNT %0d",
+                   latest_group - first, events, count[15:0]));
+    if (events[19:0] != 0 || count[15:0] != 0)
+      fail($sformatf("DESKEW_EVENTS %h and %0d re-acquires in 20 marker periods at window 0 with no marker moved",
+                     events, count[15:0]));
+    for (int n = 0; n < MEMBERS; n++)
+      check_member_events(n, 0, 32'h3F);
     check_running(4'hF);
   endtask
 
@@ -4250,6 +4365,7 @@ module fiddlehead_bmp_tb;
       "read_at_core_reset": test_read_at_core_reset();
       "sink_frequency_bound": test_sink_frequency_bound();
       "latest_member_delay": test_latest_member_delay();
+      "steady_window_zero": test_steady_window_zero();
       "watermark": test_watermark();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
