@@ -3596,6 +3596,210 @@ module fiddlehead_bmp_tb;
     check_running(4'hF);
   endtask
 
+  // TARGETS THROUGH A RE-ACQUIRE
+  // The earliest member is delayed by 4 to 6 words more than the window just after a marker group.
+  // Its marker still reaches its buffer well before the others' markers leave, so step 3 of the
+  // next group sets its window miss in the cycle of that group's step 4. The re-acquire wins, and
+  // the targets read after it, while the members seek, must be those of the group before.
+  task automatic test_reacquire_keeps_targets();
+    bit [31:0] count;
+    bit [31:0] events;
+    bit [31:0] data;
+    int target_before [MEMBERS];
+    int target_after [MEMBERS];
+    int early;
+    int member;
+    int words;
+    int group;
+    int breaks;
+    int releases;
+    bit all;
+    realtime start;
+    early = random_range(0, MEMBERS - 1);
+    for (int n = 0; n < MEMBERS; n++) begin
+      loop_delay[n] = (n == early) ? random_range(0, 40) : random_range(120, 320);
+      marker_bit[n] = random_range(0, 127);
+    end
+    window = random_range(0, 1) ? 10 : 8;
+    power_up(0);
+    program_group(4'hF);
+    wait_stable(4'hF, 30000.0);
+    quiet = 1;
+    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
+    reg_write(REACQUIRE_COUNT, 0);
+
+    // delay steps within the window, each on a member of its own
+    group = latest_group + 1;
+    member = random_range(0, MEMBERS - 1);
+    for (int k = 0; k < 2; k++, group += 3) begin
+      wait_group_exit(group, 4'hF, all);
+      member = (member + random_range(1, MEMBERS - 1)) % MEMBERS;
+      words = random_range(2, window - 3);
+      loop_skip[member] = words;
+      note($sformatf("member %0d delayed by %0d words at window %0d", member, words, window));
+    end
+    wait_group_exit(group, 4'hF, all);
+    expect_reg(DESKEW_EVENTS, 32'hF_FFFF, 0, "deskew events after delay steps within the window");
+    expect_reg(REACQUIRE_COUNT, 32'hFFFF, 0, "re-acquire after delay steps within the window");
+
+    // a delay beyond the window, just after the targets of one group are set
+    group++;
+    wait_group_exit(group, 4'hF, all);
+    read_targets(target_before);
+    words = window + random_range(4, 6);
+    quiet = 0;
+    breaks = total_breaks();
+    releases = total_releases();
+    loop_skip[early] = words;
+    start = $realtime;
+    while (total_breaks() == breaks && $realtime - start < 5000.0)
+      @(negedge core_clk);
+    if (total_breaks() == breaks)
+      fail($sformatf("no re-acquire after a delay of member %0d by %0d words at window %0d", early, words, window));
+
+    // between the re-acquire and the next release
+    reg_read(DESKEW_EVENTS, events);
+    reg_read(REACQUIRE_COUNT, count);
+    read_targets(target_after);
+    reg_read(DESKEW_STATUS, data);
+    if (data[0] || total_releases() != releases)
+      fail($sformatf("DESKEW_STATUS %h: the group released again before the fill targets were read", data));
+    note($sformatf("member %0d delayed by %0d words at window %0d: DESKEW_EVENTS %h, %0d re-acquires", early, words,
+                   window, events, count[15:0]));
+    if (events[19:0] != 20'h10 << early)
+      fail($sformatf("DESKEW_EVENTS %h after a delay of member %0d by %0d words, expected its window miss alone",
+                     events, early, words));
+    if (count[15:0] != 1)
+      fail($sformatf("REACQUIRE_COUNT %0d after a delay of member %0d by %0d words, expected 1", count[15:0], early, words));
+    for (int n = 0; n < MEMBERS; n++) begin
+      note($sformatf("member %0d fill target %0d before the group, %0d after its re-acquire", n, target_before[n],
+                     target_after[n]));
+      if (target_after[n] != target_before[n])
+        fail($sformatf("member %0d fill target moved from %0d to %0d in a group that re-acquired", n, target_before[n],
+                       target_after[n]));
+    end
+
+    // the group runs again after exactly one re-acquire
+    wait_stable(4'hF, 30000.0, 2500.0);
+    expect_reg(REACQUIRE_COUNT, 32'hFFFF, 1, "re-acquires after one delay beyond the window");
+    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
+    quiet = 1;
+    check_running(4'hF);
+  endtask
+
+  // WHOLE-WINDOW STEP
+  // A member that is not the latest is delayed or advanced by the window in words just after a
+  // marker group, at the release window and at sink gains of kp +sink_kp (36 unless given) and
+  // ki 14. Every member is delayed by the window before the release, so that any of them can be
+  // advanced. The step must give no event and no re-acquire. The largest move of any member's
+  // marker exit from its offset before the step is printed for each of the next STEP_GROUPS
+  // groups and held to the bounds measured at kp 36 (STEP_FIRST_CYCLES in the first group,
+  // STEP_LATER_CYCLES from the second on).
+  task automatic test_whole_window_step();
+    localparam int STEP_GROUPS = 6;
+    localparam real STEP_FIRST_CYCLES = 4.0;
+    localparam real STEP_LATER_CYCLES = 3.2;
+    bit [31:0] count;
+    bit [31:0] events;
+    int kp;
+    int target [MEMBERS];
+    int latest;
+    int member;
+    int step_group;
+    int breaks;
+    bit advance;
+    string direction;
+    int group;
+    bit all;
+    real offset [MEMBERS];
+    real offset_before [MEMBERS];
+    real largest [STEP_GROUPS];
+    real bound;
+    string moves;
+    if (!$value$plusargs("sink_kp=%d", kp))
+      kp = 36;
+    for (int n = 0; n < MEMBERS; n++) begin
+      loop_delay[n] = random_range(0, 300);
+      marker_bit[n] = random_range(0, 127);
+    end
+    power_up(0);
+    for (int n = 0; n < MEMBERS; n++) begin
+      loop_skip[n] = window;
+      reg_write(member_base(n) + SINK_GAINS, 32'h0000_0E00 | 32'(kp));
+    end
+    program_group(4'hF);
+    wait_stable(4'hF, 30000.0);
+    quiet = 1;
+    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
+    reg_write(REACQUIRE_COUNT, 0);
+    read_targets(target);
+    latest = 0;
+    for (int n = 1; n < MEMBERS; n++)
+      if (target[n] < target[latest])
+        latest = n;
+    member = random_range(0, MEMBERS - 2);
+    if (member >= latest)
+      member++;
+    advance = random_range(0, 1);
+    direction = advance ? "advanced" : "delayed";
+
+    // offsets before
+    offset_before = '{default: 0.0};
+    group = latest_group + 2;
+    for (int k = 0; k < 3; k++, group++) begin
+      exit_offsets(group, offset, all);
+      if (!all)
+        return;
+      for (int n = 0; n < MEMBERS; n++)
+        offset_before[n] += offset[n] / 3.0;
+    end
+
+    // the step, then the groups after it until one re-acquires
+    step_group = group;
+    breaks = total_breaks();
+    if (advance)
+      loop_lag[member] -= window;
+    else
+      loop_skip[member] = window;
+    moves = "";
+    for (int k = 0; k < STEP_GROUPS; k++, group++) begin
+      do begin
+        @(negedge core_clk);
+        all = 1;
+        for (int n = 0; n < MEMBERS; n++)
+          if (exit_tag[n][group % MARKER_RING] != group)
+            all = 0;
+      end while (!all && total_breaks() == breaks);
+      if (!all) begin
+        moves = {moves, " re-acquired"};
+        break;
+      end
+      exit_offsets(group, offset, all);
+      largest[k] = 0.0;
+      for (int n = 0; n < MEMBERS; n++) begin
+        if (offset[n] - offset_before[n] > largest[k])
+          largest[k] = offset[n] - offset_before[n];
+        if (offset_before[n] - offset[n] > largest[k])
+          largest[k] = offset_before[n] - offset[n];
+      end
+      moves = {moves, $sformatf(" %0.2f", largest[k])};
+      bound = (k == 0) ? STEP_FIRST_CYCLES : STEP_LATER_CYCLES;
+      if (largest[k] > bound)
+        fail($sformatf("a step of member %0d by %0d words moved a marker by %0.2f cycles in group %0d after it, more than %0.1f",
+                       member, window, largest[k], k + 1, bound));
+    end
+    reg_read(DESKEW_EVENTS, events);
+    reg_read(REACQUIRE_COUNT, count);
+    note($sformatf("kp %0d, fill targets %0d %0d %0d %0d, member %0d %s by %0d words before group %0d, largest marker moves in cycles%s, DESKEW_EVENTS %h, %0d re-acquires",
+                   kp, target[0], target[1], target[2], target[3], member, direction, window, step_group, moves,
+                   events, count[15:0]));
+    if (events[19:0] != 0 || count[15:0] != 0)
+      fail($sformatf("DESKEW_EVENTS %h and %0d re-acquires after a step of member %0d by the window of %0d words",
+                     events, count[15:0], member, window));
+    for (int n = 0; n < MEMBERS; n++)
+      check_member_events(n, 0, 32'h3F);
+  endtask
+
   // FREQUENCY WORD BOUND
   // In every cycle ctx_freq must stay at or below FREQUENCY_TOP. Over each window of RATE_WINDOW
   // cycles in which a member stays aligned, its ctx_valid count must be the words that its
@@ -4246,6 +4450,8 @@ module fiddlehead_bmp_tb;
       "lockstep": test_lockstep();
       "line_cut": test_line_cut();
       "delay_step_after_release": test_delay_step_after_release();
+      "reacquire_keeps_targets": test_reacquire_keeps_targets();
+      "whole_window_step": test_whole_window_step();
       "late_member_clock": test_late_member_clock();
       "read_at_core_reset": test_read_at_core_reset();
       "sink_frequency_bound": test_sink_frequency_bound();
