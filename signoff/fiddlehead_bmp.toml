@@ -66,6 +66,21 @@ top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=steady_window_zero +seed=1"]
 
+# The same at another cadence phase. It fails on the head: the overhead column's slot, which
+# carries no member word, falls inside one count of a change and not the other, and step 3 sees
+# two words of lag with no marker moved. It stays in as a listed miss.
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=steady_window_zero +seed=2"]
+
+# A delay of 4 to 6 words beyond the window re-acquires at step 3 of the next marker group, and
+# the fill targets read before the next release are those of the group before.
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=reacquire_keeps_targets +seed=1"]
+
 # FAULTS
 # One-bit changes in the watermark logic, which signoff's own draw may miss. Each is caught by the
 # exact watermark checks of the registers run, and the watermark sequence of the ppm_minus run
