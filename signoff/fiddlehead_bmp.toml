@@ -81,6 +81,13 @@ top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=reacquire_keeps_targets +seed=1"]
 
+# A step of the whole window on a member that is not the latest at kp 36: no event, and each
+# marker group's largest move of a marker exit held to the bounds measured over 64 seeds.
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=whole_window_step +seed=1"]
+
 # FAULTS
 # One-bit changes in the watermark logic, which signoff's own draw may miss. Each is caught by the
 # exact watermark checks of the registers run, and the watermark sequence of the ppm_minus run
