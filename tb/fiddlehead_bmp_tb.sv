@@ -3693,12 +3693,12 @@ module fiddlehead_bmp_tb;
   // ki 14. Every member is delayed by the window before the release, so that any of them can be
   // advanced. The step must give no event and no re-acquire. The largest move of any member's
   // marker exit from its offset before the step is printed for each of the next STEP_GROUPS
-  // groups and held to the bounds measured at kp 36 (STEP_FIRST_CYCLES in the first group,
-  // STEP_LATER_CYCLES from the second on).
+  // groups and held to the bounds measured at kp 36, in ninths of a cycle, because the offset
+  // before is the mean of three groups and each offset is in thirds.
   task automatic test_whole_window_step();
     localparam int STEP_GROUPS = 6;
-    localparam real STEP_FIRST_CYCLES = 4.0;
-    localparam real STEP_LATER_CYCLES = 3.2;
+    localparam int STEP_FIRST_NINTHS = 36;          // first group after the step
+    localparam int STEP_LATER_NINTHS = 28;          // from the second group on
     bit [31:0] count;
     bit [31:0] events;
     int kp;
@@ -3714,7 +3714,7 @@ module fiddlehead_bmp_tb;
     real offset [MEMBERS];
     real offset_before [MEMBERS];
     real largest [STEP_GROUPS];
-    real bound;
+    int bound;
     string moves;
     if (!$value$plusargs("sink_kp=%d", kp))
       kp = 36;
@@ -3783,10 +3783,10 @@ module fiddlehead_bmp_tb;
           largest[k] = offset_before[n] - offset[n];
       end
       moves = {moves, $sformatf(" %0.2f", largest[k])};
-      bound = (k == 0) ? STEP_FIRST_CYCLES : STEP_LATER_CYCLES;
-      if (largest[k] > bound)
-        fail($sformatf("a step of member %0d by %0d words moved a marker by %0.2f cycles in group %0d after it, more than %0.1f",
-                       member, window, largest[k], k + 1, bound));
+      bound = (k == 0) ? STEP_FIRST_NINTHS : STEP_LATER_NINTHS;
+      if (int'(largest[k] * 9.0) > bound)
+        fail($sformatf("a step of member %0d by %0d words moved a marker by %0.2f cycles in group %0d after it, more than %0.2f",
+                       member, window, largest[k], k + 1, real'(bound) / 9.0));
     end
     reg_read(DESKEW_EVENTS, events);
     reg_read(REACQUIRE_COUNT, count);
