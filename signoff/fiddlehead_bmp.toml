@@ -34,6 +34,23 @@ top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=late_member_clock +seed=35 +verilator+rand+reset+2 +verilator+seed+35"]
 
+# The earliest member delayed by 4 to 6 words more than the window, so that a marker group
+# re-acquires in the cycle that would set its fill targets. The targets read while the members
+# seek again must be those of the group before. At this seed a design that sets them anyway moves
+# every target by up to 11 words.
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=reacquire_keeps_targets +seed=1"]
+
+# A member that is not the latest delayed or advanced by the window of 8 words at sink gains of
+# kp 36, with no event and each marker within 4 cycles of its offset in the first group after the
+# step and within 3.11 cycles from the second on. This seed reaches the first of these bounds.
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=whole_window_step +seed=56"]
+
 # Reads with a core reset swept across the crossing of their acknowledge into reg_clk
 [[extra_bench]]
 top = "fiddlehead_bmp_tb"
