@@ -286,7 +286,8 @@ Known limits
 ------------
 
 - Deskew assumes that the members of a group share one frequency, as FlexE group members do. Members at different frequencies give a window miss and a re-acquire at each marker group.
-- After the release, a change of differential delay is taken up by the fill targets at the next marker group. Until then it reaches the client ports, so a member's markers can leave up to the change apart for one marker period (0.16 ms at the 100GBASE-R spacing). A change of up to DESKEW_WINDOW words never gives a window miss, and one of DESKEW_WINDOW + 4 words or more always gives a window miss and a re-acquire. In between, step 3 decides on counts that can each be a word off (the interface document, Fill target), and a change that it passes is taken up by the targets like any other.
+- After the release, a change of differential delay is taken up by the fill targets at the next marker group. Until then it reaches the client ports, so a member's markers can leave up to the change apart for one marker period (0.16 ms at the 100GBASE-R spacing). A change of more than DESKEW_WINDOW words gives a window miss and a re-acquire, judged on counts that can each be a word off (the interface document, Fill target).
+- Step 2 counts member words, so the overhead column's slot, which carries none, falls inside some counts and not others, and step 4 follows the counts' one-word jitter into the targets. With no marker moving, a group at a DESKEW_WINDOW of 0 still re-acquires in some marker periods (test=steady_window_zero fails at seeds 2 to 8 of 8), and a change of exactly the window can give a window miss (test=whole_window_step, 17 runs of 128).
 - The members leave aligned to the word that holds each marker's first bit. Up to 127 bits of skew within a word remain for the client side to remove.
 - The skew buffer covers about 500 ns (403 words) of differential delay with margin at the reset window of 8 cycles, and about 1.76 words less for each cycle of window above 8. Above about 498 words at the reset window the early member overflows while it waits and the group re-acquires.
 - The container input must be aligned to whole bytes.

@@ -345,12 +345,12 @@ Fill target
 The sink rate loop of each running member holds its skew-buffer fill at a target. The target is first the member's release target, its fill when its first marker word after the release or join is read out (RUN in the table above). After that it follows each marker group, so a change of a member's differential delay is taken up by the buffers and does not reach the client ports:
 
 1. A marker group is complete in the cycle after every running member has written its marker into its skew buffer. A joiner that joins while its group is incomplete counts that group's marker as written.
-2. One cycle later each running member takes its change, which is how far its writes are behind its marker's first bit at that moment less the same at its release target, in 1/128 words. The changes of one group differ by how far each member's marker has moved against the others since the release, in words. The block sees each container's word slots but not the phase of its cadence, and each change is counted in two single cycles, so a change can be up to a word off its marker's move either way.
-3. Two cycles after that, with L the lowest and H the highest change of the group, a member whose change is DESKEW_WINDOW + 2 words or more below H (H - change >= DESKEW_WINDOW + 2) sets its window miss event, and the group re-acquires. A move of up to the window against the other members therefore never sets it, at any window from 0 to 255, and a move of DESKEW_WINDOW + 4 words or more always does.
+2. One cycle later each running member takes its change, which is how far its writes are behind its marker's first bit at that moment less the same at its release target, in 1/128 words. The changes of one group differ by how far each member's marker has moved against the others since the release, in words. The block sees each container's word slots but not the phase of its cadence, and each change is counted in two single cycles, so a change can be up to a word off its marker's move either way. The overhead column's slot carries no member word, and where it falls inside one of the two counts and not the other it takes a further word off the change.
+3. Two cycles after that, with L the lowest and H the highest change of the group, a member whose change is DESKEW_WINDOW + 2 words or more below H (H - change >= DESKEW_WINDOW + 2) sets its window miss event, and the group re-acquires. The margin of 2 words covers the cadence phase of the counts but not the overhead column's word, so a lag of the window + 2 words can be counted where no marker moved by more than the window (Known limits of the integration notes).
 4. In the same cycle, unless the group re-acquires in it, every running member's target becomes its release target plus its change less L, rounded to whole words. The member whose marker moved latest keeps its release target, and every other member buffers its lead on it.
 5. A target that would exceed 511 words is not taken. The member sets its overflow event instead, and the group re-acquires.
 
-A target is never below its release target, so the latest member keeps the words of its release, and a change of up to the window leaves it with enough words that its buffer does not run empty. Where the marker spacing is short against the settling time of the sink loops, the targets move before the loops have moved the fills. At a spacing of 1,089 words the testbench shows steps of 4 to 6 core cycles on a member that is not the latest leaving each member's markers within 2 core cycles of their offset against the others, in every marker group after the step, with no event, at sink gains of kp 32 and kp 36, and a delay of the release's window on the latest member doing the same at kp 32, with the window raised by 3 words after the release for the spread of step 2. At kp 36 the loop's time constant (about 4,096 cycles) is not long against a marker period, and a change of the whole window on a member that is not the latest can leave its marker word 3 core cycles off its offset in the first marker group after the change, and within 2 cycles from the next group on. At the 100GBASE-R spacing the loops settle within one marker period, so the markers of the first group after a change can leave up to the change apart before the targets follow; they are expected back together from the next group on, which has not been simulated at that spacing. A sudden step larger than the window is seen at the client ports as a window miss. A slow drift, as from members at different frequencies, is seen at step 3 once the markers have moved more than DESKEW_WINDOW words since the release. A step that delays a member's words by more than its buffer holds runs that buffer empty and sets its underrun event.
+A target is never below its release target, so the latest member keeps the words of its release, and a change of up to the window leaves it with enough words that its buffer does not run empty. Where the marker spacing is short against the settling time of the sink loops, the targets move before the loops have moved the fills. At a spacing of 1,089 words the testbench shows steps of 4 to 6 core cycles on a member that is not the latest leaving each member's markers within 2 core cycles of their offset against the others, in every marker group after the step, with no event, at sink gains of kp 32 and kp 36, and a delay of the release's window on the latest member doing the same at kp 32. At kp 36 the loop's time constant (about 4,096 cycles) is not long against a marker period, and a change of the whole window on a member that is not the latest left a marker word up to 4 core cycles off its offset in the first marker group after the change, up to 3.1 cycles in the second and up to 2.6 cycles from the third on (test=whole_window_step, seeds 1 to 128 at the window of 8, the 111 runs without a re-acquire); at kp 32 the same steps stayed within 1.4 cycles (seeds 1 to 64, the 56 runs without a re-acquire). At the 100GBASE-R spacing the loops settle within one marker period, so the markers of the first group after a change can leave up to the change apart before the targets follow; they are expected back together from the next group on, which has not been simulated at that spacing. A sudden step larger than the window is seen at step 3 as a window miss. A slow drift, as from members at different frequencies, is seen at step 3 once the markers have moved more than DESKEW_WINDOW words since the release, counted as step 2 counts them. A step that delays a member's words by more than its buffer holds runs that buffer empty and sets its underrun event.
 
 Joining
 ~~~~~~~

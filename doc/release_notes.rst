@@ -21,9 +21,10 @@ What changes and why
 - A joiner's marker word leaves in the group's opening cycle. Its client NCO follows the group's
   while it waits, and every member's release target is its fill when its marker word is read out.
 - Step 3 of the fill target rule counts each member's change in 1/128 words from its marker's
-  first bit and flags a lag of DESKEW_WINDOW + 2 words or more, so a group whose markers do not move
-  stays running at every window, a window of 0 included, and a change of up to the window never
-  gives a window miss. Step 4 sets no target in a group that re-acquires.
+  first bit and flags a lag of DESKEW_WINDOW + 2 words or more, which removes the spread of the
+  marker's word index and of the cadence phase. The overhead column's slot still adds a word to
+  some counts, so a window of 0 and a change of exactly the window can still give a window miss
+  (the integration notes, Known limits). Step 4 sets no target in a group that re-acquires.
 - ctx_freqN stays at or below 0x3DE1E1, so the client NCO's increment never wraps past 48 bits.
 - ack_rdata has no reset, so a read whose acknowledge crosses a core reset returns its value, and
   reg_port's held request fields keep theirs through reg_rst_n.
@@ -38,9 +39,9 @@ What changes and why
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-Not signed off. lock, design, bench, coverage and mutants pass at d718d04 (runs/r29). The layout
-of a865faf (R29) had not reached sign-off when these notes were written, so 2.1 has no figures of
-timing, power or IR drop yet.
+Not signed off. The layout R30 of 660df79 misses setup by 63.9 ps at SS in the flow's ECO report,
+so 2.1 has no figures of record (runs/r30). The step 3 mend is partial (the integration notes,
+Known limits).
 
 Release 2.0
 -----------

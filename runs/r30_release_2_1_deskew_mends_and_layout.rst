@@ -22,11 +22,16 @@ The changes
        first bit at both ends, which leaves the cadence phase of the two counts, less than a word
        either way for each member. Step 3 flags a lag of DESKEW_WINDOW + 2 words or more. The
        block sees the cadence's word slots but not its phase, so no count can be closer.
-     - (in progress)
+     - test=steady_window_zero, window 0, cadences at phases of their own, 20 marker periods.
+       Old: seeds 1 to 8 fail (7 to 11 re-acquires). New: seed 1 passes, seeds 2 to 8 still fail
+       with 1 to 4 re-acquires, so the mend is partial (below). test=latest_member_delay at the
+       release window (no raise): old fails at seeds 1 to 4 and 15, new passes at 1 to 8 and 15.
+       test=join_window keeps a window of 0: old fails at seed 15, new passes at 2 to 4 and 15.
    * - Step 4 sets targets in a group that re-acquires
      - group_apply followed apply alone, and run_reacquire cleared apply only at the next edge.
        group_apply is now gated by run_reacquire, for every cause of a re-acquire in that cycle.
-     - (in progress)
+     - test=reacquire_keeps_targets. Old: seeds 1 to 16 fail (seed 1: targets 102 to 112,
+       93 to 103, 196 to 191, 22 to 33, DESKEW_EVENTS 0x40). New: seeds 1 to 16 pass.
    * - write_armed is not declared as a crossing
      - The new write_armed_crossing synchronizer of R29's FIFO mend brings write_armed into
        core_clk. It is now declared with the FIFO's other handshake levels.
@@ -53,5 +58,36 @@ started at 14:44 on a machine shared with the bench runs.
      - 91,578 cells, 54% utilization; worst setup -128.0 ps with ideal clocks, from deskew.mode[0]
        through the follow select of lane[3]'s client NCO to its carry (a 48-bit add)
    * - clock tree
-     - running
-     -
+     - 16:58
+     - worst setup -52.6 ps, from deskew.mode[1] through the minimum and maximum of the four
+       changes, now 18 bits wide, to deskew.highest_change; hold met
+   * - routing
+     - 18:00
+     - worst setup -58.8 ps (TNS -2,590 ps), no detailed-route violation, no antenna violation
+   * - ECO and final
+     - 18:55
+     - worst setup -63.9 ps at SS on extracted parasitics (TNS -1,862 ps), TT and FF met, hold
+       met at every corner
+   * - hand-off views
+     - 19:05
+     - written; pin order and pin table checks pass
+
+The widened compare of step 3 costs about 60 ps against R29's tree stage (+9.1 ps), and the ECO
+cannot recover it. R30 is therefore not a candidate for sign-off.
+
+Not done, and limits found
+--------------------------
+
+- The step 3 mend is partial. Step 2 counts member words, and the overhead column's slot (one in
+  239), which carries none, falls inside some counts and not others, so two members' changes
+  still differ by up to 2 words where no marker moved. Step 4 takes that jitter into the targets,
+  and at a window of 0 the marker exits then part. A count of container slots, the overhead slot
+  included, was tried on the bench (not committed): its changes agreed, but the targets' one-word
+  jitter from the cadence phase still parted the exits at a window of 0 (test=steady_window_zero,
+  seeds 1 to 8 failed).
+- test=whole_window_step at kp 36 gave a window miss for a step of exactly the window in 17 of
+  128 seeds, from the same cause.
+- The minimum and maximum of the changes must be restructured (a tree of pairs, masked by the
+  sampled members alone) before the next layout.
+- signoff did not run on R30 as a whole; only its timing group ran (runs/r30, below, where
+  recorded).
