@@ -55,8 +55,11 @@ Open, and known limits:
 
 - 2.1 is not signed off. Its layout R30 misses setup by 63.9 ps at SS (TNS -1.86 ns) in the flow's ECO
   report on extracted parasitics, from deskew.mode through the minimum and maximum of the four 18-bit
-  changes; those need restructuring and a new layout. signoff ran only its lock, design and
-  bench groups at the head.
+  changes; those need restructuring and a new layout. signoff's timing groups on R30 (run r30t,
+  at 660df79's configuration) pass but for setup/func/SS: -63.9 ps, 66 of 38,121 endpoints, TNS
+  -1.862 ns, from deskew.sampled[0] to deskew.highest_change[10]. At 3a95973 signoff's lock,
+  design, bench (20 runs), coverage and mutants groups pass (`make function`; lines 97.8% and
+  branches 97.3% by the design's own bench). The other groups did not run on R30.
 - The step 3 mend is partial (the integration notes, Known limits). The overhead column's slot
   still adds a word to some changes, and step 4 follows the counts' jitter, so with no marker
   moving a group at a window of 0 re-acquires in some marker periods, and a change of exactly the
