@@ -268,3 +268,12 @@ for hold, in ps; area is the design area with macros.
      - n/a
      - n/a (88,471 cells synthesized)
      - r29_release_2_1_mends_and_layout.rst
+   * - R30
+     - hand-off views (660df79), signoff timing only
+     - -63.9 (signoff, SS)
+     - -1,862
+     - met (signoff)
+     - 0
+     - n/a (signoff drc not run)
+     - n/a (91,578 placed cells)
+     - r30_release_2_1_deskew_mends_and_layout.rst
