@@ -273,7 +273,7 @@ for hold, in ps; area is the design area with macros.
      - -63.9 (signoff, SS)
      - -1,862
      - met (signoff)
-     - 0
+     - n/a (0 detailed-route violations)
      - n/a (signoff drc not run)
      - n/a (91,578 placed cells)
      - r30_release_2_1_deskew_mends_and_layout.rst
