@@ -33,8 +33,10 @@ foreach inst [$block getInsts] {
 # UTILIZATION AND ASPECT
 
 # The 56% target is the routed design's. The outline allows the cells to grow by 14% from the scan
-# netlist through the tree, repair and hold cells, so the placed cells are judged with that growth.
-set growth 0.14
+# netlist, and placement takes about 3 points of that in its repairs, so the placed cells are judged
+# with the growth from the placed database to the routed one: 10.5% in R30 (14,104 to 15,581 um2
+# of cells), where 14% on the placed cells gave 58.33% and the routed database measured 57.33%.
+set growth 0.105
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set projected [expr {100.0 * ($cell_area * (1.0 + $growth) + $macro_area) / $core_area}]

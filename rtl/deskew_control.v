@@ -120,15 +120,32 @@ module deskew_control #(
   reg [MEMBERS-1:0] spread_miss;
   reg [18:0] lag;
 
+  // The lowest and highest reports are taken as a tree of pairs, so the path from the mask to
+  // the registers passes two compares, not one for each member. A member that does not report
+  // stands in as the highest value for the lowest and the lowest value for the highest, which
+  // leaves both as they are when no member reports. The tree is written for the four members.
+  function [17:0] lower;
+    input [17:0] a;
+    input [17:0] b;
+    lower = ($signed(a) < $signed(b)) ? a : b;
+  endfunction
+
+  function [17:0] higher;
+    input [17:0] a;
+    input [17:0] b;
+    higher = ($signed(a) > $signed(b)) ? a : b;
+  endfunction
+
+  reg [MEMBERS*18-1:0] low_report;
+  reg [MEMBERS*18-1:0] high_report;
+
   always @(*) begin
-    lowest  = 18'h1FFFF;
-    highest = 18'h20000;
     for (index = 0; index < MEMBERS; index = index + 1) begin
-      if (reported[index] & ($signed(skew_change[index*18 +: 18]) < $signed(lowest)))
-        lowest = skew_change[index*18 +: 18];
-      if (reported[index] & ($signed(skew_change[index*18 +: 18]) > $signed(highest)))
-        highest = skew_change[index*18 +: 18];
+      low_report[index*18 +: 18]  = reported[index] ? skew_change[index*18 +: 18] : 18'h1FFFF;
+      high_report[index*18 +: 18] = reported[index] ? skew_change[index*18 +: 18] : 18'h20000;
     end
+    lowest  = lower(lower(low_report[0 +: 18], low_report[18 +: 18]), lower(low_report[36 +: 18], low_report[54 +: 18]));
+    highest = higher(higher(high_report[0 +: 18], high_report[18 +: 18]), higher(high_report[36 +: 18], high_report[54 +: 18]));
   end
 
   // Changes are in 1/128 words. Each is counted in one cycle at the phase of its member's container
