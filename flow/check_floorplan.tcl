@@ -40,9 +40,9 @@ set growth 0.105
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set projected [expr {100.0 * ($cell_area * (1.0 + $growth) + $macro_area) / $core_area}]
-puts [format "utilization %.2f%% placed, %.2f%% with %.0f%% growth (target 56 +- 2)" $utilization $projected [expr {100.0 * $growth}]]
+puts [format "utilization %.2f%% placed, %.2f%% with %.1f%% growth (target 56 +- 2)" $utilization $projected [expr {100.0 * $growth}]]
 if {abs($projected - 56.0) > 2.0} {
-  fail [format "utilization %.2f%% with %.0f%% growth" $projected [expr {100.0 * $growth}]]
+  fail [format "utilization %.2f%% with %.1f%% growth" $projected [expr {100.0 * $growth}]]
 }
 foreach {name box} [list core $core die $die] {
   set aspect [expr {double([$box dy]) / [$box dx]}]
