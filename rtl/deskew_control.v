@@ -196,6 +196,39 @@ module deskew_control #(
   wire run_empty = (staying | joiner_join) == {MEMBERS{1'b0}};
 
   // GROUP STATE
+  reg [1:0]           group_state_next;
+  reg [MEMBERS*2-1:0] mode_next;
+
+  always @(*) begin
+    group_state_next = group_state;
+    case (group_state)
+      GROUP_RUN: begin
+        if (run_reacquire) begin
+          group_state_next = GROUP_FLUSH;
+          mode_next        = {MEMBERS*2{1'b0}};
+        end else begin
+          mode_next = run_mode;
+          if (run_empty)
+            group_state_next = GROUP_ACQUIRE;
+        end
+      end
+      GROUP_FLUSH: begin
+        group_state_next = GROUP_ACQUIRE;
+        mode_next        = seek_mode;
+      end
+      default: begin
+        if (acquire_fault) begin
+          group_state_next = GROUP_FLUSH;
+          mode_next        = {MEMBERS*2{1'b0}};
+        end else begin
+          mode_next = acquire_mode;
+          if (group_release)
+            group_state_next = GROUP_RUN;
+        end
+      end
+    endcase
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       group_state <= GROUP_ACQUIRE;
@@ -204,39 +237,11 @@ module deskew_control #(
       miss_event  <= {MEMBERS{1'b0}};
       late_event  <= {MEMBERS{1'b0}};
     end else begin
-      flush_event <= 1'b0;
-      miss_event  <= {MEMBERS{1'b0}};
-      late_event  <= {MEMBERS{1'b0}};
-      case (group_state)
-        GROUP_RUN: begin
-          miss_event <= window_miss;
-          late_event <= joiner_late;
-          if (run_reacquire) begin
-            group_state <= GROUP_FLUSH;
-            mode        <= {MEMBERS*2{1'b0}};
-            flush_event <= 1'b1;
-          end else begin
-            mode <= run_mode;
-            if (run_empty)
-              group_state <= GROUP_ACQUIRE;
-          end
-        end
-        GROUP_FLUSH: begin
-          group_state <= GROUP_ACQUIRE;
-          mode        <= seek_mode;
-        end
-        default: begin
-          if (acquire_fault) begin
-            group_state <= GROUP_FLUSH;
-            mode        <= {MEMBERS*2{1'b0}};
-            flush_event <= 1'b1;
-          end else begin
-            mode <= acquire_mode;
-            if (group_release)
-              group_state <= GROUP_RUN;
-          end
-        end
-      endcase
+      group_state <= group_state_next;
+      mode        <= mode_next;
+      flush_event <= (group_state_next == GROUP_FLUSH);
+      miss_event  <= (group_state == GROUP_RUN) ? window_miss : {MEMBERS{1'b0}};
+      late_event  <= (group_state == GROUP_RUN) ? joiner_late : {MEMBERS{1'b0}};
     end
   end
 
@@ -288,17 +293,35 @@ module deskew_control #(
 
   // CLIENT NCO PHASE
   // Members that do not run take the top half of the lowest running member's NCO phase, so that
-  // a joiner starts in step with the group.
-  reg [23:0] phase_select;
+  // a joiner starts in step with the group. The leader and the follow flag are registered from
+  // the next modes, so that the phase reaches the client NCOs through one select of flops.
+  reg [MEMBERS-1:0] running_next;
+  reg [MEMBERS-1:0] leader;
+  reg               follow_state;
+  reg [23:0]        phase_select;
+
+  always @(*) begin
+    for (index = 0; index < MEMBERS; index = index + 1)
+      running_next[index] = (mode_next[index*2 +: 2] == MODE_RUN);
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      leader       <= {MEMBERS{1'b0}};
+      follow_state <= 1'b0;
+    end else begin
+      leader       <= running_next & ~(running_next - {{MEMBERS-1{1'b0}}, 1'b1});
+      follow_state <= (group_state_next == GROUP_RUN) & (running_next != {MEMBERS{1'b0}});
+    end
+  end
 
   always @(*) begin
     phase_select = 24'd0;
-    for (index = MEMBERS - 1; index >= 0; index = index - 1)
-      if (running_mask[index])
-        phase_select = nco_phase[index*24 +: 24];
+    for (index = 0; index < MEMBERS; index = index + 1)
+      phase_select = phase_select | ({24{leader[index]}} & nco_phase[index*24 +: 24]);
   end
 
-  assign follow            = group_running & (running_mask != {MEMBERS{1'b0}});
+  assign follow            = follow_state;
   assign follow_phase      = phase_select;
   assign join_start        = (group_state == GROUP_RUN) ? joiner_join : {MEMBERS{1'b0}};
   assign dk_mode           = mode;
