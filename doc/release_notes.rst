@@ -25,6 +25,10 @@ What changes and why
   marker's word index and of the cadence phase. The overhead column's slot still adds a word to
   some counts, so a window of 0 and a change of exactly the window can still give a window miss
   (the integration notes, Known limits). Step 4 sets no target in a group that re-acquires.
+- Deskew control takes the lowest and highest changes as a tree of pairs, and registers the
+  client NCOs' leader and follow flag from the next member modes, for setup at 941.176 ps. Neither
+  changes behaviour: yosys (equiv_make, equiv_simple, equiv_induct -seq 2) proved the new
+  deskew_control equal at its ports to that of 660df79.
 - ctx_freqN stays at or below 0x3DE1E1, so the client NCO's increment never wraps past 48 bits.
 - ack_rdata has no reset, so a read whose acknowledge crosses a core reset returns its value, and
   reg_port's held request fields keep theirs through reg_rst_n.
