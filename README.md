@@ -8,8 +8,8 @@ two-clock FIFO (two register files) and a 512-word skew buffer (one 256x256 SRAM
 
 ![Overview of the routed block](doc/images/overview.png)
 
-The overview is the release 2.0 database of R27 (the commands of `make picture`, run on R27's build
-folder at e3b6bb0), with
+The overview is the release 2.1 database of R32 (the commands of `make picture`, run on R32's build
+folder of bdf2a9a), with
 each standard cell coloured by its unit: registers keep their RTL hierarchy in their names, and
 every other cell takes the unit of the nearest register it feeds. The member streams enter on the
 west edge, pass the FIFO register files and leave as containers on the east edge. The returning
