@@ -4,7 +4,7 @@ fiddlehead-bmp release notes
 Release 2.1
 -----------
 
-Release 2.1 is in development at the head and is not signed off. It is a new spin of the base
+Release 2.1 is the block at bdf2a9a, signed off by R32. It is a new spin of the base
 layers from corrected RTL, with the ports, pin order and outline of 2.0.
 
 What changes and why
@@ -43,9 +43,12 @@ What changes and why
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-Not signed off. The layout R30 of 660df79 misses setup by 63.9 ps at SS in the flow's ECO report,
-so 2.1 has no figures of record (runs/r30). The step 3 mend is partial (the integration notes,
-Known limits).
+R32, ``make handoff`` and then ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+bdf2a9a with an empty build folder (runs/r31): SIGNOFF PASS, 29 groups passed, not applicable
+frozen, antenna, rebuilt, levels and record (22 figures written to runs/signoff.csv). Setup +19.0
+ps at SS, hold +3.8 ps at FF, utilization 57.19%, IR drop 2.32% VDD and 2.70% VSS, power 168.10
+mW on the bench workload. The own checks: every one passed but offset_table, since doc/offsets.rst at bdf2a9a still held R27's offsets; the table was rewritten from R32's routed database by make offset-table, and check-offsets on R32's database then passed (offset_plan: 20 entries within 20 ps of their plan). The step 3 mend is partial (the integration
+notes, Known limits).
 
 Release 2.0
 -----------

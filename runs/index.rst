@@ -277,3 +277,21 @@ for hold, in ps; area is the design area with macros.
      - n/a (signoff drc not run)
      - n/a (91,578 placed cells)
      - r30_release_2_1_deskew_mends_and_layout.rst
+   * - R31
+     - clock tree, stopped (56b3a7c); superseded by R32
+     - -37.2 (placement, ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a (54.36% placed)
+     - r31_release_2_1_timing_restructure.rst
+   * - R32
+     - make signoff --record (bdf2a9a): SIGNOFF PASS, 29 groups
+     - +19.0 (signoff, SS)
+     - 0
+     - +3.8 (signoff, FF)
+     - 0 (global route)
+     - 0 (signoff drc, 108 windows)
+     - 28,556 (57.19% of the core, 98,925 cells)
+     - r31_release_2_1_timing_restructure.rst

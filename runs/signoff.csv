@@ -1,26 +1,26 @@
 name,figure,value
-fiddlehead_bmp,bench_ctx_freq_changes,15665
-fiddlehead_bmp,bench_ctx_freq_changes_per_frame,462.757
-fiddlehead_bmp,bench_ctx_freq_changes_per_us,391.624
-fiddlehead_bmp,bench_ctx_freq_step_max_lsb,768
-fiddlehead_bmp,bench_ctx_freq_step_max_ppm,60.369
+fiddlehead_bmp,bench_ctx_freq_changes,15632
+fiddlehead_bmp,bench_ctx_freq_changes_per_frame,461.768
+fiddlehead_bmp,bench_ctx_freq_changes_per_us,390.791
+fiddlehead_bmp,bench_ctx_freq_step_max_lsb,512
+fiddlehead_bmp,bench_ctx_freq_step_max_ppm,40.246
 fiddlehead_bmp,bench_ctx_freq_step_median_lsb,256
 fiddlehead_bmp,bench_ctx_freq_step_median_ppm,20.123
-fiddlehead_bmp,bench_ctx_gbps,103.126
-fiddlehead_bmp,bench_odu_gbps,103.558
-fiddlehead_bmp,cell_area_um2,14753.1
+fiddlehead_bmp,bench_ctx_gbps,103.124
+fiddlehead_bmp,bench_odu_gbps,103.559
+fiddlehead_bmp,cell_area_um2,15322.5
 fiddlehead_bmp,core_area_um2,49929.8
 fiddlehead_bmp,die_area_um2,50913.4
-fiddlehead_bmp,excepted_endpoints,660
+fiddlehead_bmp,excepted_endpoints,676
 fiddlehead_bmp,exceptions,32
-fiddlehead_bmp,hold_slack_ns,0.004972
+fiddlehead_bmp,hold_slack_ns,0.003763
 fiddlehead_bmp,max_delays_ns,14.9412
-fiddlehead_bmp,period_ns,0.9412
-fiddlehead_bmp,power_mw,166.521
-fiddlehead_bmp,setup_slack_ns,0.008166
-fiddlehead_bmp,synth_cells,87309
-fiddlehead_bmp,timed_endpoints,78060
-fiddlehead_bmp,wire_length_um,818819
+fiddlehead_bmp,period_ns,0.941176
+fiddlehead_bmp,power_mw,168.101
+fiddlehead_bmp,setup_slack_ns,0.01899
+fiddlehead_bmp,synth_cells,90935
+fiddlehead_bmp,timed_endpoints,78616
+fiddlehead_bmp,wire_length_um,857140
 fiddlehead_bmp-watermark,bench_ctx_freq_changes,15665
 fiddlehead_bmp-watermark,bench_ctx_freq_changes_per_frame,462.757
 fiddlehead_bmp-watermark,bench_ctx_freq_changes_per_us,391.624

@@ -24,42 +24,35 @@ in grey with the ties. The routing metals of the same database are in
 
 | release | what it is | signed off by | rebuilt by |
 |---|---|---|---|
-| 2.1 | a new spin of the base layers from the corrected RTL: MEMBER_ENABLE resets to 0, five defects mended (FIFO start from a late member clock, the release minimum, the joiner's timing, the sink frequency bound, a read across a core reset), core_clk at 941.176 ps and the member clocks at 1,241.088 ps; same ports, pin order and outline as 2.0 | not yet: its layout R30 (660df79) misses setup by 63.9 ps at SS and was not signed off (runs/r30) | `make signoff` at the head |
+| 2.1 | a new spin of the base layers from the corrected RTL: MEMBER_ENABLE resets to 0, five defects mended (FIFO start from a late member clock, the release minimum, the joiner's timing, the sink frequency bound, a read across a core reset), the deskew counts of steps 3 (partly) and 4, core_clk at 941.176 ps and the member clocks at 1,241.088 ps; same ports, pin order and outline as 2.0 | R32 (bdf2a9a): SIGNOFF PASS, 29 groups (runs/r31) | `git checkout bdf2a9a && make signoff` |
 | 2.0.1 | 2.0 with MEMBER_ENABLE resetting to 0 in metal alone from six spares (the plan, Release 2.0.1); superseded by 2.1 before its run of record | never signed off: development run R28 gave every signoff group but record | `git checkout 37bda06 && make signoff` (eco/ holds its scripts, outside the build and CI) |
 | 2.0 | FIFO_WATERMARK in the RTL and spare cells for metal-only fixes (the plan, Release 2.0) | R27: SIGNOFF PASS, 29 groups, every own check; release run at e3b6bb0: SIGNOFF PASS, 30 groups | `git checkout e3b6bb0 && make signoff` |
 | 1.1 | 1.0.1 with FIFO_WATERMARK (B+0x11), made as an ECO on the 1.0.1 routed database | R24: SIGNOFF PASS, 30 groups, every own check; release run at d0ce9c1: SIGNOFF PASS, 31 groups | `git checkout d0ce9c1 && make -j2 signoff` (1.1 in build/watermark) |
 | 1.0.1 | the block | R21: SIGNOFF PASS, 28 groups; R22 and R24 repeat it with every own check; release runs at b88846b and d0ce9c1 | `git checkout d0ce9c1 && make -j2 signoff` (1.0.1 in build/flow), or `git checkout b88846b && make signoff` |
 
-**Release 2.0 is the block as signed off.** The figures and pictures below are those of R27, the
-run of record of 2.0 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of c2f30e9, runs/r27).
-The release notes (doc/release_notes.rst) give each release's changes and figures, and runs/ the
-history of the runs.
+**Release 2.1 is the block as signed off.** Its run of record is R32, `make handoff` and then
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of bdf2a9a with an empty build folder and
+the locked limits beside the clone, 8 threads a stage (runs/r31): SIGNOFF PASS, 29 groups passed,
+not applicable frozen, antenna, rebuilt, levels and record. The figures below are R32's, and
+runs/signoff.csv holds its 22 recorded figures. Later commits change documents only. The release
+notes (doc/release_notes.rst) give each release's changes and figures, and runs/ the history of
+the runs.
 
-**The head is release 2.1, in development and not signed off.** Its RTL takes the 2.0.1 change
-(MEMBER_ENABLE resets to 0) and mends five defects found at the block's ports: a member clock that
-first runs after the resets left its FIFO in FILL, a delay within the deskew window could empty the
-latest member's skew buffer, a joiner's marker word left five cycles after the group's, the client
-NCO increment wrapped past 48 bits, and a read whose acknowledge crossed a core reset returned 0.
-Each has a bench run that fails on the RTL before the mend and passes on the head's, and the
-interface document and integration notes state the corrected rules. The clocks are constrained at
-the specification's periods (941.176 and 1,241.088 ps). At d718d04 lock, design, bench (20 runs),
-coverage (98.2% lines, 98.0% branches) and mutants (28 of 30, 19 of 20) pass. The layout R29 of
-a865faf reached the clock tree (+9.1 ps of setup at SS) and was cut short in routing (runs/r29).
-Since 660df79 step 3 of the fill target rule counts each member's change from its marker's first
-bit and allows for the cadence phase of its counts, and step 4 sets no target in a group that
-re-acquires. The layout R30 of 660df79, whose RTL the head keeps, reached the hand-off views with
-setup 63.9 ps short at SS (the wider compare of step 3) and hold met, so it is not signed off and
-has no figures of record (runs/r30). The 2.0.1 ECO was superseded before its run of record.
+Release 2.1 takes the 2.0.1 change (MEMBER_ENABLE resets to 0) into the RTL and mends five defects
+found at the block's ports: a member clock that first runs after the resets left its FIFO in FILL,
+a delay within the deskew window could empty the latest member's skew buffer, a joiner's marker
+word left five cycles after the group's, the client NCO increment wrapped past 48 bits, and a read
+whose acknowledge crossed a core reset returned 0. Step 3 of the fill target rule counts each
+member's change from its marker's first bit and allows for the cadence phase of its counts, and
+step 4 sets no target in a group that re-acquires. Each mend has a bench run that fails on the RTL
+before it and passes on 2.1's. The clocks are constrained at the specification's periods (941.176
+and 1,241.088 ps). Two restructures of deskew control, proven equal at its ports to the RTL before
+them, closed setup: R30 of 660df79 had missed it by 63.9 ps (runs/r30). The 2.0.1 ECO was
+superseded before its run of record.
 
 Open, and known limits:
 
-- 2.1 is not signed off. Its layout R30 misses setup by 63.9 ps at SS (TNS -1.86 ns) in the flow's ECO
-  report on extracted parasitics, from deskew.mode through the minimum and maximum of the four 18-bit
-  changes; those need restructuring and a new layout. signoff's timing groups on R30 (run r30t,
-  at 660df79's configuration) pass but for setup/func/SS: -63.9 ps, 66 of 38,121 endpoints, TNS
-  -1.862 ns, from deskew.sampled[0] to deskew.highest_change[10]. At 3a95973 signoff's lock,
-  design, bench (20 runs), coverage and mutants groups pass (`make function`; lines 97.8% and
-  branches 97.3% by the design's own bench). The other groups did not run on R30.
+- The own checks of R32 (`make own-checks`, run by `make signoff` after the verdict): every one passed but offset_table, since doc/offsets.rst at bdf2a9a still held R27's offsets; the table was rewritten from R32's routed database by make offset-table, and check-offsets on R32's database then passed (offset_plan: 20 entries within 20 ps of their plan).
 - The step 3 mend is partial (the integration notes, Known limits). The overhead column's slot
   still adds a word to some changes, and step 4 follows the counts' jitter, so with no marker
   moving a group at a window of 0 re-acquires in some marker periods, and a change of exactly the
@@ -67,45 +60,45 @@ Open, and known limits:
   `+test=steady_window_zero` at seeds 2 to 8, and `+test=whole_window_step` at seeds 4, 12, 13,
   18, 23, 26, 36, 54, 65, 75, 76, 78, 90, 91, 102, 117 and 121 (of 1 to 128). They are not in
   signoff's extra runs, since a failing run there fails the mutants group; seeds 1 and 56 of the
-  two tests pass and are. Its ports, pin
-  order and outline come from the unchanged floorplan and pin scripts, but the pin-table check on
-  its routed database is still to run.
+  two tests pass and are. R32 carries the same behaviour, since its RTL changes are proven equal
+  to 660df79's deskew control.
 - 2.0.1 had no run of record, since 2.1 supersedes it; its check that the rebuilt 2.0 database
   equals R27's (the design review, ME-3) was not made.
 - The first metal-only fix took only logic spares (the design review, SP-1). A spare flop on a
   clock leaf and a scan link stays untried, and a change of the size of 1.1 needs a base-layer
   spin.
-- In 2.0 (R27) setup at SS is +8.2 ps, 6.5 ps less than 1.1's, and lane 0's and lane 3's framer
-  window gates stay 20 and 24 ps late in the tree stage with no earlier tap.
+- R32's hold at FF is +3.8 ps, the least margin of any release so far; a top that times the block
+  flat should expect a few ps less inside it.
 - signoff's drc runs the deck on 108 of the die's 540 windows, and lvs traces metal to the cells'
   pins (the kit has no LVS deck). The SRAMs and register files have typical views only, so power
   and IR drop are estimates. signoff/pending is empty.
 
-Figures of release 2.0 (R27):
+Figures of release 2.1 (R32, bdf2a9a):
 
 | target | specification | measured |
 |---|---|---|
-| clock | 1.0625 GHz (941.2 ps) | setup met in func and shift at SS, TT and FF; worst +8.2 ps at SS |
-| hold | met at the fast corner | met in func and shift: +5.0 ps at FF, +10.5 ps at TT, +21.2 ps at SS |
-| cells | about 50,000 (limit 150,000 logic cells) | 87,309 synthesized; 93,717 placed cells routed, 1,624 of them spares |
+| clock | 1.0625 GHz (941.2 ps) | setup met in func and shift at SS and FF (signoff); worst +19.0 ps at SS |
+| hold | met at the fast corner | met in func and shift (signoff); worst +3.8 ps at FF |
+| cells | about 50,000 (limit 150,000 logic cells) | 90,935 synthesized; 98,925 routed, 1,596 of them spares |
 | macros | 12 | 12 |
 | die area (goal) | at most 52,500 um2 | 50,913 um2 (191.05 x 266.49 um) |
-| utilization | 56% | 56.05% routed |
+| utilization | 56% | 57.19% routed |
 | aspect (height / width) | 1.4 | 1.3994 core |
-| spare cells | about 1% of the cell area, a spare of each type near every register | 172.5 um2 (1.17%); every register within 14.30 um |
+| spare cells | about 1% of the cell area, a spare of each type near every register | 169.5 um2 (1.11%), 114 groups; every register within 14.16 um |
 | container rate | at least 103.4 Gb/s | 103.56 Gb/s (bench workload) |
-| client rate | at least 103.0 Gb/s | 103.13 Gb/s (bench workload) |
-| SLVT share | at most 35% | 7.87% (7,378 of 93,717 cells) |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 |
-| coverage | 90% lines and branches | 98.2% lines, 97.5% branches |
-| skew | 80 ps per domain | core_clk 54.1 ps at SS (own check) |
-| insertion | 350 ps per domain | core_clk 288.4 ps at SS (own check) |
-| scheduled offsets | within 150 ps and 20 ps of the plan | every entry within 20 ps (doc/offsets.rst) |
-| clock-tree slew | 100 ps at every tree pin (SDC, own check) | 71.0 ps at SS, 66.7 ps at TT, 67.9 ps at FF |
-| hold buffers | under 10% of cell area | 1.65% (2,392 cells, 244.1 um2) |
-| slew | 320 ps | worst 306.3 ps at SS |
-| IR drop | 3% | 2.30% VDD, 2.70% VSS |
-| power | (no limit) | 166.52 mW on the bench workload, the macros counted about twice (see the plan) |
+| client rate | at least 103.0 Gb/s | 103.12 Gb/s (bench workload) |
+| SLVT share | at most 35% | 9.35% (9,250 of 98,925 cells) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 (95.0%) |
+| coverage | 90% lines and branches | 97.8% lines, 97.3% branches |
+| skew | 80 ps per domain | core_clk 67.8, 66.9, 68.7 ps at SS, TT, FF (own check) |
+| insertion | 350 ps per domain | core_clk 307.4 ps at SS (own check) |
+| clock-tree slew | 100 ps at every tree pin (SDC, own check) | 93.8 ps at SS, 91.5 ps at TT, 92.9 ps at FF |
+| hold buffers | under 10% of cell area | 2.76% (4,141 cells, 422.6 um2) |
+| slew | 320 ps | electrical group passed (signoff) |
+| IR drop | 3% | 2.32% VDD, 2.70% VSS |
+| power | (no limit) | 168.10 mW on the bench workload, the macros counted about twice (see the plan) |
+
+The figures of release 2.0 (R27) are in the release notes.
 
 ## Build and test
 
