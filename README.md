@@ -24,7 +24,7 @@ in grey with the ties. The routing metals of the same database are in
 
 | release | what it is | signed off by | rebuilt by |
 |---|---|---|---|
-| 2.1 | a new spin of the base layers from the corrected RTL: MEMBER_ENABLE resets to 0, five defects mended (FIFO start from a late member clock, the release minimum, the joiner's timing, the sink frequency bound, a read across a core reset), the deskew counts of steps 3 (partly) and 4, core_clk at 941.176 ps and the member clocks at 1,241.088 ps; same ports, pin order and outline as 2.0 | R32 (bdf2a9a): SIGNOFF PASS, 29 groups (runs/r31) | `git checkout bdf2a9a && make signoff` |
+| 2.1 | a new spin of the base layers from the corrected RTL: MEMBER_ENABLE resets to 0, five defects mended (FIFO start from a late member clock, the release minimum, the joiner's timing, the sink frequency bound, a read across a core reset), the deskew counts of steps 3 (partly) and 4, core_clk at 941.176 ps and the member clocks at 1,241.088 ps; same ports, pin order and outline as 2.0 | R32 (bdf2a9a): SIGNOFF PASS, 29 groups, every own check once the offset table was rewritten (runs/r31) | `make signoff` at the head (later commits than bdf2a9a change documents only) |
 | 2.0.1 | 2.0 with MEMBER_ENABLE resetting to 0 in metal alone from six spares (the plan, Release 2.0.1); superseded by 2.1 before its run of record | never signed off: development run R28 gave every signoff group but record | `git checkout 37bda06 && make signoff` (eco/ holds its scripts, outside the build and CI) |
 | 2.0 | FIFO_WATERMARK in the RTL and spare cells for metal-only fixes (the plan, Release 2.0) | R27: SIGNOFF PASS, 29 groups, every own check; release run at e3b6bb0: SIGNOFF PASS, 30 groups | `git checkout e3b6bb0 && make signoff` |
 | 1.1 | 1.0.1 with FIFO_WATERMARK (B+0x11), made as an ECO on the 1.0.1 routed database | R24: SIGNOFF PASS, 30 groups, every own check; release run at d0ce9c1: SIGNOFF PASS, 31 groups | `git checkout d0ce9c1 && make -j2 signoff` (1.1 in build/watermark) |
