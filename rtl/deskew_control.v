@@ -16,6 +16,7 @@ module deskew_control #(
   input  [MEMBERS*9-1:0] behind,
   input  [MEMBERS-1:0]   marker_write,
   input  [MEMBERS*18-1:0] skew_change,
+  input  [MEMBERS-1:0]   change_valid,
   input  [7:0]           window,
   output                 group_sample,
   output [MEMBERS-1:0]   group_apply,
@@ -98,13 +99,17 @@ module deskew_control #(
   wire [MEMBERS-1:0] exit_miss     = window_end ? still_pending : ((round_start & (window == 8'd0)) ? first_pending : {MEMBERS{1'b0}});
 
   // RUN: ARRIVAL SKEW
-  // Each running member reports how far it is behind its marker less its release target, in 1/128
-  // words from the marker's first bit, once every running member has written the group's marker.
-  // The lowest report is the member whose marker moved latest since the release, and every other
-  // member's target rises by its lead on it.
+  // Each running member reports how far it is behind its marker less the same at its release,
+  // in 1/128 words from the marker's first bit, averaged over the 512 cycles after every running
+  // member has written the group's marker. The lowest report is the member whose marker moved
+  // latest since the release, and every other member's target rises by its lead on it.
+  localparam [9:0] MEASURE_LAST = 10'd511;
+
   reg [MEMBERS-1:0] written;
   reg [MEMBERS-1:0] sampled;
   reg               sample;
+  reg               measuring;
+  reg [9:0]         measure_count;
   reg               compare;
   reg               apply;
   reg [17:0]        lowest_change;
@@ -113,7 +118,7 @@ module deskew_control #(
   // A joiner is held at the group's current marker, which counts as written if the group is open
   wire [MEMBERS-1:0] written_now   = written | (marker_write & staying) | ((written != {MEMBERS{1'b0}}) ? joiner_join : {MEMBERS{1'b0}});
   wire               group_written = (staying != {MEMBERS{1'b0}}) & ((staying & ~written_now) == {MEMBERS{1'b0}});
-  wire [MEMBERS-1:0] reported      = sampled & staying;
+  wire [MEMBERS-1:0] reported      = sampled & staying & change_valid;
 
   reg [17:0] lowest;
   reg [17:0] highest;
@@ -121,9 +126,9 @@ module deskew_control #(
   reg [18:0] lag;
 
   // The lowest and highest reports are taken as a tree of pairs, so the path from the mask to
-  // the registers passes two compares, not one for each member. A member that does not report
-  // stands in as the highest value for the lowest and the lowest value for the highest, which
-  // leaves both as they are when no member reports. The tree is written for the four members.
+  // the registers passes two compares, not one for each member. A member that does not report,
+  // and the fourth leaf of a three-member block, stands in as the highest value for the lowest
+  // and the lowest value for the highest.
   function [17:0] lower;
     input [17:0] a;
     input [17:0] b;
@@ -136,10 +141,12 @@ module deskew_control #(
     higher = ($signed(a) > $signed(b)) ? a : b;
   endfunction
 
-  reg [MEMBERS*18-1:0] low_report;
-  reg [MEMBERS*18-1:0] high_report;
+  reg [4*18-1:0] low_report;
+  reg [4*18-1:0] high_report;
 
   always @(*) begin
+    low_report  = {4{18'h1FFFF}};
+    high_report = {4{18'h20000}};
     for (index = 0; index < MEMBERS; index = index + 1) begin
       low_report[index*18 +: 18]  = reported[index] ? skew_change[index*18 +: 18] : 18'h1FFFF;
       high_report[index*18 +: 18] = reported[index] ? skew_change[index*18 +: 18] : 18'h20000;
@@ -148,11 +155,8 @@ module deskew_control #(
     highest = higher(higher(high_report[0 +: 18], high_report[18 +: 18]), higher(high_report[36 +: 18], high_report[54 +: 18]));
   end
 
-  // Changes are in 1/128 words. Each is counted in one cycle at the phase of its member's container
-  // cadence at both of its ends, which leaves it less than a word off the move of its marker either
-  // way, so two members' changes differ by less than two words where neither marker moved. A lag
-  // of DESKEW_WINDOW + 2 words or more is a move of more than the window.
-  wire [18:0] lag_limit = {3'b000, ({1'b0, window} + 9'd2), 7'd0};
+  // A lag of DESKEW_WINDOW + 1/2 words or more is a move of more than the window
+  wire [18:0] lag_limit = {4'b0000, window, 7'd64};
 
   always @(*) begin
     for (index = 0; index < MEMBERS; index = index + 1) begin
@@ -247,18 +251,26 @@ module deskew_control #(
 
   always @(posedge clk) begin
     if (rst | (group_state != GROUP_RUN) | run_reacquire) begin
-      written <= {MEMBERS{1'b0}};
-      sampled <= {MEMBERS{1'b0}};
-      sample  <= 1'b0;
-      compare <= 1'b0;
-      apply   <= 1'b0;
+      written       <= {MEMBERS{1'b0}};
+      sampled       <= {MEMBERS{1'b0}};
+      sample        <= 1'b0;
+      measuring     <= 1'b0;
+      measure_count <= 10'd0;
+      compare       <= 1'b0;
+      apply         <= 1'b0;
     end else begin
       written <= group_written ? {MEMBERS{1'b0}} : written_now;
       sample  <= group_written;
-      compare <= sample;
+      compare <= measuring & (measure_count == MEASURE_LAST);
       apply   <= compare;
-      if (sample)
-        sampled <= staying;
+      if (sample) begin
+        sampled       <= staying;
+        measuring     <= 1'b1;
+        measure_count <= 10'd1;
+      end else if (measuring) begin
+        measuring     <= (measure_count != MEASURE_LAST);
+        measure_count <= measure_count + 10'd1;
+      end
     end
   end
 

@@ -194,6 +194,7 @@ module fiddlehead_bmp #(
   wire [MEMBERS*9-1:0] behind;
   wire [MEMBERS-1:0] marker_write;
   wire [MEMBERS*18-1:0] skew_change;
+  wire [MEMBERS-1:0] change_valid;
   wire group_sample;
   wire [MEMBERS-1:0] group_apply;
   wire [17:0] change_floor;
@@ -266,6 +267,7 @@ module fiddlehead_bmp #(
     .behind            (behind),
     .marker_write      (marker_write),
     .skew_change       (skew_change),
+    .change_valid      (change_valid),
     .window            (deskew_window),
     .group_sample      (group_sample),
     .group_apply       (group_apply),
@@ -337,6 +339,7 @@ module fiddlehead_bmp #(
         .behind          (behind[member*9 +: 9]),
         .marker_write    (marker_write[member]),
         .skew_change     (skew_change[member*18 +: 18]),
+        .change_valid    (change_valid[member]),
         .in_frame        (in_frame[member]),
         .block_lock      (block_lock[member]),
         .am_lock         (am_lock[member]),

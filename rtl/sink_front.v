@@ -11,6 +11,8 @@ module sink_front (
   output [127:0] word_data,
   output         word_mark,
   output [6:0]   word_mark_bit,
+  output         slot_valid,
+  output [7:0]   slot_column,
   output         in_frame,
   output         block_lock,
   output         am_lock,
@@ -66,6 +68,25 @@ module sink_front (
     .payload_valid (payload_valid),
     .payload_data  (payload_data)
   );
+
+  // CONTAINER SLOTS
+  // Every container word slot, the overhead column's included, with its column, delayed by
+  // the two cycles that marker detection adds to the member words
+  reg  [1:0]   slot_stage_valid;
+  reg  [15:0]  slot_stage_column;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      slot_stage_valid  <= 2'd0;
+      slot_stage_column <= 16'd0;
+    end else begin
+      slot_stage_valid  <= {slot_stage_valid[0], framed_valid};
+      slot_stage_column <= {slot_stage_column[7:0], framed_column};
+    end
+  end
+
+  assign slot_valid  = slot_stage_valid[1];
+  assign slot_column = slot_stage_column[15:8];
 
   // BLOCK LOCK
   wire         block_valid;

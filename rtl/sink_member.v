@@ -37,6 +37,7 @@ module sink_member (
   output         am_lock_lost,
   output [127:0] rx_overhead,
   output [31:0]  bip_errors,
+  output         change_valid,
   output [9:0]   skew_fill,
   output [9:0]   fill_target
 );
@@ -45,9 +46,13 @@ module sink_member (
   wire [127:0] word_data;
   wire         word_mark;
   wire [6:0]   word_mark_bit;
+  wire         slot_valid;
+  wire [7:0]   slot_column;
   wire         word_enable;
   wire         start_run;
   wire         running;
+  wire         target_set;
+  wire [16:0]  target_fine;
 
   // FRAMING TO MARKERS
   sink_front front (
@@ -62,6 +67,8 @@ module sink_member (
     .word_data       (word_data),
     .word_mark       (word_mark),
     .word_mark_bit   (word_mark_bit),
+    .slot_valid      (slot_valid),
+    .slot_column     (slot_column),
     .in_frame        (in_frame),
     .block_lock      (block_lock),
     .am_lock         (am_lock),
@@ -79,6 +86,8 @@ module sink_member (
   reg  [127:0] delayed_data;
   reg          delayed_mark;
   reg  [6:0]   delayed_mark_bit;
+  reg          delayed_slot;
+  reg  [7:0]   delayed_column;
   wire         delay_clk;
 
   clock_gate delay_gate (
@@ -102,9 +111,13 @@ module sink_member (
     if (rst) begin
       delayed_valid <= 1'b0;
       delayed_mark <= 1'b0;
+      delayed_slot <= 1'b0;
+      delayed_column <= 8'd0;
     end else begin
       delayed_valid <= word_valid;
       delayed_mark <= word_valid & word_mark;
+      delayed_slot <= slot_valid;
+      delayed_column <= slot_column;
     end
   end
 
@@ -117,6 +130,8 @@ module sink_member (
     .word_data     (delayed_data),
     .word_mark     (delayed_mark),
     .word_mark_bit (delayed_mark_bit),
+    .slot_valid    (delayed_slot),
+    .slot_column   (delayed_column),
     .dk_mode       (dk_mode),
     .word_enable   (word_enable),
     .group_sample  (group_sample),
@@ -136,8 +151,11 @@ module sink_member (
     .behind        (behind),
     .marker_write  (marker_write),
     .skew_change   (skew_change),
+    .change_valid  (change_valid),
     .fill          (skew_fill),
-    .fill_target   (fill_target)
+    .fill_target   (fill_target),
+    .target_set    (target_set),
+    .target_fine   (target_fine)
   );
 
   // CLIENT RATE
@@ -146,8 +164,9 @@ module sink_member (
     .rst         (rst),
     .running     (running),
     .start_run   (start_run),
+    .target_set  (target_set),
     .fill        (skew_fill),
-    .fill_target (fill_target),
+    .fill_target (target_fine),
     .kp_shift    (kp_shift),
     .ki_shift     (ki_shift),
     .follow       (follow),

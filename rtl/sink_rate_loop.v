@@ -4,8 +4,9 @@ module sink_rate_loop (
   input         rst,
   input         running,
   input         start_run,
+  input         target_set,
   input  [9:0]  fill,
-  input  [9:0]  fill_target,
+  input  [16:0] fill_target,
   input  [5:0]  kp_shift,
   input  [5:0]  ki_shift,
   input         follow,
@@ -22,19 +23,21 @@ module sink_rate_loop (
   // The highest frequency word whose increment stays within 48 bits, one word a cycle
   localparam [23:0] FREQUENCY_TOP = 24'hFF_FFFF - NOMINAL_SINK[47:24];
 
-  // Shifts above 37 act as 37, so an 11-bit error never leaves 48 bits
+  // Shifts above 37 act as 37, so an error of 11 whole bits never leaves 48 bits
   localparam [5:0]  SHIFT_LIMIT  = 6'd37;
 
   // FILL ERROR
-  reg [10:0] error;
+  // The target carries 1/128 words, so the error does too, and the gains shift it before the
+  // fraction is dropped. The loop steers only once the release target has been measured.
+  reg  [17:0] error;                          // 1/128 words
 
   always @(posedge clk) begin
     if (rst)
-      error <= 11'd0;
-    else if (running)
-      error <= {1'b0, fill} - {1'b0, fill_target};
+      error <= 18'd0;
+    else if (running & target_set)
+      error <= {1'b0, fill, 7'd0} - {1'b0, fill_target};
     else
-      error <= 11'd0;
+      error <= 18'd0;
   end
 
   // GAIN SHIFTS
@@ -43,15 +46,17 @@ module sink_rate_loop (
 
   wire [5:0]  kp_amount  = (kp_shift > SHIFT_LIMIT) ? SHIFT_LIMIT : kp_shift;
   wire [5:0]  ki_amount  = (ki_shift > SHIFT_LIMIT) ? SHIFT_LIMIT : ki_shift;
-  wire [47:0] error_wide = {{37{error[10]}}, error};
+  wire [54:0] error_wide = {{37{error[17]}}, error};
+  wire [54:0] proportional_shifted = error_wide << kp_amount;
+  wire [54:0] step_shifted         = error_wide << ki_amount;
 
   always @(posedge clk) begin
     if (rst) begin
       proportional <= 48'd0;
       step         <= 48'd0;
     end else begin
-      proportional <= error_wide << kp_amount;
-      step         <= error_wide << ki_amount;
+      proportional <= proportional_shifted[54:7];
+      step         <= step_shifted[54:7];
     end
   end
 

@@ -7,6 +7,8 @@ module skew_buffer (
   input  [127:0] word_data,
   input          word_mark,
   input  [6:0]   word_mark_bit,
+  input          slot_valid,
+  input  [7:0]   slot_column,
   input  [1:0]   dk_mode,
   input          word_enable,
   input          group_sample,
@@ -26,8 +28,11 @@ module skew_buffer (
   output [8:0]   behind,
   output         marker_write,
   output [17:0]  skew_change,
+  output         change_valid,
   output [9:0]   fill,
-  output [9:0]   fill_target
+  output [9:0]   fill_target,
+  output         target_set,
+  output [16:0]  target_fine
 );
 
   localparam [1:0] MODE_SEEK = 2'd1;
@@ -120,7 +125,7 @@ module skew_buffer (
   reg          check_pending;
   reg          exit_pending;
   reg          pattern_load;
-  reg  [8:0]   behind_count;
+  reg  [10:0]  behind_count;
   reg  [255:0] marker_pattern;
   reg  [255:0] marker_mask;
 
@@ -320,7 +325,7 @@ module skew_buffer (
       check_pending <= 1'b0;
       exit_pending  <= 1'b0;
       pattern_load  <= 1'b0;
-      behind_count  <= 9'd0;
+      behind_count  <= 11'd0;
     end else begin
       pattern_load <= record_make;
       if (record_make) begin
@@ -330,14 +335,14 @@ module skew_buffer (
         record_valid  <= 1'b1;
         check_pending <= 1'b1;
         exit_pending  <= 1'b1;
-        behind_count  <= 9'd0;
+        behind_count  <= 11'd0;
       end else begin
         if (begin_run | (seek_check & mode_seek & ~match) | run_check)
           check_pending <= 1'b0;
         if (consume & (out_pointer == record_word))
           exit_pending <= 1'b0;
-        if (record_valid & accept & (behind_count != 9'd511))
-          behind_count <= behind_count + 9'd1;
+        if (record_valid & accept & (behind_count != 11'd2047))
+          behind_count <= behind_count + 11'd1;
       end
     end
   end
@@ -352,26 +357,111 @@ module skew_buffer (
     end
   end
 
+  // SMOOTHED COUNTS
+  // A member word count steps by a word at each member word and not at the overhead column's
+  // slot. Adding (238 - column) / 239 of a word for the last slot seen gives a count that grows
+  // by 238/239 of a word at every container slot, so the overhead column no longer shows as a
+  // missing word. Counts are then averaged over 512 cycles, which leaves the phase of the
+  // container cadence within a few 1/128 words, and the fill target over 4,096 cycles, since
+  // the sink loops settle every reader where the mean fill meets its target.
+  localparam [9:0]  MEASURE_LAST = 10'd511;
+  localparam [11:0] TARGET_LAST  = 12'd4095;
+  localparam [6:0] SLOT_MEAN    = 7'd63;      // mean of the slot fraction, 1/128 words
+
+  reg  [6:0]  slot_fraction;                  // 1/128 words
+  wire [7:0]  columns_left   = (slot_column > 8'd238) ? 8'd0 : (8'd238 - slot_column);
+  wire [15:0] fraction_scaled = {columns_left, 7'd0} + {5'd0, columns_left, 3'd0} + {8'd0, columns_left};
+
+  always @(posedge clk) begin
+    if (rst)
+      slot_fraction <= 7'd0;
+    else if (slot_valid)
+      slot_fraction <= fraction_scaled[14:8];
+  end
+
   // FILL AND TARGET
-  // The change is counted in 1/128 words from the marker's first bit, not from the start of its
-  // word, so that a marker that is not moving changes by the same amount in every member; only the
-  // phase of each member's container cadence in the two cycles of its count remains, which is
-  // less than a word either way.
+  // The release measures start when the marker word is read out, for a released member as for
+  // a joiner. They average the fill, which becomes the fill target, and how far the writes are
+  // behind the marker, which the changes of later groups are taken against. A group measure
+  // starts at the group sample and averages how far the writes are behind the group's marker.
   reg  [9:0]  fill_count;
-  reg  [9:0]  target;
-  reg  [9:0]  release_target;
+  reg  [16:0] target;                         // 1/128 words
+  reg  [16:0] release_target;
+  reg  [17:0] release_behind;
   reg  [6:0]  release_bit;                    // marker bit within its word at the release target
-  reg  [17:0] change;                         // behind the marker less the release target, 1/128 words
+  reg  [17:0] change;                         // behind the marker less at the release, 1/128 words
+  reg         change_ready;
+  reg         target_ready;
   reg         full_event;
   reg         release_take;                   // a released member's marker word is still in the buffer
 
-  // A member whose marker now comes earlier than the group's latest mover buffers that much more,
-  // rounded to whole words
+  reg         measure_active;
+  reg         measure_release;
+  reg         measure_broken;
+  reg  [9:0]  measure_count;
+  reg  [26:0] behind_sum;
+  reg         target_active;
+  reg  [11:0] target_count;
+  reg  [28:0] fill_sum;
+
+  wire        release_start = join_now | (release_take & marker_take);
+  wire [9:0]  fill_now      = write_pointer - out_pointer;
+  wire [16:0] fill_smooth   = {fill_now, slot_fraction};
+  wire [17:0] behind_smooth = {behind_count, slot_fraction};
+  wire        measure_end   = measure_active & (measure_count == MEASURE_LAST);
+  wire        target_end    = target_active & (target_count == TARGET_LAST);
+  wire [28:0] fill_total    = fill_sum + {12'd0, fill_smooth};
+  wire [26:0] behind_total  = behind_sum + {9'd0, behind_smooth};
+  wire [16:0] fill_mean     = fill_total[28:12];
+  wire [17:0] behind_mean   = behind_total[26:9];
+  wire [16:0] target_mean   = (fill_mean < {10'd0, SLOT_MEAN}) ? 17'd0 : (fill_mean - {10'd0, SLOT_MEAN});
+
+  always @(posedge clk) begin
+    if (rst | flush) begin
+      measure_active  <= 1'b0;
+      measure_release <= 1'b0;
+      measure_broken  <= 1'b0;
+      measure_count   <= 10'd0;
+      behind_sum      <= 27'd0;
+    end else if (release_start | (group_sample & ~(measure_active & measure_release))) begin
+      measure_active  <= 1'b1;
+      measure_release <= release_start;
+      measure_broken  <= 1'b0;
+      measure_count   <= 10'd1;
+      behind_sum      <= {9'd0, behind_smooth};
+    end else if (measure_active) begin
+      measure_active  <= ~measure_end;
+      measure_broken  <= measure_broken | record_make;
+      measure_count   <= measure_count + 10'd1;
+      behind_sum      <= behind_total;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst | flush) begin
+      target_active <= 1'b0;
+      target_count  <= 12'd0;
+      fill_sum      <= 29'd0;
+    end else if (release_start) begin
+      target_active <= 1'b1;
+      target_count  <= 12'd1;
+      fill_sum      <= {12'd0, fill_smooth};
+    end else if (target_active) begin
+      target_active <= ~target_end;
+      target_count  <= target_count + 12'd1;
+      fill_sum      <= fill_total;
+    end
+  end
+
+  // A member whose marker moved earlier than the group's latest mover buffers that much more.
+  // Its target moves only when the lead has changed by half a word or more, so the few 1/128
+  // words left of the cadence never move it.
   wire [18:0] lead        = {change[17], change} - {change_floor[17], change_floor};
-  wire [11:0] lead_words  = lead[18:7] + {11'd0, lead[6]};
-  wire [11:0] corrected   = {2'b00, release_target} + lead_words;
-  wire        target_full = (corrected[11:9] != 3'd0);
-  wire [10:0] behind_words = {2'b00, behind_count} - {1'b0, release_target};
+  wire [19:0] corrected   = {3'b000, release_target} + {lead[18], lead};
+  wire        target_full = (corrected[19:16] != 4'd0);
+  wire [19:0] target_step = corrected - {3'b000, target};
+  wire        target_move = ~(target_step[19] ? (target_step > 20'hFFFC0) : (target_step < 20'd64));
+  wire [18:0] change_next = {1'b0, behind_mean} - {1'b0, release_behind} - {12'd0, record_offset[6:0]} + {12'd0, release_bit};
 
   always @(posedge clk) begin
     if (rst | flush)
@@ -389,25 +479,39 @@ module skew_buffer (
   always @(posedge clk) begin
     if (rst) begin
       fill_count     <= 10'd0;
-      target         <= 10'd0;
-      release_target <= 10'd0;
+      target         <= 17'd0;
+      release_target <= 17'd0;
+      release_behind <= 18'd0;
       release_bit    <= 7'd0;
       change         <= 18'd0;
+      change_ready   <= 1'b0;
+      target_ready   <= 1'b0;
       full_event     <= 1'b0;
     end else begin
-      fill_count <= write_pointer - out_pointer;
-      full_event <= group_apply & target_full;
-      // The release target is the fill in the cycle the marker word is read out, for a released
-      // member as for a joiner, so that their changes compare word for word
+      fill_count <= fill_now;
+      full_event <= group_apply & change_ready & target_full;
+      // Until its measure ends a released member holds its fill at the release as its target,
+      // and its sink loop does not steer
       if (begin_run | (release_take & marker_take)) begin
-        target         <= write_pointer - record_word;
-        release_target <= write_pointer - record_word;
+        target         <= {fill_now, 7'd0};
+        release_target <= {fill_now, 7'd0};
         release_bit    <= record_offset[6:0];
-      end else if (group_apply & ~target_full) begin
-        target <= corrected[9:0];
+        target_ready   <= 1'b0;
+      end else if (target_end) begin
+        target         <= target_mean;
+        release_target <= target_mean;
+        target_ready   <= 1'b1;
+      end else if (group_apply & change_ready & target_ready & ~target_full & target_move) begin
+        target <= corrected[16:0];
       end
-      if (group_sample)
-        change <= {behind_words, 7'd0} - {11'd0, record_offset[6:0]} + {11'd0, release_bit};
+      if (measure_end & measure_release)
+        release_behind <= behind_mean;
+      if (flush | release_start | group_sample)
+        change_ready <= 1'b0;
+      else if (measure_end & ~measure_release & ~measure_broken & ~record_make)
+        change_ready <= 1'b1;
+      if (measure_end & ~measure_release)
+        change <= change_next[17:0];
     end
   end
 
@@ -490,10 +594,13 @@ module skew_buffer (
   assign deskew_error = error_event;
   assign overflow     = overflow_event | full_event;
   assign underrun     = underrun_event;
-  assign behind       = behind_count;
+  assign behind       = (behind_count[10:9] != 2'b00) ? 9'd511 : behind_count[8:0];
   assign marker_write = pattern_load;
   assign skew_change  = change;
+  assign change_valid = change_ready;
   assign fill         = fill_count;
-  assign fill_target  = target;
+  assign fill_target  = target[16:7] + {9'd0, target[6]};
+  assign target_set   = target_ready;
+  assign target_fine  = target;
 
 endmodule
