@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module fiddlehead_bmp_tb;
+module fiddlehead_bmp_tb #(
+  parameter int DUT_MEMBERS = 4                  // members of the block, 4 or 3
+);
 
   typedef longint unsigned u64;
 
@@ -50,7 +52,7 @@ module fiddlehead_bmp_tb;
   localparam bit [15:0] CTX_FREQ = 16'h0F;
   localparam bit [15:0] SRC_INTEGRATOR = 16'h10;
   localparam bit [15:0] FIFO_WATERMARK = 16'h11;
-  localparam bit [31:0] ID_VALUE = 32'h46420004;
+  localparam bit [31:0] ID_VALUE = 32'h4642_0000 + DUT_MEMBERS;
   localparam bit [31:0] SPACING_RESET = 32'd168960;
   localparam bit [31:0] GAINS_RESET = 32'h0000_0E20;
   localparam bit [31:0] WATERMARK_RESET = 32'h0000_007F;
@@ -321,6 +323,11 @@ module fiddlehead_bmp_tb;
   bit watermark_steady [MEMBERS];     // settled traffic alone since the clear
   bit watermark_overflowed [MEMBERS];
   bit watermark_underran [MEMBERS];
+
+  // port sets beyond the block's members
+  bit spare_copy = 0;                 // odu_rx of each spare set carries member 0's containers
+  bit spare_failed [MEMBERS];
+  longint spare_cycles;
 
   // BENCH UTILITIES
   task automatic fail(input string text);
@@ -1150,6 +1157,19 @@ module fiddlehead_bmp_tb;
         watch_freeze(n);
       end
     end
+    for (int n = DUT_MEMBERS; n < MEMBERS; n++) begin
+      spare_cycles++;
+      if ((odu_tx_valid[n] || odu_tx_data[n] != 0 || ctx_valid[n] || ctx_data[n] != 0 || ctx_freq[n] != 0) &&
+          !spare_failed[n]) begin
+        spare_failed[n] = 1;
+        fail($sformatf("member %0d of a %0d-member block drives its ports (odu_tx_valid %b, ctx_valid %b, ctx_freq %h)",
+                       n, DUT_MEMBERS, odu_tx_valid[n], ctx_valid[n], ctx_freq[n]));
+      end
+      if (spare_copy) begin
+        odu_rx_valid[n] = odu_rx_valid[0];
+        odu_rx_data[n] = odu_rx_data[0];
+      end
+    end
     if (core_armed && lockstep_armed)
       compare_members();
     if (cluster_start >= 0 && cycle > cluster_start + window)
@@ -1722,6 +1742,7 @@ module fiddlehead_bmp_tb;
     first_group_word = 24;
     core_reset_fall = 0;
     reg_reset_fall = 0;
+    spare_cycles = 0;
     for (int n = 0; n < MEMBERS; n++) begin
       member_ppm[n] = 0.0;
       loop_delay[n] = 10 + 40 * n;
@@ -1816,6 +1837,7 @@ module fiddlehead_bmp_tb;
       mrx_rst_n[n] = 0;
       odu_rx_valid[n] = 0;
       odu_rx_data[n] = '0;
+      spare_failed[n] = 0;
     end
     core_rst_n = 0;
     reg_rst_n = 0;
@@ -4206,6 +4228,104 @@ module fiddlehead_bmp_tb;
     check_running(4'hF);
   endtask
 
+  // THREE MEMBERS
+  // The three-member block keeps the ports of member 3, with its outputs at 0 and its inputs
+  // ignored. Member 3's odu_rx carries member 0's containers, so that a block that read them would
+  // show it. The members run on clean containers at cadences of their own, and with no marker
+  // moving the group must hold through 12 marker periods at the reset window.
+  task automatic test_three_members();
+    bit [31:0] events;
+    bit [31:0] count;
+    bit [31:0] data;
+    bit [3:0] mask;
+    bit [3:0] left;
+    bit apart;
+    int first;
+    int errors;
+    longint checked;
+    longint unsigned gap;
+    realtime start;
+    real run_ns;
+    if (DUT_MEMBERS != 3) begin
+      fail($sformatf("test three_members needs the bench built for the three-member block, not DUT_MEMBERS %0d",
+                     DUT_MEMBERS));
+      return;
+    end
+    mask = 4'((1 << DUT_MEMBERS) - 1);
+
+    // cadence phases at least 1/8 of a slot apart
+    do begin
+      for (int n = 0; n < MEMBERS; n++)
+        loop_phase[n] = random64() & (NCO_ONE - 1);
+      apart = 1;
+      for (int a = 0; a < DUT_MEMBERS; a++)
+        for (int b = a + 1; b < DUT_MEMBERS; b++) begin
+          gap = (loop_phase[a] - loop_phase[b]) & (NCO_ONE - 1);
+          if (gap < NCO_ONE / 8 || gap > NCO_ONE - NCO_ONE / 8)
+            apart = 0;
+        end
+    end while (!apart);
+    for (int n = 0; n < MEMBERS; n++) begin
+      loop_own_cadence[n] = n < DUT_MEMBERS;
+      loop_delay[n] = random_range(0, 80);
+      marker_bit[n] = random_range(0, 127);
+      byte_offset[n] = random_range(0, 15);
+    end
+    note($sformatf("cadence phases %0.3f %0.3f %0.3f, loopback delays %0d %0d %0d cycles",
+                   real'(loop_phase[0]) / real'(NCO_ONE), real'(loop_phase[1]) / real'(NCO_ONE),
+                   real'(loop_phase[2]) / real'(NCO_ONE), loop_delay[0], loop_delay[1], loop_delay[2]));
+    window = 8;
+    spare_copy = 1;
+    power_up(0);
+    expect_reg(ID, 32'hFFFF_FFFF, ID_VALUE, "ID of the three-member block");
+    program_group(mask);
+    expect_reg(member_base(3) + TX_OH0, 32'hFFFF_FFFF, 0, "member 3 TX_OH0 after a write, unmapped at three members");
+    errors = error_count;
+    wait_stable(mask, 30000.0);
+    if (error_count > errors) begin
+      reg_read(DESKEW_EVENTS, events);
+      reg_read(REACQUIRE_COUNT, count);
+      fail($sformatf("three members with no marker moved never ran 3 us without a re-acquire: DESKEW_EVENTS %h, REACQUIRE_COUNT %0d",
+                     events, count[15:0]));
+      return;
+    end
+    check_running(mask);
+    expect_reg(member_base(3) + STATUS, 32'hFFFF_FFFF, 0, "member 3 STATUS, unmapped at three members");
+    quiet = 1;
+    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
+    reg_write(REACQUIRE_COUNT, 0);
+
+    // 12 marker periods
+    first = latest_group;
+    checked = spare_cycles;
+    left = 0;
+    run_ns = 12.0 * real'(spacing) * member_period(0);
+    fork
+      expect_rates(run_ns, mask);
+      begin
+        start = $realtime;
+        while ($realtime - start < run_ns)
+          for (int n = 0; n < DUT_MEMBERS; n++) begin
+            reg_read(member_base(n) + STATUS, data);
+            if (data[9:8] != 2 && !left[n]) begin
+              left[n] = 1;
+              fail($sformatf("member %0d STATUS %h: left RUN with no marker moved", n, data));
+            end
+          end
+      end
+    join
+    reg_read(DESKEW_EVENTS, events);
+    reg_read(REACQUIRE_COUNT, count);
+    note($sformatf("%0d marker groups left the client ports, DESKEW_EVENTS %h, REACQUIRE_COUNT %0d, member 3 ports watched for %0d cycles",
+                   latest_group - first, events, count[15:0], spare_cycles - checked));
+    if (events[19:0] != 0 || count[15:0] != 0)
+      fail($sformatf("DESKEW_EVENTS %h and %0d re-acquires in 12 marker periods of three members with no marker moved",
+                     events, count[15:0]));
+    for (int n = 0; n < DUT_MEMBERS; n++)
+      check_member_events(n, 0, 32'h3F);
+    check_running(mask);
+  endtask
+
   // FILL WATERMARK
   // The watermark of every cycle cannot be seen at the ports, so each read is held to what the
   // bench knows since the last clear: FIFO_FILL reads taken in RUN, the fill at which FILL ends,
@@ -4572,6 +4692,7 @@ module fiddlehead_bmp_tb;
       "sink_frequency_bound": test_sink_frequency_bound();
       "latest_member_delay": test_latest_member_delay();
       "steady_window_zero": test_steady_window_zero();
+      "three_members": test_three_members();
       "watermark": test_watermark();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
