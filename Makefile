@@ -133,10 +133,31 @@ latency:
 	grep -q '^PASS' $(LATENCY_BUILD)/src_loop_latency.log
 	! grep -q '^FAIL' $(LATENCY_BUILD)/src_loop_latency.log
 
+# THREE-MEMBER BLOCK
+# The bench sets no parameter of the design, so the three-member top runs on a copy of the RTL
+# whose MEMBERS default is 3.
+THREE_BUILD = build/three
+THREE_FILES = $(filter-out %/rtl/fiddlehead_bmp.v,$(VERILOG_FILES)) rtl/models/fakeregfile_64x64.v rtl/models/fakeram7_256x256.v \
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: three-members
+three-members:
+	rm -rf $(THREE_BUILD)
+	mkdir -p $(THREE_BUILD)
+	sed 's/^  parameter MEMBERS = 4$$/  parameter MEMBERS = 3/' rtl/fiddlehead_bmp.v > $(THREE_BUILD)/fiddlehead_bmp.v
+	grep -q '^  parameter MEMBERS = 3$$' $(THREE_BUILD)/fiddlehead_bmp.v
+	verilator --binary -j 4 --timing -Wno-fatal --top-module fiddlehead_bmp_three_tb -Mdir $(THREE_BUILD)/obj -o bench \
+	  --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  tb/fiddlehead_bmp_tb.sv tb/fiddlehead_bmp_three_tb.sv $(THREE_BUILD)/fiddlehead_bmp.v $(THREE_FILES) \
+	  > $(THREE_BUILD)/build.log 2>&1 || (tail -20 $(THREE_BUILD)/build.log; exit 1)
+	$(THREE_BUILD)/obj/bench +test=three_members +seed=1 | tee $(THREE_BUILD)/three_members.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^BENCH PASS' $(THREE_BUILD)/three_members.log
+
 # The order puts the quick checks first; each one stops the run when it fails.
 ci:
 	$(MAKE) model
 	$(MAKE) latency
+	$(MAKE) three-members
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-floorplan

@@ -22,6 +22,8 @@ module fiddlehead_bmp_tb #(
   localparam int RATE_LAG = 3;
   localparam int SAMPLE_CYCLES = 5;
   localparam int LEAD_ERROR = 2;                  // words between a fill target and its marker's move
+  localparam int MEASURE_CYCLES = 512;            // group measure, from the group sample to step 4
+  localparam int TARGET_CYCLES = 4096;            // release measure of the fill target
   localparam int ROW_WORDS = 239;
   localparam int FRAME_WORDS = 956;
   localparam bit [127:0] REPLACEMENT = '1;
@@ -1660,13 +1662,16 @@ module fiddlehead_bmp_tb #(
     end
   endtask
 
-  // kp is the sink proportional shift in force, at least 24
+  // kp is the sink proportional shift in force, at least 24. Until its release measure has set
+  // the fill target, a member's loop does not steer and has no proportional part.
   task automatic arm_freeze(input int kp, output int held [MEMBERS]);
     bit [31:0] data;
     int error [MEMBERS];
     for (int n = 0; n < MEMBERS; n++) begin
       reg_read(member_base(n) + SKEW_FILL, data);
       error[n] = int'(data[9:0]) - int'(data[25:16]);
+      if (cycle < check_aligned_at[n] + TARGET_CYCLES + 8)
+        error[n] = 0;
     end
     for (int n = 0; n < MEMBERS; n++) begin
       freeze_before[n] = ctx_freq[n];
@@ -3691,6 +3696,7 @@ module fiddlehead_bmp_tb #(
     // a delay beyond the window, just after the targets of one group are set
     group++;
     wait_group_exit(group, 4'hF, all);
+    repeat (MEASURE_CYCLES) @(negedge core_clk);
     read_targets(target_before);
     words = window + random_range(4, 6);
     quiet = 0;
