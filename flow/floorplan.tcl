@@ -26,15 +26,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# The outline is fixed at 3,498 sites by 979 rows (188.89 x 264.33 um), so that the grid and the
+# The outline is fixed at 3,546 sites by 994 rows (191.48 x 268.38 um), so that the grid and the
 # bump feed points stay put while the logic changes a little. It holds 56% of the routed content
 # in a core 1.4 times as tall as wide: from the scan netlist to the routed database the cell area
 # grew by 18% in the first complete run, 8.6 points of it in hold cells, and ordering the chains
-# by clock leaf removes about 4 points of those, so the outline allows 14%.
+# by clock leaf removes about 4 points of those, so the outline allows 14%. The die of
+# 193.64 x 270.54 um stays under the goal of 52,500 um2.
 set growth 0.14
 set utilization 0.56
-set core_width [expr {3498 * $site_width}]
-set core_height [expr {979 * $row_height}]
+set core_width [expr {3546 * $site_width}]
+set core_height [expr {994 * $row_height}]
 set planned [expr {($cell_area * (1.0 + $growth) + $macro_area) / ($core_width * $core_height / $dbu / $dbu)}]
 puts [format "Floorplan: cells %.0f um2 (scan netlist), macros %.0f um2, core %.2f x %.2f um, %.1f%% with %.0f%% growth" \
   $cell_area $macro_area [expr {$core_width / $dbu}] [expr {$core_height / $dbu}] [expr {100.0 * $planned}] [expr {100.0 * $growth}]]
