@@ -57,7 +57,7 @@ In functional mode test_mode and scan_en must be 0. The sixteen scan chains run 
 Release 2.1
 -----------
 
-Release 2.1 is a new spin of the base layers from corrected RTL. Its ports, pin order and outline are those of 2.0, 1.1 and 1.0.1, so it replaces 2.0 as a drop-in. Its hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are in build/handoff (``make handoff``). The chip's test patterns must be generated again from the 2.1 netlist.
+Release 2.1 is a new spin of the base layers from corrected RTL. Its ports and pin order are those of 2.0, 1.1 and 1.0.1, but its outline is 2.59 um wider and 4.05 um taller (a die of 193.64 x 270.54 um, 52,388 um2), because the deskew measures of 2.1 add about 6% to the cells and the core keeps 56% utilization. The chip's floorplan must make room for it, and the pins keep their edges and order at slightly wider spacing. Its hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are in build/handoff (``make handoff``). The chip's test patterns must be generated again from the 2.1 netlist.
 
 The software contract changes. MEMBER_ENABLE resets to 0 (the interface document, Register map), so after every core reset, and only then, no member runs until software enables it:
 
@@ -185,7 +185,7 @@ Pins
      - 35
      - M5 and M7
 
-doc/pins.rst gives every port's edge, layer, position and order along its edge. flow/pin_table.tcl generates it from the routed database (``make pin-table``), and ``make check-pins`` fails when the two differ. On the die of 191.05 x 266.49 um each member band is 66.6 um high, so the west pins stand about 0.23 um apart and the east pins about 0.26 um.
+doc/pins.rst gives every port's edge, layer, position and order along its edge. flow/pin_table.tcl generates it from the routed database (``make pin-table``), and ``make check-pins`` fails when the two differ. On the die of 193.64 x 270.54 um each member band is 67.6 um high, so the west pins stand about 0.23 um apart and the east pins about 0.26 um.
 
 The OTN mux and demux abut the east edge. The member PHYs and client PHYs are reached from the west edge, across the die. The block's signals use M1 to M7 and its power mesh uses M8 and M9, so chip signals do not cross the block on those layers.
 
@@ -232,7 +232,7 @@ For the static IR analysis signoff adds the specification's 8 mW for each 256x25
 
 The block's static drop is held to 3% per rail (21 mV at 0.7 V) below its feed points. The chip's drop from its bumps down to those points is not part of it and must come out of the chip's own share.
 
-We assume that the chip's bump array covers the whole block at a 60 um checkerboard, VDD and VSS alternating. The analysis places as few columns and rows as keep every core edge within half a pitch of one, centred on the core: 4 columns and 5 rows on the core of 188.89 x 264.33 um, the first bump 4.45 um east of the core's west edge and 12.17 um north of its south edge, ten bumps on each rail. We take a 16 um square pad for each bump, which reaches every M9 strap of its rail that runs under it (2 um straps every 6 um, so two or three), and feed each such strap at the pad's centre line and 6 um above and below it. flow/power_sources.tcl computes the points from the power grid (``make power-sources``) and writes them to signoff/power_sources.toml, which the sign-off configuration includes as the IR analysis's sources. The register files at the west edge draw the most current per area, so a bump column within half a pitch of that edge matters most.
+We assume that the chip's bump array covers the whole block at a 60 um checkerboard, VDD and VSS alternating. The analysis places as few columns and rows as keep every core edge within half a pitch of one, centred on the core: 4 columns and 5 rows on the core of 191.48 x 268.38 um, the first bump 5.74 um east of the core's west edge and 14.19 um north of its south edge, ten bumps on each rail. We take a 16 um square pad for each bump, which reaches every M9 strap of its rail that runs under it (2 um straps every 6 um, so two or three), and feed each such strap at the pad's centre line and 6 um above and below it. flow/power_sources.tcl computes the points from the power grid (``make power-sources``) and writes them to signoff/power_sources.toml, which the sign-off configuration includes as the IR analysis's sources. The register files at the west edge draw the most current per area, so a bump column within half a pitch of that edge matters most.
 
 If the chip's bumps are sparser over the block, the block's share of the drop grows and the analysis must be run again with the real positions.
 
@@ -286,15 +286,14 @@ Known limits
 ------------
 
 - Deskew assumes that the members of a group share one frequency, as FlexE group members do. Members at different frequencies give a window miss and a re-acquire at each marker group.
-- After the release, a change of differential delay is taken up by the fill targets at the next marker group. Until then it reaches the client ports, so a member's markers can leave up to the change apart for one marker period (0.16 ms at the 100GBASE-R spacing). A change of more than DESKEW_WINDOW words gives a window miss and a re-acquire, judged on counts that can each be a word off (the interface document, Fill target).
-- Step 2 counts member words, so the overhead column's slot, which carries none, falls inside some counts and not others, and step 4 follows the counts' one-word jitter into the targets. With no marker moving, a group at a DESKEW_WINDOW of 0 still re-acquires in some marker periods (test=steady_window_zero fails at seeds 2 to 8 of 8), and a change of exactly the window can give a window miss (test=whole_window_step, 17 runs of 128).
+- After the release, a change of differential delay is taken up by the fill targets at the next marker group. Until then it reaches the client ports, so a member's markers can leave up to the change apart for one marker period (0.16 ms at the 100GBASE-R spacing). A change of DESKEW_WINDOW + 1 words or more gives a window miss and a re-acquire (the interface document, Fill target).
 - The members leave aligned to the word that holds each marker's first bit. Up to 127 bits of skew within a word remain for the client side to remove.
 - The skew buffer covers about 500 ns (403 words) of differential delay with margin at the reset window of 8 cycles, and about 1.76 words less for each cycle of window above 8. Above about 498 words at the reset window the early member overflows while it waits and the group re-acquires.
 - The container input must be aligned to whole bytes.
 - The replacement word is all ones, which a far end sees as a loss of block lock.
 - Marker spacings must be multiples of 33 words and at least 1,056 words.
 - At the reset gains both loops have a damping of 1.0 and a natural frequency of 1.29 kHz.
-- At the reset gains ctx_freqN moves in steps of 256 (20.1 ppm, or 16.2 kHz of word rate) for each word of skew-buffer fill error, because its proportional part is the error shifted up by 32 and divided by 2^24. The fill moves a word at each buffer write and client read, so ctx_freqN can change by 256 from one core cycle to the next with the member on frequency, and by up to three times that where a two-word buffer write meets a client read. The integral part adds one step per 1,024 cycles for each word of error. In the bench workload each member's ctx_freqN changed 15,591 to 15,665 times in 40 us, about 390 times per microsecond or 460 times per container frame. The step was 256 (20.1 ppm) in 99.7% of the changes and at most 768 (60.4 ppm). The specification sets no bound on the step of the frequency word, so the synthesizer must filter it. Each step down of the kp shift halves the step and also halves the damping at the same ki shift.
+- At the reset gains ctx_freqN moves in steps of 256 (20.1 ppm, or 16.2 kHz of word rate) for each word of skew-buffer fill error, because its proportional part is the error shifted up by 32 and divided by 2^24. The fill moves a word at each buffer write and client read, so ctx_freqN can change by 256 from one core cycle to the next with the member on frequency, and by up to three times that where a two-word buffer write meets a client read. The integral part adds one step per 1,024 cycles for each word of error. In the bench workload (test=workload on the RTL of release 2.1) each member's ctx_freqN changed 15,592 to 15,642 times in 40 us, about 390 times per microsecond or 461 times per container frame, and every step was 256 (20.1 ppm). The specification sets no bound on the step of the frequency word, so the synthesizer must filter it. Each step down of the kp shift halves the step and also halves the damping at the same ki shift.
 - The SRAM figures rest on typical-only Liberty with a 10% derate and are estimates.
 - Each input's hold counts from its budget's reference register at that register's early clock arrival, against the first register's late arrival, with no common-path credit, so every input carries the reference's own spread of about 27 ps at FF (the plan, Hold at the input ports). The flow holds every timed input to at least 5 ps of hold in both modes at TT and FF against a minimum input delay of 0 ps: the route stage's hold repair and, for inputs still under 5 ps, delay cells placed at the port by the ECO (three in R21). A chip whose inputs may change before the block's mean clock arrival at FF has only that margin.
 - At three members the ports of member 3 remain, with its outputs at 0 and its inputs ignored, its registers are unmapped, and ID reads 0x4642_0003.

@@ -315,7 +315,7 @@ Each member has a skew buffer of 512 words. It writes every member word that com
    * - SEEK (1)
      - Words before the marker row are read and discarded. At the marker row a matching compare stops the reader, and the member is held. A held member's buffer keeps filling. The client port carries the replacement.
    * - RUN (2)
-     - Entered from held only. The client port starts with the word that holds the marker's first bit. The fill in the cycle that this word is read out of the buffer becomes the member's release target and its fill target. Until then a released member's fill target is its fill at the release.
+     - Entered from held only. The client port starts with the word that holds the marker's first bit. From the cycle that this word is read out of the buffer, the member's fill is averaged over 4,096 cycles in 1/128 words, and the mean becomes its release target and its fill target. Until then its fill target is its fill at the release or at that read-out, and its sink loop does not steer.
 
 The marker compare checks the fixed fields of the lane-0 marker at the recorded bit offset, across two rows where the marker straddles them. A mismatch is a deskew error. While a member is held, a write that would overwrite its marker row is an overflow. In RUN, a client word slot with no word in the buffer is an underrun and carries the replacement, and a write onto a row not yet read is an overflow.
 
@@ -325,7 +325,7 @@ Acquire
 ~~~~~~~
 
 1. Every candidate gets SEEK and every other member IDLE.
-2. When every candidate (at least one) is held with at least the release minimum of words written behind its marker, all of them get RUN in the same cycle, and the group runs. The release minimum is DESKEW_WINDOW + 4 words, and 8 words at windows below 4. The latest member's release target (RUN in the table above) then comes to about 4 words more than the release minimum, 16 words at the reset window of 8 (12 at windows up to 4, 24 at 16, 71 to 72 at 64, measured in simulation), since words keep arriving until its marker word is read out.
+2. When every candidate (at least one) is held with at least the release minimum of words written behind its marker, all of them get RUN in the same cycle, and the group runs. The release minimum is DESKEW_WINDOW + 4 words, and 8 words at windows below 4. The latest member's release target (RUN in the table above) then comes to about 4 words more than the release minimum, 16 words at the reset window of 8 and 24 at 16 (test=latest_member_delay, seed 15), since words keep arriving until its marker word is read out.
 3. Their client NCOs start from zero together, so their marker words leave on the client ports in the same core cycle.
 
 A member that stops being a candidate during acquire goes to IDLE and is no longer waited for. A deskew error of a seeking member, or an overflow of a held one, restarts the group (a re-acquire). If the release and such an error come in the same cycle, the re-acquire wins.
@@ -342,15 +342,15 @@ After the release no member is held again at a marker. Each later marker group i
 Fill target
 ~~~~~~~~~~~
 
-The sink rate loop of each running member holds its skew-buffer fill at a target. The target is first the member's release target, its fill when its first marker word after the release or join is read out (RUN in the table above). After that it follows each marker group, so a change of a member's differential delay is taken up by the buffers and does not reach the client ports:
+The sink rate loop of each running member holds its skew-buffer fill at a target. The target is first the member's release target, its mean fill over the 4,096 cycles after its first marker word after the release or join is read out (RUN in the table above). After that it follows each marker group, so a change of a member's differential delay is taken up by the buffers and does not reach the client ports:
 
 1. A marker group is complete in the cycle after every running member has written its marker into its skew buffer. A joiner that joins while its group is incomplete counts that group's marker as written.
-2. One cycle later each running member takes its change, which is how far its writes are behind its marker's first bit at that moment less the same at its release target, in 1/128 words. The changes of one group differ by how far each member's marker has moved against the others since the release, in words. The block sees each container's word slots but not the phase of its cadence, and each change is counted in two single cycles, so a change can be up to a word off its marker's move either way. The overhead column's slot carries no member word, and where it falls inside one of the two counts and not the other it takes a further word off the change.
-3. Two cycles after that, with L the lowest and H the highest change of the group, a member whose change is DESKEW_WINDOW + 2 words or more below H (H - change >= DESKEW_WINDOW + 2) sets its window miss event, and the group re-acquires. The margin of 2 words covers the cadence phase of the counts but not the overhead column's word, so a lag of the window + 2 words can be counted where no marker moved by more than the window (Known limits of the integration notes).
-4. In the same cycle, unless the group re-acquires in it, every running member's target becomes its release target plus its change less L, rounded to whole words. The member whose marker moved latest keeps its release target, and every other member buffers its lead on it.
+2. In the next cycle each running member starts to measure its change. Its count of the words written behind its marker's first bit, in 1/128 words, is raised by floor(137 (238 - c) / 256), about (238 - c) / 239 of a word, where c is the column of the last container slot received (0 for the overhead column), so that the count grows by 238/239 of a word at every container slot whether or not the slot carries a member word. The change is the mean of that count over 512 cycles less the same mean over the 512 cycles after the member's release or join. The changes of one group differ by how far each member's marker has moved against the others since the release. Where no marker moved they agree within a few 1/128 words at any phase of the container cadences. A member whose group measure would start while its release measure runs, or that writes its next marker during the measure, does not report in that group.
+3. In the cycle after the measures end, with L the lowest and H the highest change of the group, a member whose change is DESKEW_WINDOW + 1/2 words or more below H (H - change >= DESKEW_WINDOW + 1/2) sets its window miss event, and the group re-acquires. A change of up to the window is never a miss, and a change of the window + 1 words or more always is.
+4. In the cycle after that, unless the group re-acquires in it, every running member's target becomes its release target plus its change less L, in 1/128 words, where that differs from its target by half a word or more. A smaller difference leaves the target as it is, so the few 1/128 words by which the changes of unmoved markers differ never move it. The member whose marker moved latest keeps its release target, and every other member buffers its lead on it. A member whose release target is still being measured keeps its target.
 5. A target that would exceed 511 words is not taken. The member sets its overflow event instead, and the group re-acquires.
 
-A target is never below its release target, so the latest member keeps the words of its release, and a change of up to the window leaves it with enough words that its buffer does not run empty. Where the marker spacing is short against the settling time of the sink loops, the targets move before the loops have moved the fills. At a spacing of 1,089 words the testbench shows steps of 4 to 6 core cycles on a member that is not the latest leaving each member's markers within 2 core cycles of their offset against the others, in every marker group after the step, with no event, at sink gains of kp 32 and kp 36, and a delay of the release's window on the latest member doing the same at kp 32. At kp 36 the loop's time constant (about 4,096 cycles) is not long against a marker period, and a change of the whole window on a member that is not the latest left a marker word up to 4 core cycles off its offset in the first marker group after the change, up to 3.1 cycles in the second and up to 2.6 cycles from the third on (test=whole_window_step, seeds 1 to 128 at the window of 8, the 111 runs without a re-acquire); at kp 32 the same steps stayed within 1.4 cycles (seeds 1 to 64, the 56 runs without a re-acquire). At the 100GBASE-R spacing the loops settle within one marker period, so the markers of the first group after a change can leave up to the change apart before the targets follow; they are expected back together from the next group on, which has not been simulated at that spacing. A sudden step larger than the window is seen at step 3 as a window miss. A slow drift, as from members at different frequencies, is seen at step 3 once the markers have moved more than DESKEW_WINDOW words since the release, counted as step 2 counts them. A step that delays a member's words by more than its buffer holds runs that buffer empty and sets its underrun event.
+A target is never below its release target, so the latest member keeps the words of its release, and a change of up to the window leaves it with enough words that its buffer does not run empty. Where the marker spacing is short against the settling time of the sink loops, the targets move before the loops have moved the fills. At a spacing of 1,089 words the testbench shows steps of 4 to 6 core cycles on a member that is not the latest leaving each member's markers within 2 core cycles of their offset against the others, in every marker group after the step, with no event, at sink gains of kp 32 and kp 36, and a delay of the release's window on the latest member doing the same at kp 32. At kp 36 the loop's time constant (about 4,096 cycles) is not long against a marker period, and a change of the whole window on a member that is not the latest left a marker word up to 4 core cycles off its offset in the first marker group after the change, up to 3.1 cycles in the second and up to 2.6 cycles from the third on (test=whole_window_step, seeds 1 to 128 at the window of 8, the 111 runs without a re-acquire); at kp 32 the same steps stayed within 1.4 cycles (seeds 1 to 64, the 56 runs without a re-acquire). At the 100GBASE-R spacing the loops settle within one marker period, so the markers of the first group after a change can leave up to the change apart before the targets follow; they are expected back together from the next group on, which has not been simulated at that spacing. A sudden step of the window + 1 words or more is seen at step 3 as a window miss. A slow drift, as from members at different frequencies, is seen at step 3 once the markers have moved DESKEW_WINDOW + 1/2 words since the release. A step that delays a member's words by more than its buffer holds runs that buffer empty and sets its underrun event.
 
 Joining
 ~~~~~~~
@@ -377,7 +377,7 @@ ctx_validN is high for one cycle on each carry of the member's client NCO, in ev
 
 The client NCO adds NOMINAL_SINK + (ctx_freqN << 24) each cycle, with NOMINAL_SINK = 213,434,610,097,694. The client word rate is therefore 1.0625 GHz x (NOMINAL_SINK + ctx_freqN x 2^24) / 2^48. One step of ctx_freqN is 63.33 Hz of word rate (0.0786 ppm), and ±100 ppm is about ±1,272 steps.
 
-ctx_freqN is round((P + I) / 2^24), held between -2^23 and 0x3D_E1E1 (4,055,521), where P = error << kp and I = I + (error << ki) with the gains of SINK_GAINS and error = fill - target in words (the fill target of the deskew section). Outside RUN the error is forced to 0, so ctx_freqN holds the rounded integrator value through a hold and a re-acquire. The low 24 bits of the increment are always those of NOMINAL_SINK. At the upper bound the increment is 2^48 - 1 or just under, which is one word a cycle, so the increment never passes 48 bits and the client word rate follows ctx_freqN over its whole range.
+ctx_freqN is round((P + I) / 2^24), held between -2^23 and 0x3D_E1E1 (4,055,521), where P = error << kp and I = I + (error << ki) with the gains of SINK_GAINS and error = fill - target in words with 7 fraction bits, since the target is held in 1/128 words (the fill target of the deskew section). Each shifted term drops the fraction bits that remain below its binary point, rounding towards minus infinity. Outside RUN, and in RUN until the member's release target has been measured, the error is forced to 0, so ctx_freqN holds the rounded integrator value through a hold and a re-acquire. The low 24 bits of the increment are always those of NOMINAL_SINK. At the upper bound the increment is 2^48 - 1 or just under, which is one word a cycle, so the increment never passes 48 bits and the client word rate follows ctx_freqN over its whole range.
 
 Register port
 -------------
@@ -501,7 +501,7 @@ The per-member registers of member N start at B = 0x100 + 0x20 x N (0x100, 0x120
      - SKEW_FILL
      - RO
      - 0
-     - 9:0 skew-buffer fill in words, 25:16 fill target
+     - 9:0 skew-buffer fill in words, 25:16 fill target rounded to whole words
    * - B+0x0F
      - CTX_FREQ
      - RO
