@@ -77,13 +77,27 @@ files = ["tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=latest_member_delay +seed=15"]
 
 # Four members at a window of 0, each on a clean container cadence at a phase of its own, through
-# 20 marker periods with no marker moving: no deskew event and no re-acquire. Seed 1 passes and
-# fails on the RTL before the step 3 mend. Seeds 2 to 8 still fail, and are listed as misses in the
-# README rather than run here, since a failing run fails the mutants group.
+# 20 marker periods with no marker moving: no deskew event and no re-acquire. Seeds 2 to 8 failed
+# while step 2 counted single cycles of member words; seed 2 runs here.
 [[extra_bench]]
 top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]
-plusargs = ["+test=steady_window_zero +seed=1"]
+plusargs = ["+test=steady_window_zero +seed=1", "+test=steady_window_zero +seed=2"]
+
+# A member that is not the latest delayed by the whole window at kp 36. Seed 4 gave a window miss
+# while the overhead column's slot fell inside some counts.
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=whole_window_step +seed=4"]
+
+# Containers 5 ppm off nominal at one rate, kp 36 and ki 22, 60,000 cycles with no marker moving:
+# no fill target may move and every ctx_freq must average the containers' rate. The RTL whose step
+# 4 followed single-cycle counts moved targets by a word and left ctx_freq up to 61 steps off.
+[[extra_bench]]
+top = "fiddlehead_bmp_tb"
+files = ["tb/fiddlehead_bmp_tb.sv"]
+plusargs = ["+test=steady_targets +seed=1"]
 
 # FAULTS
 # One-bit changes in the watermark logic, which signoff's own draw may miss. Each is caught by the

@@ -222,6 +222,7 @@ module fiddlehead_bmp_tb #(
   longint loop_hold_until [MEMBERS];  // every slot passes with no word until this cycle
   bit loop_own_cadence [MEMBERS];     // slots at the carries of a nominal NCO of the bench
   longint unsigned loop_phase [MEMBERS];
+  longint unsigned cadence_increment;   // the bench's own cadences, NOMINAL_SOURCE unless a test sets it
   bit loop_primed [MEMBERS];
   int loop_cut [MEMBERS];
   int corrupt_fas [MEMBERS];
@@ -1083,7 +1084,7 @@ module fiddlehead_bmp_tb #(
     if (loop_own_cadence[n]) begin
       if (slot + CADENCE_MARGIN - 1 < loop_tail[n] && loop_due[n][(slot + CADENCE_MARGIN - 1) % RING] <= cycle)
         loop_primed[n] = 1;
-      loop_phase[n] += NOMINAL_SOURCE;
+      loop_phase[n] += cadence_increment;
       carry = loop_phase[n] >= NCO_ONE;
       loop_phase[n] &= NCO_ONE - 1;
       if (carry && loop_primed[n] && !due) begin
@@ -1744,6 +1745,7 @@ module fiddlehead_bmp_tb #(
     lockstep_broken = 0;
     spacing = 1089;
     window = 8;
+    cadence_increment = NOMINAL_SOURCE;
     first_group_word = 24;
     core_reset_fall = 0;
     reg_reset_fall = 0;
@@ -4166,20 +4168,12 @@ module fiddlehead_bmp_tb #(
     check_running(4'hF);
   endtask
 
-  // STEADY GROUP
-  // Each member's odu_rx cadence is the carry of a nominal NCO of the bench, started at a phase of
-  // its own at least 1/8 of a slot from the others. The loopback delays put the markers up to about
-  // 120 blocks apart. With no marker moving, the group must run through 20 marker periods at a
-  // window of 0.
-  task automatic test_steady_window_zero();
-    bit [31:0] events;
-    bit [31:0] count;
-    bit [31:0] data;
-    bit [3:0] left;
+  // OWN CADENCES
+  // Every member's container slots at the carries of an NCO of the bench, the phases at least
+  // 1/8 of a slot apart, with random loopback delays, marker bits and byte offsets
+  task automatic own_cadences();
     bit apart;
-    int first;
     longint unsigned gap;
-    realtime start;
     do begin
       for (int n = 0; n < MEMBERS; n++)
         loop_phase[n] = random64() & (NCO_ONE - 1);
@@ -4201,6 +4195,88 @@ module fiddlehead_bmp_tb #(
                    real'(loop_phase[0]) / real'(NCO_ONE), real'(loop_phase[1]) / real'(NCO_ONE),
                    real'(loop_phase[2]) / real'(NCO_ONE), real'(loop_phase[3]) / real'(NCO_ONE),
                    loop_delay[0], loop_delay[1], loop_delay[2], loop_delay[3]));
+  endtask
+
+  // TARGETS WITH NO MARKER MOVING
+  // Containers a few ppm off nominal at one rate, at the fastest specified sink gains. Once the
+  // loops have settled, no fill target may move, and each ctx_freq averaged over the reads must
+  // give the containers' word rate.
+  task automatic test_steady_targets();
+    localparam real CADENCE_PPM = 5.0;
+    localparam int READS = 60;
+    localparam int READ_CYCLES = 1000;
+    localparam real FREQUENCY_ERROR = 8.0;          // ctx_freq steps, 0.6 ppm
+    bit [31:0] events;
+    bit [31:0] count;
+    int target_first [MEMBERS];
+    int target [MEMBERS];
+    bit moved [MEMBERS];
+    real frequency_sum [MEMBERS];
+    longint summed;
+    real expected;
+    real average;
+    own_cadences();
+    member_ppm = '{default: CADENCE_PPM};
+    cadence_increment = longint'(real'(NOMINAL_SOURCE) * (1.0 + CADENCE_PPM * 1.0e-6));
+    spacing = 1056;
+    power_up(0);
+    for (int n = 0; n < MEMBERS; n++)
+      reg_write(member_base(n) + SINK_GAINS, 32'h0000_1624);
+    program_group(4'hF);
+    wait_stable(4'hF, 30000.0);
+    check_running(4'hF);
+    quiet = 1;
+    repeat (TARGET_CYCLES + 16384) @(negedge core_clk);
+    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
+    reg_write(REACQUIRE_COUNT, 0);
+
+    // targets and frequency words
+    read_targets(target_first);
+    moved = '{default: 0};
+    frequency_sum = '{default: 0.0};
+    summed = 0;
+    for (int k = 0; k < READS; k++) begin
+      repeat (READ_CYCLES) begin
+        @(negedge core_clk);
+        for (int n = 0; n < MEMBERS; n++)
+          frequency_sum[n] += real'(int'(signed'(ctx_freq[n])));
+        summed++;
+      end
+      read_targets(target);
+      for (int n = 0; n < MEMBERS; n++)
+        if (target[n] != target_first[n] && !moved[n]) begin
+          moved[n] = 1;
+          fail($sformatf("member %0d fill target moved from %0d to %0d with no marker moving", n, target_first[n], target[n]));
+        end
+    end
+    expected = real'(NOMINAL_SINK) * CADENCE_PPM * 1.0e-6 / 16777216.0;
+    for (int n = 0; n < MEMBERS; n++) begin
+      average = frequency_sum[n] / real'(summed);
+      note($sformatf("member %0d fill target %0d, ctx_freq %0.1f on average against %0.1f for the containers' rate",
+                     n, target_first[n], average, expected));
+      if (average - expected > FREQUENCY_ERROR || expected - average > FREQUENCY_ERROR)
+        fail($sformatf("member %0d ctx_freq %0.1f on average, %0.1f off the containers' rate", n, average, average - expected));
+    end
+    reg_read(DESKEW_EVENTS, events);
+    reg_read(REACQUIRE_COUNT, count);
+    if (events[19:0] != 0 || count[15:0] != 0)
+      fail($sformatf("DESKEW_EVENTS %h and %0d re-acquires with no marker moving", events, count[15:0]));
+    check_running(4'hF);
+  endtask
+
+  // STEADY GROUP
+  // Each member's odu_rx cadence is the carry of a nominal NCO of the bench, started at a phase of
+  // its own at least 1/8 of a slot from the others. The loopback delays put the markers up to about
+  // 120 blocks apart. With no marker moving, the group must run through 20 marker periods at a
+  // window of 0.
+  task automatic test_steady_window_zero();
+    bit [31:0] events;
+    bit [31:0] count;
+    bit [31:0] data;
+    bit [3:0] left;
+    int first;
+    realtime start;
+    own_cadences();
     window = 0;
     power_up(0);
     program_group(4'hF);
@@ -4698,6 +4774,7 @@ module fiddlehead_bmp_tb #(
       "sink_frequency_bound": test_sink_frequency_bound();
       "latest_member_delay": test_latest_member_delay();
       "steady_window_zero": test_steady_window_zero();
+      "steady_targets": test_steady_targets();
       "three_members": test_three_members();
       "watermark": test_watermark();
       default: fail($sformatf("unknown test %s", test_name));
