@@ -222,6 +222,8 @@ module fiddlehead_bmp_tb #(
   longint loop_hold_until [MEMBERS];  // every slot passes with no word until this cycle
   bit loop_own_cadence [MEMBERS];     // slots at the carries of a nominal NCO of the bench
   longint unsigned loop_phase [MEMBERS];
+  longint loop_slots [MEMBERS];       // slot index reached by the carries of that NCO
+  int loop_stop [MEMBERS];            // cycles with no word after the next word
   bit loop_primed [MEMBERS];
   int loop_cut [MEMBERS];
   int corrupt_fas [MEMBERS];
@@ -1078,20 +1080,29 @@ module fiddlehead_bmp_tb #(
     odu_rx_valid[n] = 0;
     // A slot that passes with no word delays every later word by one slot, at the same cadence
     slot = loop_head[n] + loop_lag[n];
-    due = slot < loop_tail[n] && loop_due[n][slot % RING] <= cycle && cycle >= loop_stall_until[n];
-    // The source loop's wander stays in the words that wait, off the cadence of odu_rx
+    due = slot < loop_tail[n] && loop_due[n][slot % RING] <= cycle;
+    // The source loop's wander stays in the words that wait, off the cadence of odu_rx. A stream
+    // behind its cadence, after a stall or a cut in its lag, sends a word in every cycle until it
+    // has caught up, as a stream on the source's own timing does.
     if (loop_own_cadence[n]) begin
-      if (slot + CADENCE_MARGIN - 1 < loop_tail[n] && loop_due[n][(slot + CADENCE_MARGIN - 1) % RING] <= cycle)
+      if (!loop_primed[n] && slot + CADENCE_MARGIN - 1 < loop_tail[n] &&
+          loop_due[n][(slot + CADENCE_MARGIN - 1) % RING] <= cycle) begin
         loop_primed[n] = 1;
+        loop_slots[n] = slot;
+      end
       loop_phase[n] += NOMINAL_SOURCE;
       carry = loop_phase[n] >= NCO_ONE;
       loop_phase[n] &= NCO_ONE - 1;
-      if (carry && loop_primed[n] && !due) begin
-        fail($sformatf("member %0d has no container word waiting at a carry of the bench's cadence", n));
-        loop_primed[n] = 0;
+      if (carry && loop_primed[n]) begin
+        loop_slots[n]++;
+        if (!due) begin
+          fail($sformatf("member %0d has no container word waiting at a carry of the bench's cadence", n));
+          loop_primed[n] = 0;
+        end
       end
-      due = due && carry && loop_primed[n];
+      due = due && loop_primed[n] && slot < loop_slots[n];
     end
+    due = due && cycle >= loop_stall_until[n];
     if (due && (cycle < loop_hold_until[n] || (loop_skip[n] > 0 && !loop_skipped[n]))) begin
       loop_lag[n]++;
       if (cycle >= loop_hold_until[n])
@@ -1110,6 +1121,10 @@ module fiddlehead_bmp_tb #(
           odu_rx_data[n] = (word << (8 * byte_offset[n])) | (loop_previous[n] >> (128 - 8 * byte_offset[n]));
         loop_previous[n] = word;
         odu_rx_valid[n] = 1;
+      end
+      if (loop_stop[n] > 0) begin
+        loop_stall_until[n] = cycle + loop_stop[n] + 1;
+        loop_stop[n] = 0;
       end
     end
   endtask
@@ -1311,6 +1326,7 @@ module fiddlehead_bmp_tb #(
       loop_lag[n] = 0;
       loop_skip[n] = 0;
       loop_hold_until[n] = 0;
+      loop_stop[n] = 0;
       loop_primed[n] = 0;
       loop_previous[n] = 0;
     end
@@ -1770,6 +1786,8 @@ module fiddlehead_bmp_tb #(
       loop_hold_until[n] = 0;
       loop_own_cadence[n] = 0;
       loop_phase[n] = 0;
+      loop_slots[n] = 0;
+      loop_stop[n] = 0;
       loop_primed[n] = 0;
       loop_cut[n] = 0;
       corrupt_fas[n] = 0;
@@ -3742,19 +3760,23 @@ module fiddlehead_bmp_tb #(
   // WHOLE-WINDOW STEP
   // A member that is not the latest is delayed or advanced by the window in words just after a
   // marker group, at the release window and at sink gains of kp +sink_kp (36 unless given) and
-  // ki 14. Every member is delayed by the window before the release, so that any of them can be
+  // ki 14. Each member's odu_rx cadence is the carry of a nominal NCO of the bench at a phase of
+  // its own. Every member is delayed by the window before the release, so that any of them can be
   // advanced. The step must give no event and no re-acquire. The largest move of any member's
   // marker exit from its offset before the step is printed for each of the next STEP_GROUPS
-  // groups and held to the bounds measured at kp 36, in ninths of a cycle, because the offset
-  // before is the mean of three groups and each offset is in thirds.
+  // groups and held to the bounds measured at kp 36 and kp 32, in ninths of a cycle, because the
+  // offset before is the mean of three groups and each offset is in thirds. The step comes within
+  // the group measure of the marker group just before it, so the step 4 of that group already
+  // takes up most of it.
   task automatic test_whole_window_step();
     localparam int STEP_GROUPS = 6;
-    localparam int STEP_FIRST_NINTHS = 36;          // first group after the step
-    localparam int STEP_LATER_NINTHS = 28;          // from the second group on
+    localparam int STEP_FIRST_NINTHS = 9;           // first group after the step
+    localparam int STEP_LATER_NINTHS = 9;           // from the second group on
     bit [31:0] count;
     bit [31:0] events;
     int kp;
     int target [MEMBERS];
+    int target_after [MEMBERS];
     int latest;
     int member;
     int step_group;
@@ -3770,10 +3792,16 @@ module fiddlehead_bmp_tb #(
     string moves;
     if (!$value$plusargs("sink_kp=%d", kp))
       kp = 36;
+    spread_cadence_phases(MEMBERS);
     for (int n = 0; n < MEMBERS; n++) begin
+      loop_own_cadence[n] = 1;
       loop_delay[n] = random_range(0, 300);
       marker_bit[n] = random_range(0, 127);
     end
+    note($sformatf("cadence phases %0.3f %0.3f %0.3f %0.3f, loopback delays %0d %0d %0d %0d cycles",
+                   real'(loop_phase[0]) / real'(NCO_ONE), real'(loop_phase[1]) / real'(NCO_ONE),
+                   real'(loop_phase[2]) / real'(NCO_ONE), real'(loop_phase[3]) / real'(NCO_ONE),
+                   loop_delay[0], loop_delay[1], loop_delay[2], loop_delay[3]));
     power_up(0);
     for (int n = 0; n < MEMBERS; n++) begin
       loop_skip[n] = window;
@@ -3842,12 +3870,98 @@ module fiddlehead_bmp_tb #(
     end
     reg_read(DESKEW_EVENTS, events);
     reg_read(REACQUIRE_COUNT, count);
-    note($sformatf("kp %0d, fill targets %0d %0d %0d %0d, member %0d %s by %0d words before group %0d, largest marker moves in cycles%s, DESKEW_EVENTS %h, %0d re-acquires",
+    read_targets(target_after);
+    note($sformatf("kp %0d, fill targets %0d %0d %0d %0d, member %0d %s by %0d words before group %0d, largest marker moves in cycles%s, fill targets after %0d %0d %0d %0d, DESKEW_EVENTS %h, %0d re-acquires",
                    kp, target[0], target[1], target[2], target[3], member, direction, window, step_group, moves,
-                   events, count[15:0]));
+                   target_after[0], target_after[1], target_after[2], target_after[3], events, count[15:0]));
     if (events[19:0] != 0 || count[15:0] != 0)
       fail($sformatf("DESKEW_EVENTS %h and %0d re-acquires after a step of member %0d by the window of %0d words",
                      events, count[15:0], member, window));
+    for (int n = 0; n < MEMBERS; n++)
+      check_member_events(n, 0, 32'h3F);
+  endtask
+
+  // CONTAINER STOP
+  // Four members on containers of one rate, each odu_rx cadence at a phase of its own, released at
+  // the window of +window (8 unless given). Once the fill targets are measured, the member with the
+  // lowest target gets STOP_COUNT stops of +stop core cycles with no container word, one in each
+  // marker period at a random point of it. After each stop its words come in every cycle until
+  // they are back on their cadence. No stop may give an event or a re-acquire.
+  task automatic test_container_stop();
+    localparam int STOP_COUNT = 4;
+    bit [31:0] events;
+    bit [31:0] count;
+    int stop;
+    int target [MEMBERS];
+    int latest;
+    int group;
+    int breaks;
+    int offset;
+    string offsets;
+    if (!$value$plusargs("window=%d", window))
+      window = 8;
+    if (!$value$plusargs("stop=%d", stop))
+      stop = 9;
+    spread_cadence_phases(MEMBERS);
+    for (int n = 0; n < MEMBERS; n++) begin
+      loop_own_cadence[n] = 1;
+      loop_delay[n] = random_range(0, 300);
+      marker_bit[n] = random_range(0, 127);
+      byte_offset[n] = random_range(0, 15);
+    end
+    note($sformatf("cadence phases %0.3f %0.3f %0.3f %0.3f, loopback delays %0d %0d %0d %0d cycles",
+                   real'(loop_phase[0]) / real'(NCO_ONE), real'(loop_phase[1]) / real'(NCO_ONE),
+                   real'(loop_phase[2]) / real'(NCO_ONE), real'(loop_phase[3]) / real'(NCO_ONE),
+                   loop_delay[0], loop_delay[1], loop_delay[2], loop_delay[3]));
+    power_up(0);
+    program_group(4'hF);
+    wait_stable(4'hF, 30000.0);
+    quiet = 1;
+    reg_write(DESKEW_EVENTS, 32'hF_FFFF);
+    reg_write(REACQUIRE_COUNT, 0);
+
+    // fill targets measured and moved once by a marker group
+    repeat (TARGET_CYCLES) @(negedge core_clk);
+    group = latest_group + 1;
+    breaks = total_breaks();
+    do
+      @(negedge core_clk);
+    while (exit_tag[0][group % MARKER_RING] != group && total_breaks() == breaks);
+    repeat (MEASURE_CYCLES + 8) @(negedge core_clk);
+    read_targets(target);
+    latest = 0;
+    for (int n = 1; n < MEMBERS; n++)
+      if (target[n] < target[latest])
+        latest = n;
+
+    // stops
+    offsets = "";
+    for (int k = 0; k < STOP_COUNT && total_breaks() == breaks; k++) begin
+      group = latest_group + 1;
+      do
+        @(negedge core_clk);
+      while (exit_tag[latest][group % MARKER_RING] != group && total_breaks() == breaks);
+      offset = random_range(0, 1300);
+      offsets = {offsets, $sformatf(" %0d", offset)};
+      repeat (offset) @(negedge core_clk);
+      loop_stop[latest] = stop;
+    end
+    for (int k = 0; k < 2 && total_breaks() == breaks; k++) begin
+      group = latest_group + 1;
+      do
+        @(negedge core_clk);
+      while (exit_tag[latest][group % MARKER_RING] != group && total_breaks() == breaks);
+    end
+    repeat (MEASURE_CYCLES + 8) @(negedge core_clk);
+
+    reg_read(DESKEW_EVENTS, events);
+    reg_read(REACQUIRE_COUNT, count);
+    note($sformatf("window %0d, fill targets %0d %0d %0d %0d, member %0d stopped for %0d cycles at%s cycles after its marker exits, DESKEW_EVENTS %h, %0d re-acquires",
+                   window, target[0], target[1], target[2], target[3], latest, stop, offsets, events, count[15:0]));
+    if (events[19:0] != 0 || count[15:0] != 0)
+      fail($sformatf("DESKEW_EVENTS %h and %0d re-acquires after stops of member %0d for %0d cycles at window %0d%s",
+                     events, count[15:0], latest, stop, window,
+                     events[12 + latest] ? $sformatf(", underrun of member %0d", latest) : ""));
     for (int n = 0; n < MEMBERS; n++)
       check_member_events(n, 0, 32'h3F);
   endtask
@@ -4166,6 +4280,23 @@ module fiddlehead_bmp_tb #(
     check_running(4'hF);
   endtask
 
+  // Cadence phases of the first members, each at least 1/8 of a slot from the others
+  task automatic spread_cadence_phases(input int members);
+    bit apart;
+    longint unsigned gap;
+    do begin
+      for (int n = 0; n < MEMBERS; n++)
+        loop_phase[n] = random64() & (NCO_ONE - 1);
+      apart = 1;
+      for (int a = 0; a < members; a++)
+        for (int b = a + 1; b < members; b++) begin
+          gap = (loop_phase[a] - loop_phase[b]) & (NCO_ONE - 1);
+          if (gap < NCO_ONE / 8 || gap > NCO_ONE - NCO_ONE / 8)
+            apart = 0;
+        end
+    end while (!apart);
+  endtask
+
   // STEADY GROUP
   // Each member's odu_rx cadence is the carry of a nominal NCO of the bench, started at a phase of
   // its own at least 1/8 of a slot from the others. The loopback delays put the markers up to about
@@ -4176,21 +4307,9 @@ module fiddlehead_bmp_tb #(
     bit [31:0] count;
     bit [31:0] data;
     bit [3:0] left;
-    bit apart;
     int first;
-    longint unsigned gap;
     realtime start;
-    do begin
-      for (int n = 0; n < MEMBERS; n++)
-        loop_phase[n] = random64() & (NCO_ONE - 1);
-      apart = 1;
-      for (int a = 0; a < MEMBERS; a++)
-        for (int b = a + 1; b < MEMBERS; b++) begin
-          gap = (loop_phase[a] - loop_phase[b]) & (NCO_ONE - 1);
-          if (gap < NCO_ONE / 8 || gap > NCO_ONE - NCO_ONE / 8)
-            apart = 0;
-        end
-    end while (!apart);
+    spread_cadence_phases(MEMBERS);
     for (int n = 0; n < MEMBERS; n++) begin
       loop_own_cadence[n] = 1;
       loop_delay[n] = random_range(0, 80);
@@ -4245,11 +4364,9 @@ module fiddlehead_bmp_tb #(
     bit [31:0] data;
     bit [3:0] mask;
     bit [3:0] left;
-    bit apart;
     int first;
     int errors;
     longint checked;
-    longint unsigned gap;
     realtime start;
     real run_ns;
     if (DUT_MEMBERS != 3) begin
@@ -4258,19 +4375,7 @@ module fiddlehead_bmp_tb #(
       return;
     end
     mask = 4'((1 << DUT_MEMBERS) - 1);
-
-    // cadence phases at least 1/8 of a slot apart
-    do begin
-      for (int n = 0; n < MEMBERS; n++)
-        loop_phase[n] = random64() & (NCO_ONE - 1);
-      apart = 1;
-      for (int a = 0; a < DUT_MEMBERS; a++)
-        for (int b = a + 1; b < DUT_MEMBERS; b++) begin
-          gap = (loop_phase[a] - loop_phase[b]) & (NCO_ONE - 1);
-          if (gap < NCO_ONE / 8 || gap > NCO_ONE - NCO_ONE / 8)
-            apart = 0;
-        end
-    end while (!apart);
+    spread_cadence_phases(DUT_MEMBERS);
     for (int n = 0; n < MEMBERS; n++) begin
       loop_own_cadence[n] = n < DUT_MEMBERS;
       loop_delay[n] = random_range(0, 80);
@@ -4693,6 +4798,7 @@ module fiddlehead_bmp_tb #(
       "delay_step_after_release": test_delay_step_after_release();
       "reacquire_keeps_targets": test_reacquire_keeps_targets();
       "whole_window_step": test_whole_window_step();
+      "container_stop": test_container_stop();
       "late_member_clock": test_late_member_clock();
       "read_at_core_reset": test_read_at_core_reset();
       "sink_frequency_bound": test_sink_frequency_bound();
