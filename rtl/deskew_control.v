@@ -102,8 +102,9 @@ module deskew_control #(
   // Each running member reports how far it is behind its marker less the same at its release,
   // in 1/128 words from the marker's first bit, averaged over the 512 cycles after every running
   // member has written the group's marker. The lowest report is the member whose marker moved
-  // latest since the release, and every other member's target rises by its lead on it.
-  localparam [9:0] MEASURE_LAST = 10'd511;
+  // latest since the release, and every other member's target rises by its lead on it. The
+  // compare waits for the 512 cycles of the measures and the sums that follow them.
+  localparam [9:0] MEASURE_LAST = 10'd515;
 
   reg [MEMBERS-1:0] written;
   reg [MEMBERS-1:0] sampled;

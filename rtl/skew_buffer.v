@@ -364,104 +364,165 @@ module skew_buffer (
   // missing word. Counts are then averaged over 512 cycles, which leaves the phase of the
   // container cadence within a few 1/128 words, and the fill target over 4,096 cycles, since
   // the sink loops settle every reader where the mean fill meets its target.
-  localparam [9:0]  MEASURE_LAST = 10'd511;
-  localparam [11:0] TARGET_LAST  = 12'd4095;
-  localparam [6:0] SLOT_MEAN    = 7'd63;      // mean of the slot fraction, 1/128 words
+  localparam [11:0] BEHIND_LAST = 12'd511;
+  localparam [11:0] TARGET_LAST = 12'd4095;
+  localparam [6:0]  SLOT_MEAN   = 7'd63;      // mean of the slot fraction, 1/128 words
 
+  reg  [9:0]  fill_count;
   reg  [6:0]  slot_fraction;                  // 1/128 words
-  wire [7:0]  columns_left   = (slot_column > 8'd238) ? 8'd0 : (8'd238 - slot_column);
+  reg  [6:0]  slot_fraction_last;             // the fraction that goes with fill_count
+  wire [7:0]  columns_left    = (slot_column > 8'd238) ? 8'd0 : (8'd238 - slot_column);
   wire [15:0] fraction_scaled = {columns_left, 7'd0} + {5'd0, columns_left, 3'd0} + {8'd0, columns_left};
 
   always @(posedge clk) begin
-    if (rst)
-      slot_fraction <= 7'd0;
-    else if (slot_valid)
-      slot_fraction <= fraction_scaled[14:8];
+    if (rst) begin
+      slot_fraction      <= 7'd0;
+      slot_fraction_last <= 7'd0;
+    end else begin
+      if (slot_valid)
+        slot_fraction <= fraction_scaled[14:8];
+      slot_fraction_last <= slot_fraction;
+    end
+  end
+
+  // MEASURES
+  // The release measures start when the marker word is read out, for a released member as for
+  // a joiner. They average the fill over 512 cycles, which the changes of later groups are taken
+  // against, and over 4,096 cycles, which becomes the fill target. A group measure starts at the
+  // group sample and averages how far the writes are behind the group's marker. The changes thus
+  // hold the fill that each member's reader has taken since its release, averaged, and not the
+  // reader's cadence in its release cycle, which differs between a released member and a later
+  // joiner. Each sum is kept as a low part with its carry and a high part, which takes the carry
+  // a cycle later and the last one in a fold cycle after the last sample.
+  reg         release_take;                   // a released member's marker word is still in the buffer
+  reg         behind_active;
+  reg         behind_release;
+  reg         behind_broken;
+  reg  [11:0] behind_step;
+  reg  [17:0] behind_low;
+  reg         behind_carry;
+  reg  [8:0]  behind_high;
+  reg         behind_fold;
+  reg         behind_done;
+  reg         fill_active;
+  reg  [11:0] fill_step;
+  reg  [16:0] fill_low;
+  reg         fill_carry;
+  reg  [11:0] fill_high;
+  reg         fill_fold;
+  reg         fill_done;
+
+  wire        release_start  = join_now | (release_take & marker_take);
+  wire        group_start    = group_sample & ~(behind_active & behind_release);
+  wire        behind_start   = release_start | group_start;
+  wire [16:0] fill_smooth    = {fill_count, slot_fraction_last};
+  wire [17:0] behind_smooth  = {behind_count, slot_fraction};
+  wire        behind_fill    = behind_start ? release_start : behind_release;
+  wire [17:0] behind_sample  = behind_fill ? {1'b0, fill_smooth} : behind_smooth;
+  wire        behind_last    = behind_active & (behind_step == BEHIND_LAST);
+  wire        fill_last      = fill_active & (fill_step == TARGET_LAST);
+  wire [18:0] behind_total   = {1'b0, behind_low} + {1'b0, behind_sample};
+  wire [17:0] fill_total     = {1'b0, fill_low} + {1'b0, fill_smooth};
+  wire [17:0] behind_mean    = {behind_high, behind_low[17:9]};
+  wire [16:0] fill_mean      = {fill_high, fill_low[16:12]};
+
+  always @(posedge clk) begin
+    if (rst | flush) begin
+      behind_active  <= 1'b0;
+      behind_release <= 1'b0;
+      behind_broken  <= 1'b0;
+      behind_step    <= 12'd0;
+      behind_low     <= 18'd0;
+      behind_carry   <= 1'b0;
+      behind_high    <= 9'd0;
+      behind_fold    <= 1'b0;
+      behind_done    <= 1'b0;
+    end else begin
+      behind_fold <= behind_last & ~behind_start;
+      behind_done <= behind_fold & ~behind_start;
+      if (behind_start) begin
+        behind_active  <= 1'b1;
+        behind_release <= release_start;
+        behind_broken  <= 1'b0;
+        behind_step    <= 12'd1;
+        behind_low     <= behind_sample;
+        behind_carry   <= 1'b0;
+        behind_high    <= 9'd0;
+      end else begin
+        if (behind_active) begin
+          behind_active <= ~behind_last;
+          behind_broken <= behind_broken | record_make;
+          behind_step   <= behind_step + 12'd1;
+          behind_low    <= behind_total[17:0];
+          behind_carry  <= behind_total[18];
+        end else begin
+          behind_carry  <= 1'b0;
+        end
+        behind_high <= behind_high + {8'd0, behind_carry};
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst | flush) begin
+      fill_active <= 1'b0;
+      fill_step   <= 12'd0;
+      fill_low    <= 17'd0;
+      fill_carry  <= 1'b0;
+      fill_high   <= 12'd0;
+      fill_fold   <= 1'b0;
+      fill_done   <= 1'b0;
+    end else begin
+      fill_fold <= fill_last & ~release_start;
+      fill_done <= fill_fold & ~release_start;
+      if (release_start) begin
+        fill_active <= 1'b1;
+        fill_step   <= 12'd1;
+        fill_low    <= fill_smooth;
+        fill_carry  <= 1'b0;
+        fill_high   <= 12'd0;
+      end else begin
+        if (fill_active) begin
+          fill_active <= ~fill_last;
+          fill_step   <= fill_step + 12'd1;
+          fill_low    <= fill_total[16:0];
+          fill_carry  <= fill_total[17];
+        end else begin
+          fill_carry  <= 1'b0;
+        end
+        fill_high <= fill_high + {11'd0, fill_carry};
+      end
+    end
   end
 
   // FILL AND TARGET
-  // The release measures start when the marker word is read out, for a released member as for
-  // a joiner. They average the fill, which becomes the fill target, and how far the writes are
-  // behind the marker, which the changes of later groups are taken against. A group measure
-  // starts at the group sample and averages how far the writes are behind the group's marker.
-  reg  [9:0]  fill_count;
   reg  [16:0] target;                         // 1/128 words
   reg  [16:0] release_target;
-  reg  [17:0] release_behind;
+  reg  [17:0] release_fill;                   // mean fill over the 512 cycles after the release
   reg  [6:0]  release_bit;                    // marker bit within its word at the release target
+  reg  [18:0] reference;                      // release_fill and the marker bits, 1/128 words
   reg  [17:0] change;                         // behind the marker less at the release, 1/128 words
   reg         change_ready;
   reg         target_ready;
+  reg  [2:0]  target_usable;                  // target_ready once the step 4 sums have followed it
+  reg  [19:0] target_base;                    // release target plus change
+  reg  [19:0] step_base;                      // the same less the target
+  reg         apply_pending;
+  reg  [19:0] apply_target;
+  reg         apply_move;
   reg         full_event;
-  reg         release_take;                   // a released member's marker word is still in the buffer
 
-  reg         measure_active;
-  reg         measure_release;
-  reg         measure_broken;
-  reg  [9:0]  measure_count;
-  reg  [26:0] behind_sum;
-  reg         target_active;
-  reg  [11:0] target_count;
-  reg  [28:0] fill_sum;
-
-  wire        release_start = join_now | (release_take & marker_take);
-  wire [9:0]  fill_now      = write_pointer - out_pointer;
-  wire [16:0] fill_smooth   = {fill_now, slot_fraction};
-  wire [17:0] behind_smooth = {behind_count, slot_fraction};
-  wire        measure_end   = measure_active & (measure_count == MEASURE_LAST);
-  wire        target_end    = target_active & (target_count == TARGET_LAST);
-  wire [28:0] fill_total    = fill_sum + {12'd0, fill_smooth};
-  wire [26:0] behind_total  = behind_sum + {9'd0, behind_smooth};
-  wire [16:0] fill_mean     = fill_total[28:12];
-  wire [17:0] behind_mean   = behind_total[26:9];
-  wire [16:0] target_mean   = (fill_mean < {10'd0, SLOT_MEAN}) ? 17'd0 : (fill_mean - {10'd0, SLOT_MEAN});
-
-  always @(posedge clk) begin
-    if (rst | flush) begin
-      measure_active  <= 1'b0;
-      measure_release <= 1'b0;
-      measure_broken  <= 1'b0;
-      measure_count   <= 10'd0;
-      behind_sum      <= 27'd0;
-    end else if (release_start | (group_sample & ~(measure_active & measure_release))) begin
-      measure_active  <= 1'b1;
-      measure_release <= release_start;
-      measure_broken  <= 1'b0;
-      measure_count   <= 10'd1;
-      behind_sum      <= {9'd0, behind_smooth};
-    end else if (measure_active) begin
-      measure_active  <= ~measure_end;
-      measure_broken  <= measure_broken | record_make;
-      measure_count   <= measure_count + 10'd1;
-      behind_sum      <= behind_total;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst | flush) begin
-      target_active <= 1'b0;
-      target_count  <= 12'd0;
-      fill_sum      <= 29'd0;
-    end else if (release_start) begin
-      target_active <= 1'b1;
-      target_count  <= 12'd1;
-      fill_sum      <= {12'd0, fill_smooth};
-    end else if (target_active) begin
-      target_active <= ~target_end;
-      target_count  <= target_count + 12'd1;
-      fill_sum      <= fill_total;
-    end
-  end
+  wire [16:0] target_mean = (fill_mean < {10'd0, SLOT_MEAN}) ? 17'd0 : (fill_mean - {10'd0, SLOT_MEAN});
+  wire [18:0] change_next = {1'b0, behind_mean} - reference;
 
   // A member whose marker moved earlier than the group's latest mover buffers that much more.
   // Its target moves only when the lead has changed by half a word or more, so the few 1/128
-  // words left of the cadence never move it.
-  wire [18:0] lead        = {change[17], change} - {change_floor[17], change_floor};
-  wire [19:0] corrected   = {3'b000, release_target} + {lead[18], lead};
-  wire        target_full = (corrected[19:16] != 4'd0);
-  wire [19:0] target_step = corrected - {3'b000, target};
-  wire        target_move = ~(target_step[19] ? (target_step > 20'hFFFC0) : (target_step < 20'd64));
-  wire [18:0] change_next = {1'b0, behind_mean} - {1'b0, release_behind} - {12'd0, record_offset[6:0]} + {12'd0, release_bit};
+  // words left of the cadence never move it. The sums that do not hang on the group's lowest
+  // change are made ahead, and the new target is registered before it is taken.
+  wire [19:0] floor_wide  = {{2{change_floor[17]}}, change_floor};
+  wire [19:0] corrected   = target_base - floor_wide;
+  wire [19:0] target_step = step_base - floor_wide;
+  wire        target_move = target_step[19] ? (target_step <= 20'hFFFC0) : (target_step >= 20'd64);
 
   always @(posedge clk) begin
     if (rst | flush)
@@ -481,36 +542,50 @@ module skew_buffer (
       fill_count     <= 10'd0;
       target         <= 17'd0;
       release_target <= 17'd0;
-      release_behind <= 18'd0;
+      release_fill   <= 18'd0;
       release_bit    <= 7'd0;
+      reference      <= 19'd0;
       change         <= 18'd0;
       change_ready   <= 1'b0;
       target_ready   <= 1'b0;
+      target_usable  <= 3'd0;
+      target_base    <= 20'd0;
+      step_base      <= 20'd0;
+      apply_pending  <= 1'b0;
+      apply_target   <= 20'd0;
+      apply_move     <= 1'b0;
       full_event     <= 1'b0;
     end else begin
-      fill_count <= fill_now;
-      full_event <= group_apply & change_ready & target_full;
+      fill_count    <= write_pointer - out_pointer;
+      reference     <= {1'b0, release_fill} + {12'd0, record_offset[6:0]} - {12'd0, release_bit};
+      target_base   <= {3'b000, release_target} + {{2{change[17]}}, change};
+      step_base     <= target_base - {3'b000, target};
+      target_usable <= {target_usable[1:0], target_ready} & {3{target_ready}};
+      apply_pending <= group_apply & change_ready & target_usable[2];
+      apply_target  <= corrected;
+      apply_move    <= target_move;
+      full_event    <= apply_pending & (apply_target[19:16] != 4'd0);
       // Until its measure ends a released member holds its fill at the release as its target,
       // and its sink loop does not steer
       if (begin_run | (release_take & marker_take)) begin
-        target         <= {fill_now, 7'd0};
-        release_target <= {fill_now, 7'd0};
+        target         <= {write_pointer - out_pointer, 7'd0};
+        release_target <= {write_pointer - out_pointer, 7'd0};
         release_bit    <= record_offset[6:0];
         target_ready   <= 1'b0;
-      end else if (target_end) begin
+      end else if (fill_done) begin
         target         <= target_mean;
         release_target <= target_mean;
         target_ready   <= 1'b1;
-      end else if (group_apply & change_ready & target_ready & ~target_full & target_move) begin
-        target <= corrected[16:0];
+      end else if (apply_pending & apply_move & (apply_target[19:16] == 4'd0)) begin
+        target <= apply_target[16:0];
       end
-      if (measure_end & measure_release)
-        release_behind <= behind_mean;
+      if (behind_done & behind_release)
+        release_fill <= behind_mean;
       if (flush | release_start | group_sample)
         change_ready <= 1'b0;
-      else if (measure_end & ~measure_release & ~measure_broken & ~record_make)
+      else if (behind_done & ~behind_release & ~behind_broken & ~record_make)
         change_ready <= 1'b1;
-      if (measure_end & ~measure_release)
+      if (behind_done & ~behind_release)
         change <= change_next[17:0];
     end
   end
