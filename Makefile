@@ -164,7 +164,7 @@ ci:
 	$(MAKE) check-spare-faults
 	$(MAKE) check-used-spare-faults
 	$(MAKE) early
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 # HAND-OFF VIEWS
 

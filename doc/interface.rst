@@ -218,7 +218,7 @@ BIP-8 is the XOR of every byte of every payload word (columns 1 to 238, rows 0 t
 
 The container word enable is the carry of the source NCO. Each enable sends one word, with odu_tx_validN high for that cycle. At the nominal rate the valid is high on 76.15% of core cycles, and it is never low for two cycles in a row at the rates of normal operation.
 
-On the receive side odu_rx_validN may be high in any pattern, every cycle included. After a release, a member's container words may stop for up to (release minimum / 0.758) - 1 core cycles, rounded down (the release minimum of Skew buffer and deskew), without an underrun, provided they then come at more than the container rate until they have caught up. That is 9 cycles at windows below 4, 14 at the reset window of 8 and 25 at 16, at any phase of the container cadences. A stop after which the words come at the container rate again delays that member's stream for good, which step 3 of the fill target rule judges as a change (Skew buffer and deskew). The stream must be aligned to whole bytes, because the framer searches byte offsets only.
+On the receive side odu_rx_validN may be high in any pattern, every cycle included. After a release, a member's container words may stop for up to (release minimum / 0.758) - 1 core cycles, rounded down (the release minimum of Skew buffer and deskew), without an underrun, provided they then come at more than the container rate until they have caught up. That is 9 cycles at windows below 4, 14 at the reset window of 8 and 25 at 16, at any phase of the container cadences (test=container_stop, seeds 1 to 120 at windows 0, 2, 8 and 16, with one cycle more underrunning in some runs at each window). A stop after which the words come at the container rate again delays that member's stream for good, which step 3 of the fill target rule judges as a change (Skew buffer and deskew). The stream must be aligned to whole bytes, because the framer searches byte offsets only.
 
 Replacement words
 -----------------
@@ -345,12 +345,12 @@ Fill target
 The sink rate loop of each running member holds its skew-buffer fill at a target. The target is first the member's release target, its mean fill over the 4,096 cycles after its first marker word after the release or join is read out (RUN in the table above). After that it follows each marker group, so a change of a member's differential delay is taken up by the buffers and does not reach the client ports:
 
 1. A marker group is complete in the cycle after every running member has written its marker into its skew buffer. A joiner that joins while its group is incomplete counts that group's marker as written.
-2. In the next cycle each running member starts to measure its change. Its count of the words written behind its marker's first bit, in 1/128 words, is raised by floor(137 (238 - c) / 256), about (238 - c) / 239 of a word, where c is the column of the last container slot received (0 for the overhead column), so that the count grows by 238/239 of a word at every container slot whether or not the slot carries a member word. The change is the mean of that count over 512 cycles less the same mean over the 512 cycles after the member's release or join. The changes of one group differ by how far each member's marker has moved against the others since the release. Where no marker moved they agree within a few 1/128 words at any phase of the container cadences. A member whose group measure would start while its release measure runs, or that writes its next marker during the measure, does not report in that group.
+2. In the next cycle each running member starts to measure its change. Its count of the words written behind its marker's first bit, in 1/128 words, is raised by floor(137 (238 - c) / 256), about (238 - c) / 239 of a word, where c is the column of the last container slot received (0 for the overhead column), so that the count grows by 238/239 of a word at every container slot whether or not the slot carries a member word. The change is the mean of that count over 512 cycles less the member's fill, counted the same way and averaged over the 512 cycles after its release or join, so that it holds what the member's reader has taken since then and not the phase of the reader's cadence in its release cycle. The changes of one group differ by how far each member's marker has moved against the others since the release. Where no marker moved they agree within a few 1/128 words at any phase of the container cadences. A member whose group measure would start while its release measure runs, or that writes its next marker during the measure, does not report in that group.
 3. In the cycle after the measures end, with L the lowest and H the highest change of the group, a member whose change is DESKEW_WINDOW + 1/2 words or more below H (H - change >= DESKEW_WINDOW + 1/2) sets its window miss event, and the group re-acquires. A change of up to the window is never a miss, and a change of the window + 1 words or more always is.
 4. In the cycle after that, unless the group re-acquires in it, every running member's target becomes its release target plus its change less L, in 1/128 words, where that differs from its target by half a word or more. A smaller difference leaves the target as it is, so the few 1/128 words by which the changes of unmoved markers differ never move it. The member whose marker moved latest keeps its release target, and every other member buffers its lead on it. A member whose release target is still being measured keeps its target.
 5. A target that would exceed 511 words is not taken. The member sets its overflow event instead, and the group re-acquires.
 
-A target is never below its release target, so the latest member keeps the words of its release, and a change of up to the window leaves it with enough words that its buffer does not run empty. Where the marker spacing is short against the settling time of the sink loops, the targets move before the loops have moved the fills. At a spacing of 1,089 words the testbench shows steps of 4 to 6 core cycles on a member that is not the latest leaving each member's markers within 2 core cycles of their offset against the others, in every marker group after the step, with no event, at sink gains of kp 32 and kp 36, and a delay of the release's window on the latest member doing the same at kp 32. At kp 36 the loop's time constant (about 4,096 cycles) is not long against a marker period, and a change of the whole window on a member that is not the latest left a marker word up to 4 core cycles off its offset in the first marker group after the change, up to 3.1 cycles in the second and up to 2.6 cycles from the third on (test=whole_window_step, seeds 1 to 128 at the window of 8, the 111 runs without a re-acquire); at kp 32 the same steps stayed within 1.4 cycles (seeds 1 to 64, the 56 runs without a re-acquire). At the 100GBASE-R spacing the loops settle within one marker period, so the markers of the first group after a change can leave up to the change apart before the targets follow; they are expected back together from the next group on, which has not been simulated at that spacing. A sudden step of the window + 1 words or more is seen at step 3 as a window miss. A slow drift, as from members at different frequencies, is seen at step 3 once the markers have moved DESKEW_WINDOW + 1/2 words since the release. A step that delays a member's words by more than its buffer holds runs that buffer empty and sets its underrun event.
+A target is never below its release target, so the latest member keeps the words of its release, and a change of up to the window leaves it with enough words that its buffer does not run empty. Where the marker spacing is short against the settling time of the sink loops, the targets move before the loops have moved the fills. At a spacing of 1,089 words the testbench shows steps of 4 to 6 core cycles on a member that is not the latest leaving each member's markers within 2 core cycles of their offset against the others, in every marker group after the step, with no event, at sink gains of kp 32 and kp 36, and a delay of the release's window on the latest member doing the same at kp 32. A change of the whole window on a member that is not the latest, with each container cadence at a phase of its own, left every marker word within 1 core cycle of its offset against the mean of the other members' marker words, in the first marker group after the change and in every later one, with no event (test=whole_window_step at the window of 8, seeds 1 to 128 at kp 36 and 1 to 64 at kp 32). The test makes each change while the group before it is being measured, so that the targets take it up about 500 cycles later. A change made just after a group's measure waits about 1,900 cycles for the next one, which has not been simulated. At the 100GBASE-R spacing the loops settle within one marker period, so the markers of the first group after a change can leave up to the change apart before the targets follow; they are expected back together from the next group on, which has not been simulated at that spacing. A sudden step of the window + 1 words or more is seen at step 3 as a window miss. A slow drift, as from members at different frequencies, is seen at step 3 once the markers have moved DESKEW_WINDOW + 1/2 words since the release. A step that delays a member's words by more than its buffer holds runs that buffer empty and sets its underrun event.
 
 Joining
 ~~~~~~~

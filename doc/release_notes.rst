@@ -4,8 +4,9 @@ fiddlehead-bmp release notes
 Release 2.1
 -----------
 
-Release 2.1 is the block at bdf2a9a, signed off by R32. It is a new spin of the base
-layers from corrected RTL, with the ports, pin order and outline of 2.0.
+Release 2.1 is a new spin of the base layers from corrected RTL, with the ports and pin order of
+2.0 and an outline 2.59 um wider and 4.05 um taller. Its layout of the RTL at the head, R33, has
+not yet been signed off (Sign-off status below).
 
 What changes and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -19,12 +20,22 @@ What changes and why
 - A release and a join need DESKEW_WINDOW + 4 words behind every marker, at least 8, so that the
   latest member absorbs any change that step 3 accepts.
 - A joiner's marker word leaves in the group's opening cycle. Its client NCO follows the group's
-  while it waits, and every member's release target is its fill when its marker word is read out.
-- Step 3 of the fill target rule counts each member's change in 1/128 words from its marker's
-  first bit and flags a lag of DESKEW_WINDOW + 2 words or more, which removes the spread of the
-  marker's word index and of the cadence phase. The overhead column's slot still adds a word to
-  some counts, so a window of 0 and a change of exactly the window can still give a window miss
-  (the integration notes, Known limits). Step 4 sets no target in a group that re-acquires.
+  while it waits, and every member's release target is measured from the cycle that its marker
+  word is read out.
+- Step 2 of the fill target rule counts each member's change in 1/128 words from its marker's
+  first bit, with the overhead column's slot counted as 238/239 of a word at every container slot,
+  and averages it over 512 cycles against the member's mean fill after its release or join. Step
+  3 flags a lag of DESKEW_WINDOW + 1/2 words or more, so a change of up to the window is never a
+  miss and one of the window + 1 words always is. Step 4 moves a target only when the lead has
+  changed by half a word or more, and sets none in a group that re-acquires. With no marker
+  moving, the targets no longer move and a group at a window of 0 no longer re-acquires.
+- The release target is the mean fill over the 4,096 cycles after the release or join, in 1/128
+  words, and the sink loop steers only from then on, with the fraction in its error. SKEW_FILL
+  shows the target rounded to whole words.
+- At three members the lowest and highest change no longer read past their vectors, which gave
+  window misses in most marker groups.
+- The core grows to 3,546 sites by 994 rows (191.48 x 268.38 um, die 193.64 x 270.54 um, 52,388
+  um2) for the 875 um2 of cells that the deskew measures add, so that it keeps 56% utilization.
 - Deskew control takes the lowest and highest changes as a tree of pairs, and registers the
   client NCOs' leader and follow flag from the next member modes, for setup at 941.176 ps. Neither
   changes behaviour: yosys (equiv_make, equiv_simple, equiv_induct -seq 2) proved the new
@@ -34,8 +45,11 @@ What changes and why
   reg_port's held request fields keep theirs through reg_rst_n.
 - core_clk is constrained at 941.176 ps and the member clocks at 1,241.088 ps, the specification's
   periods.
-- The bench gains six [[extra_bench]] runs, one or two for each mend, and split_ppm judges the
-  window miss in words as step 3 does.
+- The bench gains [[extra_bench]] runs, one or two for each mend, and split_ppm judges the
+  window miss in words as step 3 does. test=steady_targets holds the targets and the mean ctx_freq
+  with containers off nominal, test=container_stop measures the stop that the latest member
+  absorbs, whole_window_step runs each container cadence at a phase of its own, and ``make
+  three-members`` (in CI) runs test=three_members on the three-member block.
 - write_armed, which the FIFO mend brings into core_clk, is declared as a crossing.
 - The 2.0.1 ECO's make rules leave the build and CI. Its patch, scripts and configuration stay in
   eco/ and signoff/ and run at 37bda06 (``git checkout 37bda06 && make signoff``).
@@ -43,12 +57,11 @@ What changes and why
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-R32, ``make handoff`` and then ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
-bdf2a9a with an empty build folder (runs/r31): SIGNOFF PASS, 29 groups passed, not applicable
-frozen, antenna, rebuilt, levels and record (22 figures written to runs/signoff.csv). Setup +19.0
-ps at SS, hold +3.8 ps at FF, utilization 57.19%, IR drop 2.32% VDD and 2.70% VSS, power 168.10
-mW on the bench workload. The own checks: every one passed but offset_table, since doc/offsets.rst at bdf2a9a still held R27's offsets; the table was rewritten from R32's routed database by make offset-table, and check-offsets on R32's database then passed (offset_plan: 20 entries within 20 ps of their plan). The step 3 mend is partial (the integration
-notes, Known limits).
+R33, ``make handoff`` in a fresh clone of c9bca7c with an empty build folder, had not reached sign-off
+when these notes were last written, so the RTL at the head is not signed off. R32 (bdf2a9a), the
+layout of 2.1 before the deskew mends of steps 2 to 4 and the three-member fix, gave SIGNOFF PASS
+with 29 groups (setup +19.0 ps at SS, hold +3.8 ps at FF, utilization 57.19%, runs/r31); its
+figures do not describe the head.
 
 Release 2.0
 -----------

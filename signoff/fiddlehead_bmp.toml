@@ -44,8 +44,8 @@ files = ["tb/fiddlehead_bmp_tb.sv"]
 plusargs = ["+test=reacquire_keeps_targets +seed=1"]
 
 # A member that is not the latest delayed or advanced by the window of 8 words at sink gains of
-# kp 36, with no event and each marker within 4 cycles of its offset in the first group after the
-# step and within 3.11 cycles from the second on. This seed reaches the first of these bounds.
+# kp 36, each container cadence at a phase of its own, with no event and each marker within 1 cycle
+# of its offset against the mean of the others in every group after the step.
 [[extra_bench]]
 top = "fiddlehead_bmp_tb"
 files = ["tb/fiddlehead_bmp_tb.sv"]

@@ -8,7 +8,7 @@ two-clock FIFO (two register files) and a 512-word skew buffer (one 256x256 SRAM
 
 ![Overview of the routed block](doc/images/overview.png)
 
-The overview is the release 2.1 database of R32 (the commands of `make picture`, run on R32's build
+The overview is R32's database, 2.1 before the deskew mends (the commands of `make picture`, run on R32's build
 folder of bdf2a9a), with
 each standard cell coloured by its unit: registers keep their RTL hierarchy in their names, and
 every other cell takes the unit of the nearest register it feeds. The member streams enter on the
@@ -24,44 +24,46 @@ in grey with the ties. The routing metals of the same database are in
 
 | release | what it is | signed off by | rebuilt by |
 |---|---|---|---|
-| 2.1 | a new spin of the base layers from the corrected RTL: MEMBER_ENABLE resets to 0, five defects mended (FIFO start from a late member clock, the release minimum, the joiner's timing, the sink frequency bound, a read across a core reset), the deskew counts of steps 3 (partly) and 4, core_clk at 941.176 ps and the member clocks at 1,241.088 ps; same ports, pin order and outline as 2.0 | R32 (bdf2a9a): SIGNOFF PASS, 29 groups, every own check once the offset table was rewritten (runs/r31) | `make signoff` at the head (later commits than bdf2a9a change documents only) |
+| 2.1 | a new spin of the base layers from the corrected RTL: MEMBER_ENABLE resets to 0, five defects mended (FIFO start from a late member clock, the release minimum, the joiner's timing, the sink frequency bound, a read across a core reset), the fill target rule's steps 2 to 4 and release target, the three-member block, core_clk at 941.176 ps and the member clocks at 1,241.088 ps; same ports and pin order as 2.0, an outline 2.59 um wider and 4.05 um taller | not signed off: R33 (c9bca7c) open (runs/r33); R32 (bdf2a9a), before the deskew mends, gave SIGNOFF PASS | `make signoff` at the head |
 | 2.0.1 | 2.0 with MEMBER_ENABLE resetting to 0 in metal alone from six spares (the plan, Release 2.0.1); superseded by 2.1 before its run of record | never signed off: development run R28 gave every signoff group but record | `git checkout 37bda06 && make signoff` (eco/ holds its scripts, outside the build and CI) |
 | 2.0 | FIFO_WATERMARK in the RTL and spare cells for metal-only fixes (the plan, Release 2.0) | R27: SIGNOFF PASS, 29 groups, every own check; release run at e3b6bb0: SIGNOFF PASS, 30 groups | `git checkout e3b6bb0 && make signoff` |
 | 1.1 | 1.0.1 with FIFO_WATERMARK (B+0x11), made as an ECO on the 1.0.1 routed database | R24: SIGNOFF PASS, 30 groups, every own check; release run at d0ce9c1: SIGNOFF PASS, 31 groups | `git checkout d0ce9c1 && make -j2 signoff` (1.1 in build/watermark) |
 | 1.0.1 | the block | R21: SIGNOFF PASS, 28 groups; R22 and R24 repeat it with every own check; release runs at b88846b and d0ce9c1 | `git checkout d0ce9c1 && make -j2 signoff` (1.0.1 in build/flow), or `git checkout b88846b && make signoff` |
 
-**Release 2.1 is the block as signed off.** Its run of record is R32, `make handoff` and then
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of bdf2a9a with an empty build folder and
-the locked limits beside the clone, 8 threads a stage (runs/r31): SIGNOFF PASS, 29 groups passed,
-not applicable frozen, antenna, rebuilt, levels and record. The figures below are R32's, and
-runs/signoff.csv holds its 22 recorded figures. Later commits change documents only. The release
-notes (doc/release_notes.rst) give each release's changes and figures, and runs/ the history of
-the runs.
+**Release 2.1 at the head is not signed off.** Its layout, R33 (`make handoff` in a fresh clone of
+c9bca7c with an empty build folder, 8 threads a stage), had not reached sign-off when this README
+was last written (runs/r33). R32 (bdf2a9a) was the layout of 2.1 before the deskew mends below
+and gave SIGNOFF PASS with 29 groups (runs/r31); the figures below are R32's and describe
+bdf2a9a, not the head. The release notes (doc/release_notes.rst) give each release's changes and
+figures, and runs/ the history of the runs.
 
-Release 2.1 takes the 2.0.1 change (MEMBER_ENABLE resets to 0) into the RTL and mends five defects
+Release 2.1 takes the 2.0.1 change (MEMBER_ENABLE resets to 0) into the RTL and mends the defects
 found at the block's ports: a member clock that first runs after the resets left its FIFO in FILL,
 a delay within the deskew window could empty the latest member's skew buffer, a joiner's marker
-word left five cycles after the group's, the client NCO increment wrapped past 48 bits, and a read
-whose acknowledge crossed a core reset returned 0. Step 3 of the fill target rule counts each
-member's change from its marker's first bit and allows for the cadence phase of its counts, and
-step 4 sets no target in a group that re-acquires. Each mend has a bench run that fails on the RTL
-before it and passes on 2.1's. The clocks are constrained at the specification's periods (941.176
-and 1,241.088 ps). Two restructures of deskew control, proven equal at its ports to the RTL before
-them, closed setup: R30 of 660df79 had missed it by 63.9 ps (runs/r30). The 2.0.1 ECO was
-superseded before its run of record.
+word left five cycles after the group's, the client NCO increment wrapped past 48 bits, a read
+whose acknowledge crossed a core reset returned 0, fill targets moved by a word with no marker
+moving (so a group at a window of 0 re-acquired and a change of exactly the window could give a
+window miss), and the three-member block read its lowest and highest change past their vectors.
+Step 2 of the fill target rule now counts the overhead column's slot as 238/239 of a word at every
+container slot and averages each change over 512 cycles, step 3 flags a lag of DESKEW_WINDOW + 1/2
+words, step 4 moves a target only by half a word or more, and the release target is the mean fill
+over 4,096 cycles in 1/128 words. The measures add 875 um2 of cells, so the core grows to 3,546
+sites by 994 rows (die 193.64 x 270.54 um) to keep 56% utilization. Each mend has a bench run that
+fails on the RTL before it and passes on the head's. The clocks are constrained at the
+specification's periods (941.176 and 1,241.088 ps). The 2.0.1 ECO was superseded before its run of
+record.
 
 Open, and known limits:
 
-- The own checks of R32 (`make own-checks`, run by `make signoff` after the verdict): every one passed but offset_table, since doc/offsets.rst at bdf2a9a still held R27's offsets; the table was rewritten from R32's routed database by make offset-table, and check-offsets on R32's database then passed (offset_plan: 20 entries within 20 ps of their plan).
-- The step 3 mend is partial (the integration notes, Known limits). The overhead column's slot
-  still adds a word to some changes, and step 4 follows the counts' jitter, so with no marker
-  moving a group at a window of 0 re-acquires in some marker periods, and a change of exactly the
-  window can give a window miss. These runs fail on the head and are listed misses:
-  `+test=steady_window_zero` at seeds 2 to 8, and `+test=whole_window_step` at seeds 4, 12, 13,
-  18, 23, 26, 36, 54, 65, 75, 76, 78, 90, 91, 102, 117 and 121 (of 1 to 128). They are not in
-  signoff's extra runs, since a failing run there fails the mutants group; seeds 1 and 56 of the
-  two tests pass and are. R32 carries the same behaviour, since its RTL changes are proven equal
-  to 660df79's deskew control.
+- R33, the layout of the head, is open: setup, hold, the offset bounds and the hold-buffer budget
+  at 941.176 and 1,241.088 ps, the run of record and the own checks on its database (the offset
+  and pin tables included) remain to be done (runs/r33).
+- The fill target's dead band of half a word lets a change of less than half a word reach the
+  client ports through the sink loop, and a change made just after a group's 512-cycle measure
+  waits about 1,900 cycles for the next one; the latter has not been simulated.
+- One control mutant of signoff's draw survived in a trial on an earlier form of the RTL: the dead
+  band taken only for rising targets. No test at the ports tells it apart, because container delays
+  come in whole slots, so a lead never falls by less than half a word.
 - 2.0.1 had no run of record, since 2.1 supersedes it; its check that the rebuilt 2.0 database
   equals R27's (the design review, ME-3) was not made.
 - The first metal-only fix took only logic spares (the design review, SP-1). A spare flop on a
@@ -73,7 +75,7 @@ Open, and known limits:
   pins (the kit has no LVS deck). The SRAMs and register files have typical views only, so power
   and IR drop are estimates. signoff/pending is empty.
 
-Figures of release 2.1 (R32, bdf2a9a):
+Figures of R32 (bdf2a9a), the layout of 2.1 before the deskew mends of the head:
 
 | target | specification | measured |
 |---|---|---|
@@ -103,7 +105,8 @@ The figures of release 2.0 (R27) are in the release notes.
 ## Build and test
 
 The test command is `make ci`. It runs the model's tests, the source loop's latency bench
-(`make latency`), `signoff run --only lock,design,bench,mutants,coverage` (the twelve runs of
+(`make latency`), the bench's three-member test on a copy of the RTL with MEMBERS 3 (`make
+three-members`), `signoff run --only lock,design,bench,mutants,coverage` (the twelve runs of
 design.json and the [[extra_bench]] runs of signoff/fiddlehead_bmp.toml), the flow through placement with the spare cells (`make place`), the floorplan, scan and spare check
 (`make check-floorplan`), the spare checks on a bad copy (`make check-spare-faults`), the
 used-spare list on good and bad copies (`make check-used-spare-faults`) and `signoff run --early`
@@ -125,6 +128,7 @@ on the placed database.
 | `make offset-table` | rewrites the generated offset table in doc/offsets.rst from the routed database |
 | `make pin-table` | rewrites the generated pin table in doc/pins.rst from the routed database |
 | `make latency` | the source loop's latency bench (DR-11) |
+| `make three-members` | test=three_members on the three-member block, built from a copy of the RTL with MEMBERS 3 |
 | `make picture` | the overview picture (cells coloured by unit) from the routed database and the routed picture from the GDS, in doc/images |
 | `make power-sources` | rewrites the IR feed points in signoff/power_sources.toml from the power grid |
 
