@@ -315,7 +315,7 @@ Each member has a skew buffer of 512 words. It writes every member word that com
    * - SEEK (1)
      - Words before the marker row are read and discarded. At the marker row a matching compare stops the reader, and the member is held. A held member's buffer keeps filling. The client port carries the replacement.
    * - RUN (2)
-     - Entered from held only. The client port starts with the word that holds the marker's first bit. From the cycle that this word is read out of the buffer, the member's fill is averaged over 4,096 cycles in 1/128 words, and the mean becomes its release target and its fill target. Until then its fill target is its fill at the release or at that read-out, and its sink loop does not steer.
+     - Entered from held only. The client port starts with the word that holds the marker's first bit. From the cycle that this word is read out of the buffer, the member's fill is averaged over 4,096 cycles in 1/128 words, and the mean becomes its release target and its fill target. Until then its fill target is its fill in the cycle after the release or that read-out, and its sink loop does not steer.
 
 The marker compare checks the fixed fields of the lane-0 marker at the recorded bit offset, across two rows where the marker straddles them. A mismatch is a deskew error. While a member is held, a write that would overwrite its marker row is an overflow. In RUN, a client word slot with no word in the buffer is an underrun and carries the replacement, and a write onto a row not yet read is an overflow.
 

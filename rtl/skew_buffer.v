@@ -385,6 +385,29 @@ module skew_buffer (
     end
   end
 
+  // RELEASE CYCLE
+  // The measures and the target take the release or join a cycle late, since a join is decided
+  // late in its cycle from another member's client NCO.
+  reg         release_take;                   // a released member's marker word is still in the buffer
+  reg         release_seen;
+  reg         release_late;
+  reg  [9:0]  release_fill_now;
+  reg  [6:0]  release_bit_now;
+
+  always @(posedge clk) begin
+    if (rst | flush) begin
+      release_seen     <= 1'b0;
+      release_late     <= 1'b0;
+      release_fill_now <= 10'd0;
+      release_bit_now  <= 7'd0;
+    end else begin
+      release_seen     <= begin_run | (release_take & marker_take);
+      release_late     <= join_now | (release_take & marker_take);
+      release_fill_now <= write_pointer - out_pointer;
+      release_bit_now  <= record_offset[6:0];
+    end
+  end
+
   // MEASURES
   // The release measures start when the marker word is read out, for a released member as for
   // a joiner. They average the fill over 512 cycles, which the changes of later groups are taken
@@ -394,7 +417,6 @@ module skew_buffer (
   // reader's cadence in its release cycle, which differs between a released member and a later
   // joiner. Each sum is kept as a low part with its carry and a high part, which takes the carry
   // a cycle later and the last one in a fold cycle after the last sample.
-  reg         release_take;                   // a released member's marker word is still in the buffer
   reg         behind_active;
   reg         behind_release;
   reg         behind_broken;
@@ -412,7 +434,7 @@ module skew_buffer (
   reg         fill_fold;
   reg         fill_done;
 
-  wire        release_start  = join_now | (release_take & marker_take);
+  wire        release_start  = release_late;
   wire        group_start    = group_sample & ~(behind_active & behind_release);
   wire        behind_start   = release_start | group_start;
   wire [16:0] fill_smooth    = {fill_count, slot_fraction_last};
@@ -567,10 +589,10 @@ module skew_buffer (
       full_event    <= apply_pending & (apply_target[19:16] != 4'd0);
       // Until its measure ends a released member holds its fill at the release as its target,
       // and its sink loop does not steer
-      if (begin_run | (release_take & marker_take)) begin
-        target         <= {write_pointer - out_pointer, 7'd0};
-        release_target <= {write_pointer - out_pointer, 7'd0};
-        release_bit    <= record_offset[6:0];
+      if (release_seen) begin
+        target         <= {release_fill_now, 7'd0};
+        release_target <= {release_fill_now, 7'd0};
+        release_bit    <= release_bit_now;
         target_ready   <= 1'b0;
       end else if (fill_done) begin
         target         <= target_mean;
@@ -579,6 +601,8 @@ module skew_buffer (
       end else if (apply_pending & apply_move & (apply_target[19:16] == 4'd0)) begin
         target <= apply_target[16:0];
       end
+      if (flush)
+        target_ready <= 1'b0;
       if (behind_done & behind_release)
         release_fill <= behind_mean;
       if (flush | release_start | group_sample)
