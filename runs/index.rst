@@ -295,3 +295,21 @@ for hold, in ps; area is the design area with macros.
      - 0 (signoff drc, 108 windows)
      - 28,556 (57.19% of the core, 98,925 cells)
      - r31_release_2_1_timing_restructure.rst
+   * - R33
+     - clock tree, stopped (5038333, core enlarged at 21f0a0a); superseded by R34
+     - -118.2 (placement, ideal clocks)
+     - -27,833
+     - n/a
+     - n/a
+     - n/a
+     - 28,170 (55% placed)
+     - r33_release_2_1_deskew_measures.rst
+   * - R34
+     - clock tree, stopped (c9bca7c); superseded by R35
+     - -72.8 (placement, ideal clocks)
+     - -6,459
+     - n/a
+     - n/a
+     - n/a
+     - 28,124 (55% placed)
+     - r33_release_2_1_deskew_measures.rst
