@@ -658,7 +658,7 @@ Outline
    * - Height, 1.4 x width
      - 229.4 um
 
-The first complete run (R10) showed the 8% growth assumed here to be wrong by about a factor of two. From the scan netlist (13,102 um2) to the routed database (15,476 um2 of cells and taps) the area grew 18%, 8.6 points of it in hold cells. Ordering the scan chains by clock leaf removes about 4 points of those, so the outline now allows 14% and is fixed in the floorplan script at 3,498 sites by 979 rows: a core of 188.89 x 264.33 um (aspect 1.399) and, with a margin of four rows (1.08 um) around it for the pins, a die of 191.05 x 266.49 um, or 50,913 um2 against the goal of at most 52,500 um2. Release 2.1's deskew measures took the scan netlist from 13,734 to 14,609 um2, which would have planned 59.5%, so from 2.1 the core is 3,546 sites by 994 rows (191.48 x 268.38 um, aspect 1.402) and the die 193.64 x 270.54 um (52,388 um2). A fixed outline keeps the power grid and the bump feed points in place while the logic changes a little. The floorplan stage computes the utilization that the scan netlist would give at 14% growth and stops if it lies more than 2 points from 56%.
+The first complete run (R10) showed the 8% growth assumed here to be wrong by about a factor of two. From the scan netlist (13,102 um2) to the routed database (15,476 um2 of cells and taps) the area grew 18%, 8.6 points of it in hold cells. Ordering the scan chains by clock leaf removes about 4 points of those, so the outline now allows 14% and is fixed in the floorplan script at 3,498 sites by 979 rows: a core of 188.89 x 264.33 um (aspect 1.399) and, with a margin of four rows (1.08 um) around it for the pins, a die of 191.05 x 266.49 um, or 50,913 um2 against the goal of at most 52,500 um2. Release 2.1's deskew measures took the scan netlist from 13,734 to 14,609 um2, which would have planned 59.5%, so from 2.1 the core is 3,546 sites by 994 rows (191.48 x 268.38 um, aspect 1.402) and the die 193.64 x 270.54 um (52,388 um2). R32 had measured 12.9% growth from the scan netlist (13,734 um2) to its routed cells and taps (15,511 um2), so the floorplan stage now plans with 13%: the 14,742 um2 scan netlist of 2.1 plans 57.8%, close to the top of the 56% +- 2 band, since the die goal leaves no larger core. A fixed outline keeps the power grid and the bump feed points in place while the logic changes a little. The floorplan stage computes the utilization that the scan netlist would give at 14% growth and stops if it lies more than 2 points from 56%.
 
 Regions
 ~~~~~~~

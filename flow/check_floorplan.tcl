@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 
 # UTILIZATION AND ASPECT
 
-# The 56% target is the routed design's. The outline allows the cells to grow by 14% from the scan
+# The 56% target is the routed design's. The outline allows the cells to grow by 13% from the scan
 # netlist, and placement takes about 3 points of that in its repairs, so the placed cells are judged
 # with the growth from the placed database to the routed one: 10.5% in R30 (14,104 to 15,581 um2
 # of cells), where 14% on the placed cells gave 58.33% and the routed database measured 57.33%.

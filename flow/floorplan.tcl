@@ -30,9 +30,10 @@ foreach inst [$block getInsts] {
 # bump feed points stay put while the logic changes a little. It holds 56% of the routed content
 # in a core 1.4 times as tall as wide: from the scan netlist to the routed database the cell area
 # grew by 18% in the first complete run, 8.6 points of it in hold cells, and ordering the chains
-# by clock leaf removes about 4 points of those, so the outline allows 14%. The die of
-# 193.64 x 270.54 um stays under the goal of 52,500 um2.
-set growth 0.14
+# by clock leaf removes about 4 points of those. R32 measured 12.9% (13,734 um2 of scan netlist
+# to 15,511 um2 of routed cells and taps), so the outline allows 13%. The die of 193.64 x 270.54
+# um stays under the goal of 52,500 um2.
+set growth 0.13
 set utilization 0.56
 set core_width [expr {3546 * $site_width}]
 set core_height [expr {994 * $row_height}]
