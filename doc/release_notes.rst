@@ -57,7 +57,7 @@ What changes and why
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-R35, ``make handoff`` in a fresh clone of 6a8e05a with an empty build folder, had not reached sign-off
+R35, ``make handoff`` of f975789 (every stage from synthesis made again), had not reached sign-off
 when these notes were last written, so the RTL at the head is not signed off. R32 (bdf2a9a), the
 layout of 2.1 before the deskew mends of steps 2 to 4 and the three-member fix, gave SIGNOFF PASS
 with 29 groups (setup +19.0 ps at SS, hold +3.8 ps at FF, utilization 57.19%, runs/r31); its

@@ -313,3 +313,12 @@ for hold, in ps; area is the design area with macros.
      - n/a
      - 28,124 (55% placed)
      - r33_release_2_1_deskew_measures.rst
+   * - R35
+     - placement and on, running at the last update (6a8e05a's RTL, f975789)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r33_release_2_1_deskew_measures.rst

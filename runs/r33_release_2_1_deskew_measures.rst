@@ -66,11 +66,22 @@ registers, reached from another member's client NCO through the join decision::
 
 The run was stopped in the clock tree stage.
 
-R35: 6a8e05a
-------------
+R35: 6a8e05a and f975789
+------------------------
 
 The measures and the provisional target now take the release or join a cycle late, from
-registers. The whole_window_step and container_stop sweeps behind the interface document's
-figures (192 and 960 runs) give the same results on 6a8e05a as on c9bca7c. R35 runs ``make handoff`` in a fresh clone with an empty build folder, 8 threads a
-stage. It had not reached sign-off when this record was last written, so setup, hold, the offset
-bounds, the hold-buffer budget and the own checks of the mended 2.1 remain open.
+registers. The registers this adds took the scan netlist to 14,742 um2, and the floorplan stage
+stopped again::
+
+   Floorplan: cells 14742 um2 (scan netlist), macros 13045 um2, core 191.48 x 268.38 um, 58.1% with 14% growth
+
+The 14% growth came from R10; R32 measured 12.9% from its scan netlist to its routed cells and
+taps, so the stage now plans with 13% (f975789), 57.8%, and R35 went on from the floorplan.
+
+The whole_window_step and container_stop sweeps behind the interface document's figures (192
+and 960 runs) give the same results on 6a8e05a as on c9bca7c.
+
+R35 runs ``make handoff`` in R34's clone, pulled to 6a8e05a and then f975789, so every stage from
+synthesis on was made again, 8 threads a stage. It had not reached sign-off when this record was
+last written, so setup, hold, the offset bounds, the hold-buffer budget and the own checks of the
+mended 2.1 remain open.

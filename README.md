@@ -24,14 +24,14 @@ in grey with the ties. The routing metals of the same database are in
 
 | release | what it is | signed off by | rebuilt by |
 |---|---|---|---|
-| 2.1 | a new spin of the base layers from the corrected RTL: MEMBER_ENABLE resets to 0, five defects mended (FIFO start from a late member clock, the release minimum, the joiner's timing, the sink frequency bound, a read across a core reset), the fill target rule's steps 2 to 4 and release target, the three-member block, core_clk at 941.176 ps and the member clocks at 1,241.088 ps; same ports and pin order as 2.0, an outline 2.59 um wider and 4.05 um taller | not signed off: R35 (6a8e05a) open (runs/r33); R32 (bdf2a9a), before the deskew mends, gave SIGNOFF PASS | `make signoff` at the head |
+| 2.1 | a new spin of the base layers from the corrected RTL: MEMBER_ENABLE resets to 0, five defects mended (FIFO start from a late member clock, the release minimum, the joiner's timing, the sink frequency bound, a read across a core reset), the fill target rule's steps 2 to 4 and release target, the three-member block, core_clk at 941.176 ps and the member clocks at 1,241.088 ps; same ports and pin order as 2.0, an outline 2.59 um wider and 4.05 um taller | not signed off: R35 (f975789) open (runs/r33); R32 (bdf2a9a), before the deskew mends, gave SIGNOFF PASS | `make signoff` at the head |
 | 2.0.1 | 2.0 with MEMBER_ENABLE resetting to 0 in metal alone from six spares (the plan, Release 2.0.1); superseded by 2.1 before its run of record | never signed off: development run R28 gave every signoff group but record | `git checkout 37bda06 && make signoff` (eco/ holds its scripts, outside the build and CI) |
 | 2.0 | FIFO_WATERMARK in the RTL and spare cells for metal-only fixes (the plan, Release 2.0) | R27: SIGNOFF PASS, 29 groups, every own check; release run at e3b6bb0: SIGNOFF PASS, 30 groups | `git checkout e3b6bb0 && make signoff` |
 | 1.1 | 1.0.1 with FIFO_WATERMARK (B+0x11), made as an ECO on the 1.0.1 routed database | R24: SIGNOFF PASS, 30 groups, every own check; release run at d0ce9c1: SIGNOFF PASS, 31 groups | `git checkout d0ce9c1 && make -j2 signoff` (1.1 in build/watermark) |
 | 1.0.1 | the block | R21: SIGNOFF PASS, 28 groups; R22 and R24 repeat it with every own check; release runs at b88846b and d0ce9c1 | `git checkout d0ce9c1 && make -j2 signoff` (1.0.1 in build/flow), or `git checkout b88846b && make signoff` |
 
-**Release 2.1 at the head is not signed off.** Its layout, R35 (`make handoff` in a fresh clone of
-6a8e05a with an empty build folder, 8 threads a stage), had not reached sign-off when this README
+**Release 2.1 at the head is not signed off.** Its layout, R35 (`make handoff` in a clone of
+f975789, every stage from synthesis made again, 8 threads a stage), had not reached sign-off when this README
 was last written (runs/r33). R32 (bdf2a9a) was the layout of 2.1 before the deskew mends below
 and gave SIGNOFF PASS with 29 groups (runs/r31); the figures below are R32's and describe
 bdf2a9a, not the head. The release notes (doc/release_notes.rst) give each release's changes and
