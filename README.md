@@ -61,9 +61,12 @@ Open, and known limits:
 - The fill target's dead band of half a word lets a change of less than half a word reach the
   client ports through the sink loop, and a change made just after a group's 512-cycle measure
   waits about 1,900 cycles for the next one; the latter has not been simulated.
-- One control mutant of signoff's draw survived in a trial on an earlier form of the RTL: the dead
-  band taken only for rising targets. No test at the ports tells it apart, because container delays
-  come in whole slots, so a lead never falls by less than half a word.
+- signoff's mutants group passes (`make function` on c9bca7c), with one new control survivor: the
+  change register also loaded at the end of a release measure. No test at the ports can see it,
+  because a change is used only once its group measure has set change_ready, which the release
+  measure clears. An earlier draw, on 5038333, left the dead band taken only for rising targets
+  alive; container delays come in whole slots, so a lead never falls by less than half a word at
+  the ports.
 - 2.0.1 had no run of record, since 2.1 supersedes it; its check that the rebuilt 2.0 database
   equals R27's (the design review, ME-3) was not made.
 - The first metal-only fix took only logic spares (the design review, SP-1). A spare flop on a
