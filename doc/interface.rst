@@ -218,7 +218,7 @@ BIP-8 is the XOR of every byte of every payload word (columns 1 to 238, rows 0 t
 
 The container word enable is the carry of the source NCO. Each enable sends one word, with odu_tx_validN high for that cycle. At the nominal rate the valid is high on 76.15% of core cycles, and it is never low for two cycles in a row at the rates of normal operation.
 
-On the receive side odu_rx_validN may be high in any pattern, every cycle included. After a release, a member's container words may stop for up to (release minimum / 0.758) - 1 core cycles, rounded down (the release minimum of Skew buffer and deskew), without an underrun, provided they then come at more than the container rate until they have caught up. That is 9 cycles at windows below 4, 14 at the reset window of 8 and 25 at 16, at any phase of the container cadences (test=container_stop, seeds 1 to 120 at windows 0, 2, 8 and 16, with one cycle more underrunning in some runs at each window). A stop after which the words come at the container rate again delays that member's stream for good, which step 3 of the fill target rule judges as a change (Skew buffer and deskew). The stream must be aligned to whole bytes, because the framer searches byte offsets only.
+On the receive side odu_rx_validN may be high in any pattern, every cycle included. After a release, the release measure included, a member's container words may stop for up to (release minimum / 0.758) - 2 core cycles, rounded down and at most 62 (the release minimum of Skew buffer and deskew; 63 cycles is a loss of signal at the framer), without an underrun, provided they then come at more than the container rate until they have caught up before the next stop. That is 8 cycles at windows below 4, 13 at the reset window of 8 and 24 at 16, at any phase of the container cadences (test=container_stop at four members, seeds 1 to 200 at each window from 0 to 40, each stop after the release target is measured: every run whose words caught up between stops held, and one cycle more underran in 28 of 8,200 runs). A stop after which the words come at the container rate again delays that member's stream for good, which step 3 of the fill target rule judges as a change (Skew buffer and deskew). The stream must be aligned to whole bytes, because the framer searches byte offsets only.
 
 Replacement words
 -----------------

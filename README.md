@@ -61,6 +61,10 @@ Open, and known limits:
 - The fill target's dead band of half a word lets a change of less than half a word reach the
   client ports through the sink loop, and a change made just after a group's 512-cycle measure
   waits about 1,900 cycles for the next one; the latter has not been simulated.
+- test=container_stop puts one stop in each marker period at a random point, so a stop can begin before the words of the
+  one before have caught up, which the container stop figure (interface, Container) does not cover: seeds 49 and 141
+  underrun so at windows 36 and above. The bench does not stop a member inside the 4,096-cycle release measure, nor run
+  the test at three members.
 - signoff's mutants group passes (`make function` on c9bca7c), with one new control survivor: the
   change register also loaded at the end of a release measure. No test at the ports can see it,
   because a change is used only once its group measure has set change_ready, which the release
