@@ -314,7 +314,7 @@ for hold, in ps; area is the design area with macros.
      - 28,124 (55% placed)
      - r33_release_2_1_deskew_measures.rst
    * - R35
-     - placement and on, running at the last update (6a8e05a's RTL, f975789)
+     - floorplan and on (6a8e05a's RTL, f975789); lost with the machine, no later figure kept; superseded by R36
      - n/a
      - n/a
      - n/a
@@ -322,3 +322,21 @@ for hold, in ps; area is the design area with macros.
      - n/a
      - n/a
      - r33_release_2_1_deskew_measures.rst
+   * - R36
+     - ECO (a86979b), lost with the machine; superseded by R37
+     - +8.4 (routed, extracted, before the ECO)
+     - 0
+     - -3.0 (FF, routed, extracted, before the ECO)
+     - 0 (global route)
+     - 0 (router)
+     - 29,583 after the tree (58%)
+     - r36_release_2_1_layout_of_record.rst
+   * - R37
+     - make handoff (a86979b), running at the last update
+     - -32.6 (placement, ideal clocks, as R36)
+     - -581
+     - n/a
+     - n/a
+     - n/a
+     - 28,183 placed (57.93% with growth)
+     - r36_release_2_1_layout_of_record.rst
