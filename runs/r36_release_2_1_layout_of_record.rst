@@ -56,8 +56,8 @@ R37's stages (SS, func)
      - ended
      - result
    * - synthesis to scan
-     - 03:15
+     - 03:18
      - as R36
    * - placement
-     - 03:28
+     - 03:33
      - as R36: 28,183 um2 with the macros, worst setup -32.6 ps with ideal clocks, TNS -581 ps
