@@ -5,7 +5,7 @@ Release 2.1
 -----------
 
 Release 2.1 is a new spin of the base layers from corrected RTL, with the ports and pin order of
-2.0 and an outline 2.59 um wider and 4.05 um taller. Its layout of the RTL at the head, R35, has
+2.0 and an outline 2.59 um wider and 4.05 um taller. Its layout of the RTL at the head, R37, has
 not yet been signed off (Sign-off status below).
 
 What changes and why
@@ -57,11 +57,13 @@ What changes and why
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-R35, ``make handoff`` of f975789 (every stage from synthesis made again), had not reached sign-off
-when these notes were last written, so the RTL at the head is not signed off. R32 (bdf2a9a), the
-layout of 2.1 before the deskew mends of steps 2 to 4 and the three-member fix, gave SIGNOFF PASS
-with 29 groups (setup +19.0 ps at SS, hold +3.8 ps at FF, utilization 57.19%, runs/r31); its
-figures do not describe the head.
+R37, ``make handoff`` at a86979b (every stage from synthesis), was routing when these notes were
+last written, so the RTL at the head is not signed off. Through the clock tree it repeats R36, a
+run of the same commit lost with its machine in the ECO stage, whose routed database met setup at
+SS (+8.4 ps) and missed hold at FF by 3.0 ps before the ECO (runs/r36). R32 (bdf2a9a), the last
+finished layout of 2.1, before the deskew mends of steps 2 to 4 and the three-member fix, gave
+SIGNOFF PASS with 29 groups (setup +19.0 ps at SS, hold +3.8 ps at FF, utilization 57.19%,
+runs/r31); its figures do not describe the head.
 
 Release 2.0
 -----------

@@ -332,11 +332,11 @@ for hold, in ps; area is the design area with macros.
      - 29,583 after the tree (58%)
      - r36_release_2_1_layout_of_record.rst
    * - R37
-     - make handoff (a86979b), running at the last update
-     - -32.6 (placement, ideal clocks, as R36)
-     - -581
+     - make handoff (a86979b), routing at the last update; as R36 through the clock tree
+     - -32.6 (placement, ideal clocks, as R36); met after the tree
+     - -581 (placement); 0 after the tree
+     - met after the tree (3,741 hold cells)
      - n/a
      - n/a
-     - n/a
-     - 28,183 placed (57.93% with growth)
+     - 29,583 after the tree (58%)
      - r36_release_2_1_layout_of_record.rst

@@ -82,6 +82,6 @@ The whole_window_step and container_stop sweeps behind the interface document's 
 and 960 runs) give the same results on 6a8e05a as on c9bca7c.
 
 R35 runs ``make handoff`` in R34's clone, pulled to 6a8e05a and then f975789, so every stage from
-synthesis on was made again, 8 threads a stage. It had not reached sign-off when this record was
-last written, so setup, hold, the offset bounds, the hold-buffer budget and the own checks of the
-mended 2.1 remain open.
+synthesis on was made again, 8 threads a stage. Its build folder was lost with the machine, and
+no figure after its floorplan stage was kept. The layout of the mended RTL goes on in R36 and R37
+(runs/r36).

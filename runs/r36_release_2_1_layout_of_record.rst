@@ -61,3 +61,8 @@ R37's stages (SS, func)
    * - placement
      - 03:33
      - as R36: 28,183 um2 with the macros, worst setup -32.6 ps with ideal clocks, TNS -581 ps
+   * - clock tree
+     - 07:20
+     - as R36: setup and hold met at SS and FF, 3 of 20 planned offsets made, 3,741 hold cells,
+       29,583 um2 (58%), 8.3% SLVT; the stage took 3 h 47 min against R36's 1 h 55 min, most of
+       it in the offset rounds, which time the whole design again for each tap tried
