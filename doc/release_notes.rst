@@ -57,8 +57,8 @@ What changes and why
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-R37, ``make handoff`` at a86979b (every stage from synthesis), was routing when these notes were
-last written, so the RTL at the head is not signed off. Through the clock tree it repeats R36, a
+R37, ``make handoff`` at a86979b (every stage from synthesis), was in detailed routing when these
+notes were last written, so the RTL at the head is not signed off. Through global route it repeats R36, a
 run of the same commit lost with its machine in the ECO stage, whose routed database met setup at
 SS (+8.4 ps) and missed hold at FF by 3.0 ps before the ECO (runs/r36). R32 (bdf2a9a), the last
 finished layout of 2.1, before the deskew mends of steps 2 to 4 and the three-member fix, gave

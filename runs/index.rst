@@ -332,11 +332,11 @@ for hold, in ps; area is the design area with macros.
      - 29,583 after the tree (58%)
      - r36_release_2_1_layout_of_record.rst
    * - R37
-     - make handoff (a86979b), routing at the last update; as R36 through the clock tree
+     - make handoff (a86979b), detailed route at the last update; as R36 through global route
      - -32.6 (placement, ideal clocks, as R36); met after the tree
      - -581 (placement); 0 after the tree
      - met after the tree (3,741 hold cells)
-     - n/a
+     - 0 (global route)
      - n/a
      - 29,583 after the tree (58%)
      - r36_release_2_1_layout_of_record.rst

@@ -66,3 +66,10 @@ R37's stages (SS, func)
      - as R36: setup and hold met at SS and FF, 3 of 20 planned offsets made, 3,741 hold cells,
        29,583 um2 (58%), 8.3% SLVT; the stage took 3 h 47 min against R36's 1 h 55 min, most of
        it in the offset rounds, which time the whole design again for each tap tried
+   * - global route
+     - 07:58
+     - as R36: overflow 0; -37.8 ps of setup at SS (TNS -1,329 ps) and -19.3 ps of hold at FF
+       (TNS -1,113 ps) before repair, both met after it
+   * - detailed route
+     - running
+     - 31,400 violations after the first pass, 23,913 at 30% of the second, at 08:41

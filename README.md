@@ -31,10 +31,11 @@ in grey with the ties. The routing metals of the same database are in
 | 1.0.1 | the block | R21: SIGNOFF PASS, 28 groups; R22 and R24 repeat it with every own check; release runs at b88846b and d0ce9c1 | `git checkout d0ce9c1 && make -j2 signoff` (1.0.1 in build/flow), or `git checkout b88846b && make signoff` |
 
 **Release 2.1 at the head is not signed off.** Its layout, R37 (`make handoff` at a86979b, every
-stage from synthesis, 8 threads a stage), was routing when this README was last written
-(runs/r36). Through the clock tree it repeats R36, the same run lost with its machine in the ECO
+stage from synthesis, 8 threads a stage), was in detailed routing when this README was last written
+(runs/r36). Through global route it repeats R36, the same run lost with its machine in the ECO
 stage: placement -32.6 ps at SS with ideal clocks, then setup and hold met at SS and FF after the
-tree, 3,741 hold cells, 29,583 um2 (58%). R36's routed database, before the ECO, met setup at SS
+tree, 3,741 hold cells, 29,583 um2 (58%), global route overflow 0 with setup and hold met after
+repair. R36's routed database, before the ECO, met setup at SS
 (+8.4 ps) and missed hold at FF by 3.0 ps (two endpoints, TNS -6.1 ps), with 4 slew misses in the
 fast views; the ECO stage is there to mend those. R32 (bdf2a9a) is the last finished layout of
 2.1: it gave SIGNOFF PASS with 29 groups (runs/r31), but its RTL has both defects that the head
