@@ -36,7 +36,7 @@ stage from synthesis, 8 threads a stage), was in detailed routing when this READ
 stage: placement -32.6 ps at SS with ideal clocks, then setup and hold met at SS and FF after the
 tree, 3,741 hold cells, 29,583 um2 (58%), global route overflow 0 with setup and hold met after
 repair. R36's routed database, before the ECO, met setup at SS
-(+8.4 ps) and missed hold at FF by 3.0 ps (two endpoints, TNS -6.1 ps), with 4 slew misses in the
+(+8.4 ps) and missed hold at FF by 3.0 ps (TNS -6.1 ps), with 4 slew misses in the
 fast views; the ECO stage is there to mend those. R32 (bdf2a9a) is the last finished layout of
 2.1: it gave SIGNOFF PASS with 29 groups (runs/r31), but its RTL has both defects that the head
 mends (fill targets moving with no marker moving, and the three-member tree), so the figures
