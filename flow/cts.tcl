@@ -141,6 +141,20 @@ proc hang {iterm net} {
   $iterm connect $net
 }
 
+# A tap tried for one pin changes the wires of two nets alone, the one the pin leaves and the one
+# it joins (and a moved level buffer's own net), so a try estimates those nets and no others, and
+# then marks every delay stale: the per-net estimate does not, and without it the arrivals read
+# up to 2 ps off a design-wide estimate's. With it they read the same to the last digit, and a
+# try costs about a third of a design-wide estimate and update (about 15 s against 45 s at this
+# stage, on four threads beside another run). Each choice, once made, is estimated and timed over
+# the whole design again.
+proc estimate_nets {nets} {
+  foreach net [lsort -unique $nets] {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+  sta::delays_invalid
+}
+
 # Delay buffers in front of clock pins that share a net, next to the first of them. They are SLVT
 # like the tree buffers, so that a branch balanced at the slow corner stays balanced at the fast one.
 set delay_buffers 0
@@ -461,9 +475,11 @@ proc timed_tap {iterm taps mean offset level} {
     lappend tries [list [expr {abs($time - $want) + 0.3 * $length}] $net]
   }
   set best [$input getNet]
+  set hung $best
   set best_error [expr {[arrival $iterm] - $mean - $offset}]
   if {$level} {
     set best_place [lrange [$level_inst getLocation] 0 1]
+    set level_net [[$level_inst getFirstOutput] getNet]
   }
   foreach try [lrange [lsort -real -index 0 $tries] 0 7] {
     set net [lindex $try 1]
@@ -478,8 +494,12 @@ proc timed_tap {iterm taps mean offset level} {
       continue
     }
     hang $input $net
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
+    if {$level} {
+      estimate_nets [list $hung $net $level_net]
+    } else {
+      estimate_nets [list $hung $net]
+    }
+    set hung $net
     set trial [expr {[arrival $iterm] - $mean - $offset}]
     if {abs($trial) < abs($best_error)} {
       set best $net

@@ -187,6 +187,7 @@ proc mend_loop_offsets {when} {
         set start [$input getNet]
         set best $start
         set best_error $error
+        set hung $start
         foreach tree_nets [clock_trees core_clk] {
           if {$start ni $tree_nets} continue
           lassign [pin_location $input] x y
@@ -202,8 +203,8 @@ proc mend_loop_offsets {when} {
           }
           foreach try [lrange [lsort -real -index 0 $tries] 0 5] {
             hang $input [lindex $try 1]
-            estimate_parasitics -placement
-            sta::worst_slack_cmd max
+            estimate_nets [list $hung [lindex $try 1]]
+            set hung [lindex $try 1]
             set trial [loop_offset_error $iterms $wanted $mean_arrival]
             set tap_slew 0.0
             foreach load [loads [lindex $try 1]] {

@@ -3,6 +3,9 @@
 # Late clock arrival at the slow corner, in ps, at a pin given by its odb terminal
 proc arrival {iterm} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  # The property brings the arrivals up to date as far as the pin's level, so that the path read
+  # below is current without a design-wide update after a change of the tree.
+  get_property $pin arrival_max_rise
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} {
     error "no clock reaches [sta::get_full_name $pin]"
