@@ -80,6 +80,10 @@ repair_antennas
 
 write_db $build/route_global.odb
 
+# Detailed routing is most of the stage and the one step that gains from more threads: at 8 it
+# took 1 h 29 min of the stage's 2 h 7 min on a 15-core machine (R37). It runs on 14, a fixed
+# count, so that the route repeats exactly.
+set_thread_count 14
 detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
   -drc_report_iter_step 10 -verbose 1
 write_db $build/route_detail.odb
