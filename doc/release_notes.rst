@@ -5,7 +5,7 @@ Release 2.1
 -----------
 
 Release 2.1 is a new spin of the base layers from corrected RTL, with the ports and pin order of
-2.0 and an outline 2.59 um wider and 4.05 um taller. Its layout of the RTL at the head, R37, has
+2.0 and an outline 2.59 um wider and 4.05 um taller. Its layout of the RTL at the head, R38, has
 not yet been signed off (Sign-off status below).
 
 What changes and why
@@ -57,10 +57,10 @@ What changes and why
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-R37, ``make handoff`` at a86979b (every stage from synthesis), was in detailed routing when these
-notes were last written, so the RTL at the head is not signed off. Through global route it repeats R36, a
-run of the same commit lost with its machine in the ECO stage, whose routed database met setup at
-SS (+8.4 ps) and missed hold at FF by 3.0 ps before the ECO (runs/r36). R32 (bdf2a9a), the last
+R38, ``make handoff`` at b25757c (every stage from synthesis), was in detailed routing when these
+notes were last written, so the RTL at the head is not signed off. It builds the clock tree of
+R36 and R37, runs of the same RTL lost with their machines in the ECO stage, whose routed
+databases met setup at SS (+8.4 ps) and missed hold at FF by 3.0 ps before the ECO (runs/r36). R32 (bdf2a9a), the last
 finished layout of 2.1, before the deskew mends of steps 2 to 4 and the three-member fix, gave
 SIGNOFF PASS with 29 groups (setup +19.0 ps at SS, hold +3.8 ps at FF, utilization 57.19%,
 runs/r31); its figures do not describe the head.

@@ -332,10 +332,19 @@ for hold, in ps; area is the design area with macros.
      - 29,583 after the tree (58%)
      - r36_release_2_1_layout_of_record.rst
    * - R37
-     - make handoff (a86979b), detailed route at the last update; as R36 through global route
-     - -32.6 (placement, ideal clocks, as R36); met after the tree
-     - -581 (placement); 0 after the tree
-     - met after the tree (3,741 hold cells)
+     - ECO (a86979b), lost with the machine; as R36 through detailed route; superseded by R38
+     - met (routed, extracted, before the ECO)
+     - 0
+     - -3.0 (FF, routed, extracted, before the ECO)
+     - 0 (global route)
+     - 0 (router)
+     - 29,583 after the tree (58%)
+     - r36_release_2_1_layout_of_record.rst
+   * - R38
+     - make handoff (b25757c), detailed route at the last update; R36's clock tree
+     - -37.7 (global route, before repair); met after
+     - -1,279.5 (global route, before repair); 0 after
+     - -20.3 (FF, global route, before repair); met after (3,731 hold cells at the tree)
      - 0 (global route)
      - n/a
      - 29,583 after the tree (58%)

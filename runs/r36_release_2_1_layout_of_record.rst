@@ -1,5 +1,5 @@
-R36 and R37 release 2.1: the layout of the mended RTL
-=====================================================
+R36 to R38 release 2.1: the layout of the mended RTL
+====================================================
 
 R36 lays out the RTL of 6a8e05a, which a86979b carries unchanged: the deskew measures of steps 2
 to 4, the release target over 4,096 cycles and the three-member tree (runs/r33). R35, the run of
@@ -71,5 +71,66 @@ R37's stages (SS, func)
      - as R36: overflow 0; -37.8 ps of setup at SS (TNS -1,329 ps) and -19.3 ps of hold at FF
        (TNS -1,113 ps) before repair, both met after it
    * - detailed route
+     - 09:27
+     - 0 violations (31,400 after the first pass); on extracted parasitics setup met at SS and
+       hold -3.0 ps at FF (TNS -6.1 ps), as R36
+   * - ECO
+     - lost
+     - running when the session stopped; the build folder did not survive the machine
+
+R38: the same RTL with a faster clock tree stage
+------------------------------------------------
+
+R37's build folder was lost with its machine too. R38 runs the head again on a new 15-core
+machine, 8 threads a stage. Synthesis to placement ran at 322cc49 in a checkout with an empty
+build folder; the clock tree stage and everything after it run at b25757c in a second checkout of
+the same repository, over a copy of that placement. The two commits between change no input of
+the stages up to placement (the stages' input digests match), so R38 is ``make handoff`` at
+b25757c.
+
+The two changes that R38 brings, both for time alone:
+
+- Clock tree stage (f89351a): a tap tried for a memory clock pin or for a loop offset re-estimates
+  only the nets that the try changes and marks the delays stale, in place of a design-wide
+  estimate and timing update. On the placed database, with the tree built, five trials (four
+  single moves of a leaf buffer and a chain of three moves and back) gave clock pin arrivals equal
+  to the last digit to those after a design-wide estimate and update. Without the stale marking
+  the arrivals read up to 2 ps off, in three of four trials. A try took about 15 s in place of
+  about 45 s, on four threads beside another run.
+- Route stage (b25757c): detailed routing on 14 threads in place of 8.
+
+R38's stages (SS, func)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - stage
+     - ended
+     - result
+   * - synthesis to scan
+     - 15:35
+     - as R36 (started 15:27 on 2026-12-31)
+   * - placement
+     - 15:48
+     - as R36: 28,183 um2 with the macros, 55% placed, worst setup -32.6 ps with ideal clocks
+   * - clock tree
+     - 18:24 (clock slew checks 18:36)
+     - the tree as R36's: core_clk skew 72.5 ps at SS (insertion 246.5 to 318.9 ps), 3 of 20
+       planned offsets made, at +25.5, +48.1 and +27.9 ps against plans of +26.0, +40.7 and
+       +25.6 ps; setup and hold met at SS and FF; 3,731 hold cells, 380.8 um2 (2.3% of the
+       cells), 10 fewer than R36; 29,583 um2 (58%), 8.3% SLVT; clock slew at FF at most 74.5 ps at
+       the tree's buffer and gate inputs. The stage took 1 h 55 min and its slew checks 12 min,
+       against 3 h 47 min for both in R37. Of the stage, read off the times its log lines came out,
+       the tree took 4 min, the offset rounds after insertion about 28, the gate balance 10, the
+       leaf trim and slow pins 8, the timed taps of the memory clock pins about 16, the offset
+       rounds after the balance about 37 and the timing repair 11.
+
+   * - global route
+     - 18:57
+     - overflow 0; -37.7 ps of setup at SS (TNS -1,279.5 ps) and -20.3 ps of hold at FF (TNS
+       -1,237.5 ps) before repair, both met after it (103 hold buffers there, against 316 in R36)
+   * - detailed route
      - running
-     - 31,400 violations after the first pass, 23,913 at 30% of the second, at 08:41
+     - started 18:57 on 14 threads

@@ -24,20 +24,21 @@ in grey with the ties. The routing metals of the same database are in
 
 | release | what it is | signed off by | rebuilt by |
 |---|---|---|---|
-| 2.1 | a new spin of the base layers from the corrected RTL: MEMBER_ENABLE resets to 0, five defects mended (FIFO start from a late member clock, the release minimum, the joiner's timing, the sink frequency bound, a read across a core reset), the fill target rule's steps 2 to 4 and release target, the three-member block, core_clk at 941.176 ps and the member clocks at 1,241.088 ps; same ports and pin order as 2.0, an outline 2.59 um wider and 4.05 um taller | not signed off: R37 (a86979b) open (runs/r36); R32 (bdf2a9a), before the deskew mends, gave SIGNOFF PASS | `make signoff` at the head |
+| 2.1 | a new spin of the base layers from the corrected RTL: MEMBER_ENABLE resets to 0, five defects mended (FIFO start from a late member clock, the release minimum, the joiner's timing, the sink frequency bound, a read across a core reset), the fill target rule's steps 2 to 4 and release target, the three-member block, core_clk at 941.176 ps and the member clocks at 1,241.088 ps; same ports and pin order as 2.0, an outline 2.59 um wider and 4.05 um taller | not signed off: R38 (b25757c) open (runs/r36); R32 (bdf2a9a), before the deskew mends, gave SIGNOFF PASS | `make signoff` at the head |
 | 2.0.1 | 2.0 with MEMBER_ENABLE resetting to 0 in metal alone from six spares (the plan, Release 2.0.1); superseded by 2.1 before its run of record | never signed off: development run R28 gave every signoff group but record | `git checkout 37bda06 && make signoff` (eco/ holds its scripts, outside the build and CI) |
 | 2.0 | FIFO_WATERMARK in the RTL and spare cells for metal-only fixes (the plan, Release 2.0) | R27: SIGNOFF PASS, 29 groups, every own check; release run at e3b6bb0: SIGNOFF PASS, 30 groups | `git checkout e3b6bb0 && make signoff` |
 | 1.1 | 1.0.1 with FIFO_WATERMARK (B+0x11), made as an ECO on the 1.0.1 routed database | R24: SIGNOFF PASS, 30 groups, every own check; release run at d0ce9c1: SIGNOFF PASS, 31 groups | `git checkout d0ce9c1 && make -j2 signoff` (1.1 in build/watermark) |
 | 1.0.1 | the block | R21: SIGNOFF PASS, 28 groups; R22 and R24 repeat it with every own check; release runs at b88846b and d0ce9c1 | `git checkout d0ce9c1 && make -j2 signoff` (1.0.1 in build/flow), or `git checkout b88846b && make signoff` |
 
-**Release 2.1 at the head is not signed off.** Its layout, R37 (`make handoff` at a86979b, every
-stage from synthesis, 8 threads a stage), was in detailed routing when this README was last written
-(runs/r36). Through global route it repeats R36, the same run lost with its machine in the ECO
-stage: placement -32.6 ps at SS with ideal clocks, then setup and hold met at SS and FF after the
-tree, 3,741 hold cells, 29,583 um2 (58%), global route overflow 0 with setup and hold met after
-repair. R36's routed database, before the ECO, met setup at SS
-(+8.4 ps) and missed hold at FF by 3.0 ps (TNS -6.1 ps), with 4 slew misses in the
-fast views; the ECO stage is there to mend those. R32 (bdf2a9a) is the last finished layout of
+**Release 2.1 at the head is not signed off.** Its layout, R38 (`make handoff` at b25757c, every
+stage from synthesis, 8 threads a stage and 14 for detailed routing), was in detailed routing when
+this README was last written (runs/r36). It builds R36's clock tree (placement -32.6 ps at SS with
+ideal clocks, then core_clk skew 72.5 ps, setup and hold met at SS and FF, 3,731 hold cells,
+29,583 um2, 58%), and its global route has no overflow, with -37.7 ps of setup at SS and -20.3 ps
+of hold at FF met by the repair there. R36 and R37, runs of the same RTL lost with their machines
+in the ECO stage, met setup at SS (+8.4 ps) on their routed databases and missed hold at FF by
+3.0 ps (TNS -6.1 ps), with 4 slew misses in the fast views; the ECO stage is there to mend those.
+R32 (bdf2a9a) is the last finished layout of
 2.1: it gave SIGNOFF PASS with 29 groups (runs/r31), but its RTL has both defects that the head
 mends (fill targets moving with no marker moving, and the three-member tree), so the figures
 below describe bdf2a9a, not the head. The release notes (doc/release_notes.rst) give each release's changes and
@@ -61,13 +62,14 @@ record.
 
 Open, and known limits:
 
-- R37, the layout of the head, is open: its ECO, the hand-off views, the run of record with
+- R38, the layout of the head, is open: its detailed route, ECO, the hand-off views, the run of record with
   signoff and the own checks on its database (the offset and pin tables taken from it), and with
   them setup, hold, the offset bounds and the hold-buffer budget at 941.176 and 1,241.088 ps,
   remain to be done (runs/r36). doc/offsets.rst and doc/pins.rst still hold R32's tables.
-- The clock tree stage of the head took 1 h 55 min in R36 and 3 h 47 min in R37, most of it in
-  the offset rounds (flow/offsets.tcl), which time the whole design again for each tap they try;
-  only 3 of the 20 planned offsets were made.
+- The clock tree stage of the head took 1 h 55 min in R36 and 3 h 47 min in R37 with its slew
+  checks, and 2 h 7 min in R38, whose tries of a tap re-estimate only the nets they change. The
+  offset rounds and the timed memory taps are still most of it (about 81 of R38's 115 min), since
+  each choice is timed over the whole design again; only 3 of the 20 planned offsets are made.
 - The fill target's dead band of half a word lets a change of less than half a word reach the
   client ports through the sink loop, and a change made just after a group's 512-cycle measure
   waits about 1,900 cycles for the next one; the latter has not been simulated.
