@@ -341,11 +341,11 @@ for hold, in ps; area is the design area with macros.
      - 29,583 after the tree (58%)
      - r36_release_2_1_layout_of_record.rst
    * - R38
-     - make handoff (b25757c), detailed route at the last update; R36's clock tree
-     - -37.7 (global route, before repair); met after
-     - -1,279.5 (global route, before repair); 0 after
-     - -20.3 (FF, global route, before repair); met after (3,731 hold cells at the tree)
+     - make handoff (b25757c), ECO at the last update; the tree with R36's figures
+     - met (routed, extracted, before the ECO)
+     - 0
+     - -8.4 (FF, routed, extracted, before the ECO; TNS -73.2)
      - 0 (global route)
-     - n/a
+     - 0 (router)
      - 29,583 after the tree (58%)
      - r36_release_2_1_layout_of_record.rst

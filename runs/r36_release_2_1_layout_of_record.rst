@@ -132,5 +132,11 @@ R38's stages (SS, func)
      - overflow 0; -37.7 ps of setup at SS (TNS -1,279.5 ps) and -20.3 ps of hold at FF (TNS
        -1,237.5 ps) before repair, both met after it (103 hold buffers there, against 316 in R36)
    * - detailed route
+     - 19:57
+     - 0 violations (31,283 after the first pass) in 51 min on 14 threads, against 1 h 29 min on 8
+       in R37; on extracted parasitics setup met at SS and hold -8.4 ps at FF (TNS -73.2 ps),
+       against R36's -3.0 ps; core_clk skew 77.6 ps at SS (insertion 234.0 to 311.6 ps), port
+       registers within 39.9 ps of the mean
+   * - ECO
      - running
-     - started 18:57 on 14 threads
+     - at the last update
