@@ -139,4 +139,7 @@ R38's stages (SS, func)
        registers within 39.9 ps of the mean
    * - ECO
      - running
-     - at the last update
+     - views before it: func slow setup +7.9 ps, hold -8.4 ps at FF (func and shift), 0 slew
+       misses, 0 input ports under the 5 ps hold margin; the repair added 183 hold cells, and its
+       route round (20:28 to 21:11) left 0 violations; the views after it were running at the last
+       update

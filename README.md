@@ -36,7 +36,9 @@ this README was last written (runs/r36). Its placement and clock tree give R36's
 ideal clocks, then core_clk skew 72.5 ps, setup and hold met at SS and FF, 3,731 hold cells,
 29,583 um2, 58%), and its global route has no overflow, with -37.7 ps of setup at SS and -20.3 ps
 of hold at FF met by the repair there. Detailed routing left 0 violations, and on extracted
-parasitics setup is met at SS and hold missed at FF by 8.4 ps (TNS -73.2 ps) before the ECO. R36 and R37, runs of the same RTL lost with their machines
+parasitics setup is met at SS and hold missed at FF by 8.4 ps (TNS -73.2 ps) before the ECO,
+with no slew miss in the views. The ECO added 183 hold cells and routed them with 0 violations;
+its views after the repair were running. R36 and R37, runs of the same RTL lost with their machines
 in the ECO stage, met setup at SS (+8.4 ps) on their routed databases and missed hold at FF by
 3.0 ps (TNS -6.1 ps), with 4 slew misses in the fast views; the ECO stage is there to mend those.
 R32 (bdf2a9a) is the last finished layout of
