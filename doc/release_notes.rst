@@ -57,9 +57,10 @@ What changes and why
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-R38, ``make handoff`` at b25757c (every stage from synthesis), was in its ECO stage when these
-notes were last written, so the RTL at the head is not signed off. Its routed database has 0
-route violations, meets setup at SS and misses hold at FF by 8.4 ps before the ECO. Its clock tree gives the
+R38, ``make handoff`` at b25757c (every stage from synthesis), had finished its ECO when these
+notes were last written, and signoff has not run on it, so the RTL at the head is not signed off.
+Its routed database has 0 route violations, met setup at SS and missed hold at FF by 8.4 ps
+before the ECO; in the ECO's own views after it, setup is +7.2 ps at SS and hold +5.0 ps at FF. Its clock tree gives the
 figures of R36 and R37, runs of the same RTL lost with their machines in the ECO stage, whose routed
 databases met setup at SS (+8.4 ps) and missed hold at FF by 3.0 ps before the ECO (runs/r36). R32 (bdf2a9a), the last
 finished layout of 2.1, before the deskew mends of steps 2 to 4 and the three-member fix, gave

@@ -341,10 +341,10 @@ for hold, in ps; area is the design area with macros.
      - 29,583 after the tree (58%)
      - r36_release_2_1_layout_of_record.rst
    * - R38
-     - make handoff (b25757c), ECO at the last update; the tree with R36's figures
-     - met (routed, extracted, before the ECO)
+     - make handoff (b25757c), ECO done, GDS and views at the last update; the tree with R36's figures
+     - +7.2 (ECO views, after it)
      - 0
-     - -8.4 (FF, routed, extracted, before the ECO; TNS -73.2)
+     - +5.0 (FF, ECO views, after it; -8.4 before it)
      - 0 (global route)
      - 0 (router)
      - 29,583 after the tree (58%)

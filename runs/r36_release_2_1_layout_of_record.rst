@@ -138,8 +138,12 @@ R38's stages (SS, func)
        against R36's -3.0 ps; core_clk skew 77.6 ps at SS (insertion 234.0 to 311.6 ps), port
        registers within 39.9 ps of the mean
    * - ECO
-     - running
+     - 21:18
      - views before it: func slow setup +7.9 ps, hold -8.4 ps at FF (func and shift), 0 slew
        misses, 0 input ports under the 5 ps hold margin; the repair added 183 hold cells, and its
-       route round (20:28 to 21:11) left 0 violations; the views after it were running at the last
-       update
+       route round (20:28 to 21:11) left 0 violations. Views after it: setup +7.2 ps (func, SS),
+       +144.4 (TT), +201.7 (FF), shift +4,300.8 at SS; hold +5.0 ps at FF, +13.5 at TT, +24.9 at
+       SS in both modes; 0 slew misses
+   * - final stage, hand-off views, sign-off
+     - running
+     - started after the ECO; not finished at the last update

@@ -31,14 +31,16 @@ in grey with the ties. The routing metals of the same database are in
 | 1.0.1 | the block | R21: SIGNOFF PASS, 28 groups; R22 and R24 repeat it with every own check; release runs at b88846b and d0ce9c1 | `git checkout d0ce9c1 && make -j2 signoff` (1.0.1 in build/flow), or `git checkout b88846b && make signoff` |
 
 **Release 2.1 at the head is not signed off.** Its layout, R38 (`make handoff` at b25757c, every
-stage from synthesis, 8 threads a stage and 14 for detailed routing), was in its ECO stage when
-this README was last written (runs/r36). Its placement and clock tree give R36's figures (placement -32.6 ps at SS with
+stage from synthesis, 8 threads a stage and 14 for detailed routing), had finished its ECO and
+was writing its GDS and hand-off views when this README was last written (runs/r36); signoff and
+the own checks have not run on it. Its placement and clock tree give R36's figures (placement -32.6 ps at SS with
 ideal clocks, then core_clk skew 72.5 ps, setup and hold met at SS and FF, 3,731 hold cells,
 29,583 um2, 58%), and its global route has no overflow, with -37.7 ps of setup at SS and -20.3 ps
 of hold at FF met by the repair there. Detailed routing left 0 violations, and on extracted
 parasitics setup is met at SS and hold missed at FF by 8.4 ps (TNS -73.2 ps) before the ECO,
 with no slew miss in the views. The ECO added 183 hold cells and routed them with 0 violations;
-its views after the repair were running. R36 and R37, runs of the same RTL lost with their machines
+in the ECO's six views (flow/timing_view.tcl) the database then meets setup (+7.2 ps, func at SS)
+and hold (+5.0 ps at FF) with no slew miss. These are the flow's own views, not signoff's. R36 and R37, runs of the same RTL lost with their machines
 in the ECO stage, met setup at SS (+8.4 ps) on their routed databases and missed hold at FF by
 3.0 ps (TNS -6.1 ps), with 4 slew misses in the fast views; the ECO stage is there to mend those.
 R32 (bdf2a9a) is the last finished layout of
@@ -65,7 +67,7 @@ record.
 
 Open, and known limits:
 
-- R38, the layout of the head, is open: its ECO, the hand-off views, the run of record with
+- R38, the layout of the head, is open: its GDS, the hand-off views, the run of record with
   signoff and the own checks on its database (the offset and pin tables taken from it), and with
   them setup, hold, the offset bounds and the hold-buffer budget at 941.176 and 1,241.088 ps,
   remain to be done (runs/r36). doc/offsets.rst and doc/pins.rst still hold R32's tables.
