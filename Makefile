@@ -43,7 +43,8 @@ $(FLOW_BUILD)/route.inputs: flow/route.tcl flow/reports.tcl flow/clock_slew.tcl 
 # ECO_REPAIR=0 skips the ECO's repairs; the setting counts as an input of the stage.
 ECO_REPAIR ?= 1
 export ECO_REPAIR
-$(FLOW_BUILD)/eco.inputs: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/timing_view.tcl flow/clock_tree_slew.tcl flow/reports.tcl flow/libraries.tcl flow/keep_places.tcl \
+$(FLOW_BUILD)/eco.inputs: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/timing_view.tcl flow/clock_tree_slew.tcl flow/offset_mend.tcl \
+  signoff/checks/session.tcl flow/reports.tcl flow/libraries.tcl flow/keep_places.tcl \
   constraints/fiddlehead_bmp.func.sdc constraints/fiddlehead_bmp.shift.sdc FORCE
 	@mkdir -p $(dir $@)
 	@(echo "ECO_REPAIR=$(ECO_REPAIR)"; cat $(filter-out FORCE,$^)) | sha1sum > $@.new
@@ -88,7 +89,8 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/route.inputs
 
 # The ECO repairs what the extracted parasitics of the routed database still miss.
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
-	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	FLOW_BUILD=$(FLOW_BUILD) ECO_OFFSETS=$(FLOW_BUILD)/offsets.planned $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 # A second round runs the same script on the first round's database, in a folder of its own. A
 # round times its new nets without wires until they are routed, so its views after it can still
@@ -98,7 +100,8 @@ ECO_2 = $(FLOW_BUILD)/eco_2
 $(ECO_2)/eco.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.inputs
 	mkdir -p $(ECO_2)
 	cp $(FLOW_BUILD)/eco.odb $(ECO_2)/route.odb
-	FLOW_BUILD=$(ECO_2) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(ECO_2)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	FLOW_BUILD=$(ECO_2) ECO_OFFSETS=$(FLOW_BUILD)/offsets.planned $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(ECO_2)/eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_BUILD)/final.gds: $(ECO_2)/eco.odb $(FLOW_BUILD)/final.inputs
 	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0

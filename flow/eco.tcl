@@ -9,6 +9,10 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/reports.tcl
 source flow/keep_places.tcl
 source flow/clock_tree_slew.tcl
+source signoff/checks/session.tcl
+source flow/offset_mend.tcl
+# The offset record that the tree stage wrote, which each round judges on its extracted parasitics
+set offsets [read_offsets [required_file ECO_OFFSETS]]
 
 # The platform's list and the cells without a scan twin, which each session must set again
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -166,13 +170,17 @@ foreach item $slow_clock_pins {
   puts [format "ECO:   %6.1f ps at %s" [lindex $item 0] [get_full_name [lindex $item 1]]]
 }
 
+# Entries of the offset record more than offset_mend_limit ps off their plan (flow/offset_mend.tcl)
+set offset_misses [offset_misses $offsets $offset_mend_limit]
+report_offset_misses $offset_misses $offset_mend_limit "before the ECO"
+
 set before_rows [finish_views $channels eco_before]
 lassign [view_worst $before_rows] setup_slack hold_slack view_slew_misses
 set short_ports [ports_under $before_rows $hold_margin]
 puts "ECO: [dict size $short_ports] input ports under the hold margin of $hold_margin ps in some view"
 
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $view_slew_misses == 0
-    && ![dict size $short_ports] && ![llength $slow_clock_pins]} {
+    && ![dict size $short_ports] && ![llength $slow_clock_pins] && ![llength $offset_misses]} {
   puts "ECO: nothing to repair"
   file copy -force $build/route.odb $build/eco.odb
   file mtime $build/eco.odb [clock seconds]
@@ -204,6 +212,13 @@ read_parasitics $build/eco_before.spef
 # placed database).
 set clock_slew_buffers [mend_clock_slew $slow_clock_pins]
 puts "ECO: $clock_slew_buffers clock buffers added for the pins near the clock-path limit"
+
+# OFFSET RECORD
+
+# Late registers of an entry that was not made move to leaves of their own (flow/offset_mend.tcl),
+# ahead of the repairs, which time the changed tree. The nets that they leave are routed again.
+lassign [mend_offset_misses $offset_misses] offset_leaves offset_left_nets
+puts "ECO: $offset_leaves clock leaves added for the offset record"
 
 # The test_mode net runs from its port to every clock gate's SE pin. Under case analysis the
 # earlier stages' repair skips it, so it is freed for the design repair here.
@@ -309,6 +324,9 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+foreach net $offset_left_nets {
+  dict set touched [$net getName] $net
+}
 set rerouted 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -404,6 +422,7 @@ puts [format "ECO: %d clock tree pins within %.0f ps of the clock-path limit of 
 foreach item $slow_clock_pins {
   puts [format "ECO:   %6.1f ps at %s" [lindex $item 0] [get_full_name [lindex $item 1]]]
 }
+report_offset_misses [offset_misses $offsets $offset_mend_limit] $offset_mend_limit "after the ECO"
 report_clock_arrivals
 report_port_registers
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew capacitance fanout} -digits 1

@@ -38,30 +38,10 @@ read_sdc [dict get $check_modes func]
 set_propagated_clock [all_clocks]
 set parasitics [load_parasitics $work/offset_table.spef]
 
-# Balanced arrival of each tree and the sinks of each entry. The sinks of an entry that was not
-# made stay in the balanced mean.
-set entry_sinks {}
-set means {}
-dict for {port tree} [clock_trees] {
-  set period [get_property [get_clocks [dict get $tree clock]] period]
-  set sum 0.0
-  set count 0
-  foreach sink [dict get $tree sinks] {
-    set arrival [sink_arrival $sink $period]
-    if {$arrival eq ""} continue
-    set entry_index [offset_entry $offsets [get_full_name [lindex $sink 0]]]
-    if {$entry_index >= 0} {
-      dict lappend entry_sinks $entry_index [list [lindex $sink 0] $arrival $port]
-    }
-    if {$entry_index < 0 || ![dict get [lindex $offsets $entry_index] made]} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  if {$count} {
-    dict set means $port [expr {$sum / $count}]
-  }
-}
+# Balanced arrival of each tree and the sinks of each entry (signoff/checks/session.tcl)
+set measured [offset_sinks $offsets]
+set entry_sinks [dict get $measured entry_sinks]
+set means [dict get $measured means]
 
 # Worst setup slack of the stage that pays: the paths that end at the entry's registers or
 # those that start there.

@@ -184,6 +184,37 @@ proc offset_entry {offsets pin_name} {
   return -1
 }
 
+# Arrivals of the offset record's sinks at the session's slowest corner: a dict with entry_sinks,
+# each entry's index mapped to its sinks as {pin arrival port}, and means, each clock port mapped
+# to the mean arrival of its balanced sinks. The sinks of an entry that was not made stay in the
+# balanced mean. make check-offsets and the ECO's offset mend (flow/offset_mend.tcl) read the
+# record through this one measure.
+proc offset_sinks {offsets} {
+  set entry_sinks {}
+  set means {}
+  dict for {port tree} [clock_trees] {
+    set period [get_property [get_clocks [dict get $tree clock]] period]
+    set sum 0.0
+    set count 0
+    foreach sink [dict get $tree sinks] {
+      set arrival [sink_arrival $sink $period]
+      if {$arrival eq ""} continue
+      set entry_index [offset_entry $offsets [get_full_name [lindex $sink 0]]]
+      if {$entry_index >= 0} {
+        dict lappend entry_sinks $entry_index [list [lindex $sink 0] $arrival $port]
+      }
+      if {$entry_index < 0 || ![dict get [lindex $offsets $entry_index] made]} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set means $port [expr {$sum / $count}]
+    }
+  }
+  return [dict create entry_sinks $entry_sinks means $means]
+}
+
 # HOLD BUFFERS AND CELL AREA
 
 # Hold repair names its buffers hold<N>. The kit's hold buffers (HB*) count whatever their name.
