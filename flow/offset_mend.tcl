@@ -4,23 +4,44 @@
 # record make check-offsets reads too: each sink against the mean arrival of its tree's balanced
 # sinks at the slowest corner, on the extracted parasitics. The tree stage places the offsets that
 # it makes, but an entry that was not made stays wherever the balanced tree puts it, with a plan of
-# 0 ps. On R39's routed database the leaves of one level-5 net of core_clk in the west region came
-# out 19 to 28 ps late at SS, and lane[1]'s sink NCO accumulator (47 registers, no offset made)
-# and lane[0]'s sink NCO carry hung on them, 25.2 and 20.3 ps off their plan, against the record's
-# tolerance of 20 ps. Leaves of the same net with at most ten loads came out 9 to 10 ps late.
+# 0 ps. On R39's routed database the west region's subtree of core_clk came out late at every
+# level: the leaf buffers on clknet_5_5__leaf_core_clk_regs (20 of them, against 4 to 16 on the
+# other level-5 nets) saw their clock at -7 to -13 ps against the balanced mean, where those on
+# clknet_5_16__leaf_core_clk_regs, 30 um north, saw it at -25 ps. lane[1]'s sink NCO accumulator
+# (47 registers, no offset made) and lane[0]'s sink NCO carry hung on its leaves, 25.2 and 20.3 ps
+# off their plan, against the record's tolerance of 20 ps.
 
 # An entry's registers on one tree net are mended when one of them lies more than
 # offset_mend_limit ps off its plan, which leaves 5 ps of the tolerance for the rest of the ECO.
 set offset_mend_limit 15.0
-# Loads of each leaf that the mend adds, the tree's leaf buffer
-set offset_leaf_loads 8
+# The mend gives late registers leaves of their own, the tree's leaf buffer with up to
+# offset_leaf_loads loads, fed from a level net of the same tree chosen by a model of the routed
+# tree at SS, from R39's extracted parasitics: a leaf takes offset_leaf_stage ps from its feed's
+# loads to its registers (28 ps with 9 loads, 30 to 32 with 21 to 26), each leaf added to a feed
+# delays that feed's loads by offset_feed_load ps, and each um from the feed's nearest pin to the
+# leaf adds offset_feed_wire ps. A first try fed eight leaves from clknet_5_5__leaf_core_clk_regs
+# itself: its loads came 10 ps later, the slew at its leaves' inputs rose from 65 to 101 ps, and
+# the moved registers ended 23 to 32 ps late (run R40's first try). A feed therefore takes at most
+# offset_feed_leaves new leaves, and only a net whose loads see at most offset_feed_slew ps.
+set offset_leaf_loads 13
 set offset_leaf_cell BUFx16f_ASAP7_75t_SL
+set offset_leaf_stage 28.0
+set offset_feed_load 1.25
+set offset_feed_wire 0.1
+set offset_feed_leaves 3
+set offset_feed_slew 60.0
+set offset_feed_radius 60.0
+# A leaf is placed only where the model puts its registers within offset_leaf_aim ps of the plan.
+set offset_leaf_aim 10.0
 
 # The entries' registers more than limit ps off their plan, by entry and clock net, as
-# {endpoint made net_name {{pin error_ps} ...}}, worst first
+# {endpoint made net_name {{pin error_ps port} ...}}, worst first. The balanced mean arrival of
+# each clock port is kept in offset_means.
 proc offset_misses {offsets limit} {
+  global offset_means
   set measured [offset_sinks $offsets]
   set means [dict get $measured means]
+  set offset_means $means
   set misses {}
   dict for {index sinks} [dict get $measured entry_sinks] {
     set entry [lindex $offsets $index]
@@ -29,7 +50,7 @@ proc offset_misses {offsets limit} {
     foreach sink $sinks {
       lassign $sink pin arrival port
       set net [[sta::sta_to_db_pin $pin] getNet]
-      dict lappend by_net [$net getName] [list $pin [expr {$arrival - [dict get $means $port] - $target}]]
+      dict lappend by_net [$net getName] [list $pin [expr {$arrival - [dict get $means $port] - $target}] $port]
     }
     dict for {name items} $by_net {
       set worst [tcl::mathfunc::max {*}[lmap item $items {expr {abs([lindex $item 1])}}]]
@@ -52,17 +73,70 @@ proc report_offset_misses {misses limit when} {
   }
 }
 
+# The level nets of the tree from a clock port that buffers alone reach (no clock gate, so that a
+# register keeps its gating), each net whose loads are all buffer inputs, as {net time_ps slew_ps}
+# with its loads' mean arrival against mean_arrival and their worst slew.
+proc offset_feeds {port mean_arrival} {
+  set block [ord::get_db_block]
+  set feeds {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set times {}
+    set slew 0.0
+    set level 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[sta::find_instance [$inst getName]] liberty_cell]
+      if {$cell eq "NULL" || ![$cell is_buffer]} {
+        set level 0
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      lappend times [get_property $pin arrival_max_rise]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$level && [llength $times] && $driver ne "NULL"
+        && ![regexp {^clock_(delay|offset|memory|read)_} [[$driver getInst] getName]]} {
+      lappend feeds [list $net [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean_arrival}] $slew]
+    }
+  }
+  return $feeds
+}
+
+# Manhattan distance in um from (x, y), in database units, to a net's nearest pin
+proc offset_distance {net x y} {
+  set nearest 1e12
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set nearest [expr {min($nearest, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+  return [expr {$nearest / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # Registers of an entry that was not made and that lie late on a leaf net move to leaves of their
-# own, BUFx16f with up to offset_leaf_loads loads each, placed at the registers and fed from the
-# net that feeds their old leaf: the old leaf's wire and its other loads are left out of their
-# clock path. Returns the number of new leaves and the nets that lost loads, whose wires are
-# routed again. Early registers, made offsets (whose delay buffers the tree stage placed), nets
-# that no tree buffer drives and registers already on a leaf of their own are reported, not mended.
+# own, placed at the registers: those below one level net, in order along x and in equal shares of
+# at most offset_leaf_loads, each share on a new leaf fed from the level net whose model arrival
+# at the registers lies nearest the plan. Returns the number of new leaves and the nets that lost
+# loads, whose wires are routed again. Early registers, made offsets (whose delay buffers the tree
+# stage placed), nets that no tree buffer drives, registers already on a leaf of their own and
+# shares that no feed brings within offset_leaf_aim ps are reported, not mended.
 proc mend_offset_misses {misses} {
-  global offset_leaf_loads offset_leaf_cell
+  global offset_means offset_leaf_loads offset_leaf_cell offset_leaf_stage offset_feed_load offset_feed_wire \
+    offset_feed_leaves offset_feed_slew offset_feed_radius offset_leaf_aim
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set leaves 0
+  # Late registers by the level net above their leaf: {pin iterm x y error port}
+  set groups {}
   set left {}
   foreach miss $misses {
     lassign $miss endpoint made name items
@@ -83,34 +157,74 @@ proc mend_offset_misses {misses} {
       puts "ECO: offset of $endpoint on $name not mended: $reason"
       continue
     }
-    set feed [[[$driver getInst] getFirstInput] getNet]
-    # The registers in order along x, in equal shares of at most offset_leaf_loads
-    set placed {}
+    set above [[[$driver getInst] getFirstInput] getNet]
     foreach item $items {
-      set iterm [sta::sta_to_db_pin [lindex $item 0]]
+      lassign $item pin error port
+      set iterm [sta::sta_to_db_pin $pin]
       lassign [$iterm getAvgXY] - x y
-      lappend placed [list $x $y [lindex $item 0] $iterm [lindex $item 1]]
-    }
-    set placed [lsort -integer -index 0 $placed]
-    set shares [expr {int(ceil([llength $placed] / double($offset_leaf_loads)))}]
-    set size [expr {int(ceil([llength $placed] / double($shares)))}]
-    for {set first 0} {$first < [llength $placed]} {incr first $size} {
-      set share [lrange $placed $first [expr {$first + $size - 1}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap item $share {lindex $item 0}]] / double([llength $share]) / $dbu}]
-      set y [expr {[tcl::mathop::+ {*}[lmap item $share {lindex $item 1}]] / double([llength $share]) / $dbu}]
-      incr leaves
-      insert_buffer -buffer_cell $offset_leaf_cell -load_pins [lmap item $share {lindex $item 2}] \
-        -location [list $x $y] -buffer_name clock_offset_$leaves -net_name clock_offset_net_$leaves
-      set leaf [[[lindex $share 0 3] getNet] getFirstOutput]
-      set input [[$leaf getInst] getFirstInput]
-      $input disconnect
-      $input connect $feed
-      set share_errors [lmap item $share {lindex $item 4}]
-      puts [format "ECO: offset of %s: %d registers %+.1f to %+.1f ps off the plan move from %s to %s at (%.1f, %.1f) um, fed from %s" \
-        $endpoint [llength $share] [tcl::mathfunc::min {*}$share_errors] [tcl::mathfunc::max {*}$share_errors] \
-        $name [[$leaf getInst] getName] $x $y [$feed getName]]
+      dict lappend groups [$above getName] [list $pin $iterm $x $y $error $port $endpoint]
     }
     lappend left $net
+  }
+  set leaves 0
+  set feeds_of {}
+  set added {}
+  dict for {above registers} $groups {
+    set registers [lsort -integer -index 2 $registers]
+    set port [lindex $registers 0 5]
+    if {![dict exists $feeds_of $port]} {
+      dict set feeds_of $port [offset_feeds $port [dict get $offset_means $port]]
+    }
+    set shares [expr {int(ceil([llength $registers] / double($offset_leaf_loads)))}]
+    set size [expr {int(ceil([llength $registers] / double($shares)))}]
+    for {set first 0} {$first < [llength $registers]} {incr first $size} {
+      set share [lrange $registers $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap item $share {lindex $item 2}]] / double([llength $share])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $share {lindex $item 3}]] / double([llength $share])}]
+      set errors [lmap item $share {lindex $item 4}]
+      set endpoints [lsort -unique [lmap item $share {lindex $item 6}]]
+      set best ""
+      set best_model 1e9
+      foreach feed [dict get $feeds_of $port] {
+        lassign $feed net time slew
+        set count [expr {[dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0}]
+        if {$count >= $offset_feed_leaves || $slew > $offset_feed_slew} continue
+        set length [offset_distance $net $x $y]
+        if {$length > $offset_feed_radius} continue
+        set model [expr {$time + $offset_feed_load * ($count + 1) + $offset_feed_wire * $length + $offset_leaf_stage}]
+        if {abs($model) < abs($best_model)} {
+          set best $net
+          set best_model $model
+        }
+      }
+      if {$best eq "" || abs($best_model) > $offset_leaf_aim} {
+        puts [format "ECO: offset of %s: %d registers %+.1f to %+.1f ps off the plan below %s not mended: no feed within %.0f ps of the plan" \
+          [join $endpoints ", "] [llength $share] [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $above $offset_leaf_aim]
+        continue
+      }
+      # The new leaf drives the registers of the share's first net, and the others join its net.
+      set first_net [[lindex $share 0 1] getNet]
+      set pins [lmap item $share {expr {[[lindex $item 1] getNet] eq $first_net ? [lindex $item 0] : [continue]}}]
+      incr leaves
+      insert_buffer -buffer_cell $offset_leaf_cell -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name clock_offset_$leaves -net_name clock_offset_net_$leaves
+      set leaf [[[lindex $share 0 1] getNet] getFirstOutput]
+      set leaf_net [$leaf getNet]
+      foreach item $share {
+        set iterm [lindex $item 1]
+        if {[$iterm getNet] ne $leaf_net} {
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+      }
+      set input [[$leaf getInst] getFirstInput]
+      $input disconnect
+      $input connect $best
+      dict incr added [$best getName]
+      puts [format "ECO: offset of %s: %d registers %+.1f to %+.1f ps off the plan move to %s at (%.1f, %.1f) um, fed from %s, model %+.1f ps" \
+        [join $endpoints ", "] [llength $share] [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] \
+        [[$leaf getInst] getName] [expr {$x / $dbu}] [expr {$y / $dbu}] [$best getName] $best_model]
+    }
   }
   return [list $leaves $left]
 }
