@@ -15,20 +15,28 @@
 # offset_mend_limit ps off its plan, which leaves 5 ps of the tolerance for the rest of the ECO.
 set offset_mend_limit 15.0
 # The mend gives late registers leaves of their own, the tree's leaf buffer with up to
-# offset_leaf_loads loads, fed from a level net of the same tree chosen by a model of the routed
-# tree at SS, from R39's extracted parasitics: a leaf takes offset_leaf_stage ps from its feed's
-# loads to its registers (28 ps with 9 loads, 30 to 32 with 21 to 26), each leaf added to a feed
-# delays that feed's loads by offset_feed_load ps, and each um from the feed's nearest pin to the
-# leaf adds offset_feed_wire ps. A first try fed eight leaves from clknet_5_5__leaf_core_clk_regs
-# itself: its loads came 10 ps later, the slew at its leaves' inputs rose from 65 to 101 ps, and
-# the moved registers ended 23 to 32 ps late (run R40's first try). A feed therefore takes at most
+# offset_leaf_loads loads, fed from a level net of the same tree and chosen by a model of the
+# routed tree at SS. Two tries on R39's routed database set the model (run R40):
+# - Leaves placed at their registers and fed from clknet_5_5__leaf_core_clk_regs itself (eight of
+#   them) made its loads 10 ps later and its worst load slew rise from 92 to 101 ps, and the
+#   moved registers ended 23 to 32 ps late.
+# - Leaves placed at their registers and fed from the nearest early level nets (two from
+#   clock_clone_net_116503, one from clknet_5_16__leaf_core_clk_regs, 20 to 35 um away): each
+#   such leaf made its feed's stage about 5 ps slower, its input wire added 4.5 ps and left it
+#   70 to 80 ps of input slew, and the leaf took 30 ps to its 13 registers. The registers ended at
+#   +11.5 ps (one leaf on the net) and +17 to +20 ps (two leaves on the net).
+# A leaf therefore stands next to its feed's nearest pin, a quarter of the way towards its
+# registers, so that the feed takes one input and a short wire (offset_feed_load ps a leaf) and
+# the leaf drives the long wire, as the tree's own leaves do (28 ps with 9 loads close by, 33 to
+# 35 ps with 30 loads over 35 to 40 um on R39's database): offset_leaf_stage ps and
+# offset_leaf_wire ps for each um from the leaf to its registers. A feed takes at most
 # offset_feed_leaves new leaves, and only a net whose loads see at most offset_feed_slew ps.
-set offset_leaf_loads 13
+set offset_leaf_loads 20
 set offset_leaf_cell BUFx16f_ASAP7_75t_SL
 set offset_leaf_stage 28.0
-set offset_feed_load 1.25
-set offset_feed_wire 0.1
-set offset_feed_leaves 3
+set offset_leaf_wire 0.15
+set offset_feed_load 2.0
+set offset_feed_leaves 2
 set offset_feed_slew 60.0
 set offset_feed_radius 60.0
 # A leaf is placed only where the model puts its registers within offset_leaf_aim ps of the plan.
@@ -113,25 +121,29 @@ proc offset_feeds {port mean_arrival} {
   return $feeds
 }
 
-# Manhattan distance in um from (x, y), in database units, to a net's nearest pin
-proc offset_distance {net x y} {
+# A net's nearest pin to (x, y), in database units, as {distance_um pin_x pin_y}
+proc offset_nearest {net x y} {
   set nearest 1e12
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] - pin_x pin_y
-    set nearest [expr {min($nearest, abs($pin_x - $x) + abs($pin_y - $y))}]
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set point [list $pin_x $pin_y]
+    }
   }
-  return [expr {$nearest / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [concat [expr {$nearest / double([[ord::get_db_block] getDbUnitsPerMicron])}] $point]
 }
 
 # Registers of an entry that was not made and that lie late on a leaf net move to leaves of their
-# own, placed at the registers: those below one level net, in order along x and in equal shares of
-# at most offset_leaf_loads, each share on a new leaf fed from the level net whose model arrival
-# at the registers lies nearest the plan. Returns the number of new leaves and the nets that lost
+# own: those below one level net, in order along x and in equal shares of at most
+# offset_leaf_loads, each share on a new leaf next to the level net whose model arrival at the
+# registers lies nearest the plan, and fed from it. Returns the number of new leaves and the nets that lost
 # loads, whose wires are routed again. Early registers, made offsets (whose delay buffers the tree
 # stage placed), nets that no tree buffer drives, registers already on a leaf of their own and
 # shares that no feed brings within offset_leaf_aim ps are reported, not mended.
 proc mend_offset_misses {misses} {
-  global offset_means offset_leaf_loads offset_leaf_cell offset_leaf_stage offset_feed_load offset_feed_wire \
+  global offset_means offset_leaf_loads offset_leaf_cell offset_leaf_stage offset_leaf_wire offset_feed_load \
     offset_feed_leaves offset_feed_slew offset_feed_radius offset_leaf_aim
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -185,16 +197,18 @@ proc mend_offset_misses {misses} {
       set endpoints [lsort -unique [lmap item $share {lindex $item 6}]]
       set best ""
       set best_model 1e9
+      set best_place {}
       foreach feed [dict get $feeds_of $port] {
         lassign $feed net time slew
         set count [expr {[dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0}]
         if {$count >= $offset_feed_leaves || $slew > $offset_feed_slew} continue
-        set length [offset_distance $net $x $y]
+        lassign [offset_nearest $net $x $y] length pin_x pin_y
         if {$length > $offset_feed_radius} continue
-        set model [expr {$time + $offset_feed_load * ($count + 1) + $offset_feed_wire * $length + $offset_leaf_stage}]
+        set model [expr {$time + $offset_feed_load * ($count + 1) + $offset_leaf_stage + $offset_leaf_wire * 0.75 * $length}]
         if {abs($model) < abs($best_model)} {
           set best $net
           set best_model $model
+          set best_place [list [expr {($pin_x + 0.25 * ($x - $pin_x)) / $dbu}] [expr {($pin_y + 0.25 * ($y - $pin_y)) / $dbu}]]
         }
       }
       if {$best eq "" || abs($best_model) > $offset_leaf_aim} {
@@ -206,7 +220,7 @@ proc mend_offset_misses {misses} {
       set first_net [[lindex $share 0 1] getNet]
       set pins [lmap item $share {expr {[[lindex $item 1] getNet] eq $first_net ? [lindex $item 0] : [continue]}}]
       incr leaves
-      insert_buffer -buffer_cell $offset_leaf_cell -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      insert_buffer -buffer_cell $offset_leaf_cell -load_pins $pins -location $best_place \
         -buffer_name clock_offset_$leaves -net_name clock_offset_net_$leaves
       set leaf [[[lindex $share 0 1] getNet] getFirstOutput]
       set leaf_net [$leaf getNet]
@@ -223,7 +237,7 @@ proc mend_offset_misses {misses} {
       dict incr added [$best getName]
       puts [format "ECO: offset of %s: %d registers %+.1f to %+.1f ps off the plan move to %s at (%.1f, %.1f) um, fed from %s, model %+.1f ps" \
         [join $endpoints ", "] [llength $share] [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] \
-        [[$leaf getInst] getName] [expr {$x / $dbu}] [expr {$y / $dbu}] [$best getName] $best_model]
+        [[$leaf getInst] getName] {*}$best_place [$best getName] $best_model]
     }
   }
   return [list $leaves $left]
