@@ -94,13 +94,14 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
 
 # A second round runs the same script on the first round's database, in a folder of its own. A
 # round times its new nets without wires until they are routed, so its views after it can still
-# miss: in R39 the first round's clock buffer left hold at -0.4 ps at FF. A round with nothing to
-# repair passes its database on unchanged.
+# miss: in R39 the first round's clock buffer left hold at -0.4 ps at FF. The second round leaves
+# the clock tree as it is (ECO_TREE=0), so that what it adds is timed on the tree's wires. A round
+# with nothing to repair passes its database on unchanged.
 ECO_2 = $(FLOW_BUILD)/eco_2
 $(ECO_2)/eco.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.inputs
 	mkdir -p $(ECO_2)
 	cp $(FLOW_BUILD)/eco.odb $(ECO_2)/route.odb
-	FLOW_BUILD=$(ECO_2) ECO_OFFSETS=$(FLOW_BUILD)/offsets.planned $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(ECO_2)/eco.log; \
+	FLOW_BUILD=$(ECO_2) ECO_OFFSETS=$(FLOW_BUILD)/offsets.planned ECO_TREE=0 $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(ECO_2)/eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_BUILD)/final.gds: $(ECO_2)/eco.odb $(FLOW_BUILD)/final.inputs

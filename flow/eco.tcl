@@ -26,6 +26,13 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   exit
 }
 
+# ECO_TREE=0 leaves the clock tree as it is: no clock-slew buffer and no offset leaf, whose new
+# clock nets the repair session would time without their wires. The last round runs so, since no
+# round after it would repair what such a change leaves: in R40's third try the second round's
+# offset leaf on clknet_5_16__leaf_core_clk_regs made the first round's leaf there 5.5 ps later,
+# and hold stayed at -10.3 ps at FF after it.
+set tree_mends [expr {![info exists ::env(ECO_TREE)] || $::env(ECO_TREE) ne "0"}]
+
 # The hold margin of the repair, in ps, which the input ports' repair below keeps too.
 set hold_margin 5.0
 
@@ -179,6 +186,11 @@ lassign [view_worst $before_rows] setup_slack hold_slack view_slew_misses
 set short_ports [ports_under $before_rows $hold_margin]
 puts "ECO: [dict size $short_ports] input ports under the hold margin of $hold_margin ps in some view"
 
+if {!$tree_mends} {
+  puts "ECO: this round leaves the clock tree as it is (ECO_TREE=0)"
+  set slow_clock_pins {}
+  set offset_misses {}
+}
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $view_slew_misses == 0
     && ![dict size $short_ports] && ![llength $slow_clock_pins] && ![llength $offset_misses]} {
   puts "ECO: nothing to repair"
