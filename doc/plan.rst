@@ -477,7 +477,7 @@ An input's budget counts from one reference register, the one nearest its clock'
 
 The ECO repairs such inputs at the port side: an input whose worst hold slack in any of the six views (func and shift at SS, TT and FF) is under the ECO's hold margin of 5 ps gets HB1 delay cells between the port and its loads, placed at the port, until its slack has risen by the shortfall (flow/eco.tcl). No clock arrival moves, and the scan chains keep their order. Reordering the chains was the other candidate and is not taken: it could only change which flop is first in a scan chain, every flop carries the same spread, and the member, container and register inputs have first registers fixed by the RTL. The repair's cells count with the hold buffers.
 
-The ECO judges each of signoff's six views in a session of its own with one corner loaded, reading the parasitics before the mode's SDC (flow/timing_view.tcl). Up to R19 it timed one session with both corners, the func SDC read before the parasitics, and no shift mode: its reference registers were chosen on a tree without wires, which put the same input at -15.2 ps in one such view and met in the two-corner session, and in shift mode the timer clocked no register behind a clock gate (see the libraries' note in flow/libraries.tcl). The repair session now reads the parasitics of all three corners before the SDC, and again once the incremental global route has started, since under that route's own estimates R26's first routed database met setup where its extracted parasitics missed by 23.9 ps and the repair found nothing to do; on R19's routed database it read -6.1 ps at FF and -1.1 ps at TT for this input, against signoff's -5.9 and -1.6 (runs, R20). In R21 the ECO's six views equal signoff's worst setup and hold in every mode and corner, and every timed input has at least 6.0 ps of hold at FF (runs, R21). The repair session times a new net without its wire until it is routed, so the ECO runs twice, the second round on the first round's database with its own extraction and views, and passes a database on unchanged when its views leave nothing to repair. In R39 the first round's new clock buffer left hold at -0.4 ps at FF, which the second round took to +5.0 ps.
+The ECO judges each of signoff's six views in a session of its own with one corner loaded, reading the parasitics before the mode's SDC (flow/timing_view.tcl). Up to R19 it timed one session with both corners, the func SDC read before the parasitics, and no shift mode: its reference registers were chosen on a tree without wires, which put the same input at -15.2 ps in one such view and met in the two-corner session, and in shift mode the timer clocked no register behind a clock gate (see the libraries' note in flow/libraries.tcl). The repair session now reads the parasitics of all three corners before the SDC, and again once the incremental global route has started, since under that route's own estimates R26's first routed database met setup where its extracted parasitics missed by 23.9 ps and the repair found nothing to do; on R19's routed database it read -6.1 ps at FF and -1.1 ps at TT for this input, against signoff's -5.9 and -1.6 (runs, R20). In R21 the ECO's six views equal signoff's worst setup and hold in every mode and corner, and every timed input has at least 6.0 ps of hold at FF (runs, R21). The repair session times a new net without its wire until it is routed, so the ECO runs twice, the second round on the first round's database with its own extraction and views, and passes a database on unchanged when its views leave nothing to repair. In R39 the first round's new clock buffer left hold at -0.4 ps at FF, which the second round took to +5.0 ps. Only the first round changes the clock tree, by clock-slew buffers and offset leaves; the second leaves it as it is (ECO_TREE=0), since no round after it would repair what a new clock net does to hold: in R40's third try a second-round leaf made the first round's leaf on the same feed 5.5 ps later and left hold at -10.3 ps at FF.
 
 The NCO accumulates and wraps in one cycle. A 48-bit sum at SS takes about 250 ps, with 71 ps clock to output and 28 ps uncertainty, which leaves more than half the period. The PI stages have a cycle each.
 
@@ -515,7 +515,7 @@ The early SRAM offset comes from the hold check at the macro inputs. With the de
 
 The register-file read clocks were planned 50 ps early, but the routed timing of R13 showed that they need no offset. Their read data reaches the mapper with over 300 ps of setup slack at SS, and at the tree stage the read address met hold or missed it by at most 17 ps, which hold buffers cover. They now stay on the balanced tree with a plan of 0 ps. The write clocks of the register files also stay balanced, and their 568 input pins take one hold buffer each.
 
-Every entry of the offset record, made or not, must lie within 20 ps of its plan at each of its sinks on the routed database (a plan of 0 ps for an entry that was not made). The tree stage places each memory clock pin to within 6 ps of its plan where a tap allows, and an early pin that no tap can bring late enough takes delay buffers, so the 20 ps cover what the leaf trim and routing change afterwards. ``make check-offsets`` fails on an entry outside it. In R17 five register-file read clocks missed it, 21 to 30 ps late: their buffers sat on level-5 nets at the west edge, and no net earlier by the buffer's own 35 ps lay within the tap search's 50 um (runs R16 and R17). The timed tap search and the read clocks' own level brought the eight read clocks within 12 ps of their plan in R19. The entry nearest the tolerance there is lane 3's low write clock on mrx_clk3, at -17 ps.
+Every entry of the offset record, made or not, must lie within 20 ps of its plan at each of its sinks on the routed database (a plan of 0 ps for an entry that was not made). The tree stage places each memory clock pin to within 6 ps of its plan where a tap allows, and an early pin that no tap can bring late enough takes delay buffers, so the 20 ps cover what the leaf trim and routing change afterwards. ``make check-offsets`` fails on an entry outside it. The tree stage places and checks only the offsets that it makes; an entry that it does not make stays wherever the balanced tree puts it. The ECO therefore reads the record on the extracted parasitics, through the same measure as the check (flow/offset_mend.tcl), and where a register of an entry that was not made lies more than 15 ps late, its late registers move in shares of up to 20 to BUFx16f leaves of their own, in the first ECO round only. Each leaf stands next to the nearest pin of a lightly loaded level net of the same tree, at most two new leaves a net, chosen by a model of the routed tree taken from tries on R39's routed database: 2 ps on the feed for each new leaf, 28 ps through the leaf and 0.15 ps for each um that it drives. Leaves fed from the late level net itself, or placed at their registers at the end of a long feed wire, ended 17 to 32 ps late there (runs, R40). In R17 five register-file read clocks missed it, 21 to 30 ps late: their buffers sat on level-5 nets at the west edge, and no net earlier by the buffer's own 35 ps lay within the tap search's 50 um (runs R16 and R17). The timed tap search and the read clocks' own level brought the eight read clocks within 12 ps of their plan in R19. The entry nearest the tolerance there is lane 3's low write clock on mrx_clk3, at -17 ps.
 
 Hold buffers and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

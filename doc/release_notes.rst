@@ -5,8 +5,8 @@ Release 2.1
 -----------
 
 Release 2.1 is a new spin of the base layers from corrected RTL, with the ports and pin order of
-2.0 and an outline 2.59 um wider and 4.05 um taller. Its layout of the RTL at the head, R39, is
-not signed off (Sign-off status below).
+2.0 and an outline 2.59 um wider and 4.05 um taller. Its layout of the RTL at the head is R40, which
+gives SIGNOFF PASS and passes every own check (Sign-off status below).
 
 What changes and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -57,17 +57,16 @@ What changes and why
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-R39, ``make handoff`` at bfd19e5 (every stage from synthesis), gave SIGNOFF PASS with 29 groups
-(setup +7.9 ps at SS, hold +5.0 ps at FF), and the own checks fail in check-offsets (two loop groups with no offset planned, 25.2 and 20.3 ps off
-against a tolerance of 20 ps), so the RTL at the head is not signed off. R39 repeats R38
-(b25757c) exactly up to routing; on R38 one clock-tree pin, clock_level_816601/A, was at 0.101 ns
-at SS against the SDC's 0.1 ns on clock paths (signoff's electrical items slew/func/SS and
-slew/shift/SS). R39's ECO gives that pin a buffer of its own, and a second ECO round meets hold;
-in the ECO's views after it setup is +7.9 ps at SS and hold +5.0 ps at FF, and the tree's slew is
-at most 92.3 ps at SS (runs/r36). R32 (bdf2a9a), the last signed-off layout of 2.1, before the
-deskew mends of steps 2 to 4 and the three-member fix, gave SIGNOFF PASS with 29 groups (setup
-+19.0 ps at SS, hold +3.8 ps at FF, utilization 57.19%, runs/r31); its figures do not describe
-the head.
+R40 (c1262bc) is the run of record of 2.1: the ECO's two rounds and every stage after them on R39's
+routed database, whose stage inputs up to routing equal the head's, then ``signoff run --record
+-j 8``. It gives SIGNOFF PASS with 29 groups (setup +10.3 ps at SS, hold +5.0 ps at FF), and
+every own check passes (runs, R40). R39 (``make handoff`` at bfd19e5) gave SIGNOFF PASS too, but
+the own check of the offset record failed on it: lane[1]'s sink NCO accumulator and lane[0]'s
+sink NCO carry, with no offset made, hung on late leaves of core_clk's west subtree, 25.2 and
+20.3 ps off their plan of 0 against a tolerance of 20 ps. R40's ECO moves such registers to leaves
+of their own in its first round and leaves the tree as it is in its second; the record's latest
+sink is +17 ps (doc/offsets.rst). R32 (bdf2a9a), the previous run of record of 2.1, has both
+deskew defects that the head mends, and its figures do not describe the head.
 
 Release 2.0
 -----------

@@ -358,3 +358,12 @@ for hold, in ps; area is the design area with macros.
      - 0 (router, both ECO rounds)
      - 29,583 after the tree (58%)
      - r36_release_2_1_layout_of_record.rst
+   * - R40
+     - the ECO's two rounds on R39's routed database (c1262bc) and every stage after them; the first round mends the offset record, the second leaves the tree as it is
+     - +10.3 (ECO views, after the second round)
+     - 0
+     - +5.0 (FF, ECO views, after the second round; -8.4 before the first)
+     - 0 (global route, R39)
+     - 0 (router, both ECO rounds)
+     - 29,583 after the tree (58%, R39)
+     - r40_offset_record_mend.rst

@@ -8,8 +8,8 @@ two-clock FIFO (two register files) and a 512-word skew buffer (one 256x256 SRAM
 
 ![Overview of the routed block](doc/images/overview.png)
 
-The overview is R32's database, 2.1 before the deskew mends (the commands of `make picture`, run on R32's build
-folder of bdf2a9a), with
+The overview is R40's database, the run of record of 2.1 (the commands of `make picture` at c1262bc, run
+on R40's build folder), with
 each standard cell coloured by its unit: registers keep their RTL hierarchy in their names, and
 every other cell takes the unit of the nearest register it feeds. The member streams enter on the
 west edge, pass the FIFO register files and leave as containers on the east edge. The returning
@@ -24,34 +24,32 @@ in grey with the ties. The routing metals of the same database are in
 
 | release | what it is | signed off by | rebuilt by |
 |---|---|---|---|
-| 2.1 | a new spin of the base layers from the corrected RTL: MEMBER_ENABLE resets to 0, five defects mended (FIFO start from a late member clock, the release minimum, the joiner's timing, the sink frequency bound, a read across a core reset), the fill target rule's steps 2 to 4 and release target, the three-member block, core_clk at 941.176 ps and the member clocks at 1,241.088 ps; same ports and pin order as 2.0, an outline 2.59 um wider and 4.05 um taller | not signed off: R39 (bfd19e5) gave SIGNOFF PASS, 29 groups, and failed the own check of the offset plan (runs/r36); R32 (bdf2a9a), before the deskew mends, gave SIGNOFF PASS | `make signoff` at the head |
+| 2.1 | a new spin of the base layers from the corrected RTL: MEMBER_ENABLE resets to 0, five defects mended (FIFO start from a late member clock, the release minimum, the joiner's timing, the sink frequency bound, a read across a core reset), the fill target rule's steps 2 to 4 and release target, the three-member block, core_clk at 941.176 ps and the member clocks at 1,241.088 ps; same ports and pin order as 2.0, an outline 2.59 um wider and 4.05 um taller | R40 (c1262bc): SIGNOFF PASS, 29 groups, every own check (runs, R40); R32 (bdf2a9a), before the deskew mends, gave SIGNOFF PASS | `make signoff` at the head |
 | 2.0.1 | 2.0 with MEMBER_ENABLE resetting to 0 in metal alone from six spares (the plan, Release 2.0.1); superseded by 2.1 before its run of record | never signed off: development run R28 gave every signoff group but record | `git checkout 37bda06 && make signoff` (eco/ holds its scripts, outside the build and CI) |
 | 2.0 | FIFO_WATERMARK in the RTL and spare cells for metal-only fixes (the plan, Release 2.0) | R27: SIGNOFF PASS, 29 groups, every own check; release run at e3b6bb0: SIGNOFF PASS, 30 groups | `git checkout e3b6bb0 && make signoff` |
 | 1.1 | 1.0.1 with FIFO_WATERMARK (B+0x11), made as an ECO on the 1.0.1 routed database | R24: SIGNOFF PASS, 30 groups, every own check; release run at d0ce9c1: SIGNOFF PASS, 31 groups | `git checkout d0ce9c1 && make -j2 signoff` (1.1 in build/watermark) |
 | 1.0.1 | the block | R21: SIGNOFF PASS, 28 groups; R22 and R24 repeat it with every own check; release runs at b88846b and d0ce9c1 | `git checkout d0ce9c1 && make -j2 signoff` (1.0.1 in build/flow), or `git checkout b88846b && make signoff` |
 
-**Release 2.1 at the head is not signed off.** Its layout, R39 (`make handoff` at bfd19e5, every
-stage from synthesis, 8 threads a stage and 14 for detailed routing and the ECO's route rounds),
-gave SIGNOFF PASS with 29 groups (`signoff run --record -j 8`, setup +7.9 ps at SS, hold +5.0 ps
-at FF, signoff's electrical items slew/func/SS and slew/shift/SS with 0 pins over), but it is not
-a run of record: the own checks fail in check-offsets, where two loop groups with no offset planned arrive later than its 20 ps tolerance allows, lane[1]'s sink
-NCO accumulator by up to 25.2 ps (as in R38) and lane[0]'s sink NCO carry by 20.3 ps (runs/r36).
-R39 repeats R38 (b25757c), whose build folder was lost with its machine, exactly up to routing:
-placement -32.6 ps at SS with ideal clocks, core_clk skew 72.5 ps and 3,731 hold cells after the
-tree, no overflow at global route, 0 detailed-route violations, and on extracted parasitics setup
-met at SS, hold -8.4 ps at FF and one clock-tree pin over the SDC's clock-path limit of 100 ps,
-clock_level_816601/A at 101.0 ps at SS. On R38 (31a6d56) signoff's electrical items
-slew/func/SS and slew/shift/SS named that pin at 0.101 ns while the group passed, and the ECO's
-views had counted no slew miss. The ECO now judges every tree pin against that limit on the
-extracted parasitics and gives a pin within 5 ps of it a buffer of its own, and a second ECO
-round repairs the hold that the first left at -0.4 ps at FF. In the ECO's six views after it,
-setup is +7.9 ps at SS and hold +5.0 ps at FF with no slew miss, and check-clocks reads the tree's
-slew at 92.3 ps at most at SS, with core_clk skew 75.9 ps at SS (71.9 in R38). R32 (bdf2a9a) is
-the last run of record of 2.1: it gave SIGNOFF PASS with 29 groups, and its own checks passed
-once the offset table was written from its database (runs/r31), but its RTL has both defects that
-the head mends (fill targets moving with no marker moving, and the three-member tree), so the figures
-below describe bdf2a9a, not the head. The release notes (doc/release_notes.rst) give each release's changes and
-figures, and runs/ the history of the runs.
+**Release 2.1 at the head is signed off by R40** (c1262bc). R40 runs the ECO's two rounds and
+every stage after them on R39's routed database (`make handoff` at bfd19e5, whose stage inputs up
+to routing equal the head's), 8 threads a stage and 14 for the ECO's route rounds, then `signoff
+run --record -j 8`: SIGNOFF PASS with 29 groups, setup +10.3 ps at SS and hold +5.0 ps at FF in
+func and shift, signoff's slew items with 0 pins over, and every own check passing (runs, R40).
+The stages up to routing were not run again for R40; R38 and R39 gave the same figures up to
+routing from empty build folders.
+
+The tree stage places and checks only the offsets that it makes. The ECO's first round reads
+the whole offset record on the extracted parasitics, through the same measure as make
+check-offsets, and gives the late registers of an entry that was not made BUFx16f leaves of their
+own, each next to a lightly loaded level net nearby (flow/offset_mend.tcl); the second round
+leaves the tree as it is and repairs hold on its wires. In R40 the record's latest sink is +17 ps
+(lane[1]'s sink NCO accumulator, +10 to +17 ps, against 20), the tree's slew is at most 92.3 ps
+at SS, and core_clk skew is 75.9 ps at SS. R39, the same layout before that mend, failed the
+check with that accumulator and lane[0]'s sink NCO carry 25.2 and 20.3 ps late; runs, R40 gives
+the cause and the tries. R32 (bdf2a9a), the previous run of record of 2.1, has both defects that
+the head mends (fill targets moving with no marker moving, and the three-member tree). The
+release notes (doc/release_notes.rst) give each release's changes and figures, and runs/ the
+history of the runs.
 
 Release 2.1 takes the 2.0.1 change (MEMBER_ENABLE resets to 0) into the RTL and mends the defects
 found at the block's ports: a member clock that first runs after the resets left its FIFO in FILL,
@@ -71,18 +69,22 @@ record.
 
 Open, and known limits:
 
-- R39, the layout of the head, is not a run of record: check-offsets fails on it (two loop
-  groups with no offset planned, up to 25.2 ps and 20.3 ps off against a tolerance of 20 ps), and
-  doc/offsets.rst and doc/pins.rst still hold R32's tables. R39's own checks compared tables
-  written from its database to build/checks (runs/r36).
+- R40's stages up to detailed routing are R39's databases; a rebuild of the head from synthesis
+  is expected to repeat them, as R39 repeated R38, but was not run.
+- The record's latest sink is +17.1 ps at SS, 2.9 ps inside its tolerance of 20. The ECO's model
+  of a new leaf (2 ps on its feed, 28 ps through it and 0.15 ps for each um it drives) comes from
+  tries on R39's database alone; it put that leaf at +5.5 ps, and its registers came out at +11.8
+  to +17.1 ps. The tree stage, which does not
+  judge an entry that it does not make against its plan of 0, is not changed, so the ECO alone
+  mends such entries. core_clk skew at SS is 75.9 ps against a limit of 80.
 - The tree and route stages read the tree's wires by estimate, and only the ECO, on extracted
   parasitics, mends a tree pin near the clock-path limit: clock_level_816601/A read 46.8 ps at SS
-  in the tree stage and 101.0 ps routed. The ECO's buffer there drives 923 sinks of lane 2's
-  source; R39's core_clk skew at SS is 75.9 ps against R38's 71.9 and lane[0]'s sink NCO carry
-  20.3 ps off its plan, neither of them among those sinks, and the cause was not traced further.
-- The ECO's repair session times a new net without its wire until it is routed, so a clock
-  buffer that it adds is timed short there; R39's first round left hold at -0.4 ps at FF, and the
-  second round is what met it.
+  in the tree stage and 101.0 ps routed.
+- The ECO's repair session times a new net without its wire until it is routed. Its first round
+  left hold at -12.3 ps at FF in R40 (-0.4 in R39), at the scan inputs of the moved registers, and
+  the second round, which no longer changes the tree, took it to +5.0 ps. That round prints "0
+  nets unrouted for rerouting" after adding 46 hold buffers, and its route round leaves 0
+  violations; the message was not investigated.
 - The clock tree stage of the head took 1 h 55 min in R36 and 3 h 47 min in R37 with its slew
   checks, and 2 h 7 min in R38, whose tries of a tap re-estimate only the nets they change. The
   offset rounds and the timed memory taps are still most of it (about 81 of R38's 115 min), since
@@ -94,6 +96,11 @@ Open, and known limits:
   one before have caught up, which the container stop figure (interface, Container) does not cover: seeds 49 and 141
   underrun so at windows 36 and above. The bench does not stop a member inside the 4,096-cycle release measure, nor run
   the test at three members.
+- R40's sign-off draw of mutants passes (28 of 30, 18 of 20 in control) with four survivors that
+  no test kills yet and that were not analysed: bit 6 of lane[2]'s source NCO accumulator inverted
+  (rtl/nco48.v), bit 6 of lane[3]'s mapper word parity inverted (rtl/odu_mapper.v), and in control
+  lane[1]'s skew-buffer head bit 0 stuck at 1 in its consume condition and lane[2]'s
+  'behind_done & ~behind_release' stuck at 1 in its change logic (rtl/skew_buffer.v).
 - signoff's mutants group passes (`make function` on c9bca7c), with one new control survivor: the
   change register also loaded at the end of a release measure. No test at the ports can see it,
   because a change is used only once its group measure has set change_ready, which the release
@@ -105,36 +112,37 @@ Open, and known limits:
 - The first metal-only fix took only logic spares (the design review, SP-1). A spare flop on a
   clock leaf and a scan link stays untried, and a change of the size of 1.1 needs a base-layer
   spin.
-- R32's hold at FF is +3.8 ps, the least margin of any release so far; a top that times the block
-  flat should expect a few ps less inside it.
-- signoff's drc runs the deck on 108 of the die's 540 windows, and lvs traces metal to the cells'
+- R40's hold at FF is +5.0 ps; a top that times the block flat should expect a few ps less
+  inside it.
+- signoff's drc runs the deck on 112 of the die's 560 windows (R40), and lvs traces metal to the cells'
   pins (the kit has no LVS deck). The SRAMs and register files have typical views only, so power
   and IR drop are estimates. signoff/pending is empty.
 
-Figures of R32 (bdf2a9a), the layout of 2.1 before the deskew mends of the head:
+Figures of R40 (c1262bc), the run of record of 2.1 at the head:
 
 | target | specification | measured |
 |---|---|---|
-| clock | 1.0625 GHz (941.2 ps) | setup met in func and shift at SS and FF (signoff); worst +19.0 ps at SS |
-| hold | met at the fast corner | met in func and shift (signoff); worst +3.8 ps at FF |
-| cells | about 50,000 (limit 150,000 logic cells) | 90,935 synthesized; 98,925 routed, 1,596 of them spares |
+| clock | 1.0625 GHz (941.2 ps) | setup met in func and shift at SS and FF (signoff); worst +10.3 ps at SS |
+| hold | met at the fast corner | met in func and shift (signoff); worst +5.0 ps at FF |
+| cells | about 50,000 (limit 150,000 logic cells) | 98,078 synthesized; 106,963 routed, 1,764 of them spares |
 | macros | 12 | 12 |
-| die area (goal) | at most 52,500 um2 | 50,913 um2 (191.05 x 266.49 um) |
-| utilization | 56% | 57.19% routed |
-| aspect (height / width) | 1.4 | 1.3994 core |
-| spare cells | about 1% of the cell area, a spare of each type near every register | 169.5 um2 (1.11%), 114 groups; every register within 14.16 um |
+| die area (goal) | at most 52,500 um2 | 52,388 um2 (193.64 x 270.54 um) |
+| utilization | 56% | 57.78% routed |
+| aspect (height / width) | 1.4 | 1.4016 core |
+| spare cells | about 1% of the cell area, a spare of each type near every register | 187.4 um2 (1.14%), 126 groups; every register within 14.47 um |
 | container rate | at least 103.4 Gb/s | 103.56 Gb/s (bench workload) |
 | client rate | at least 103.0 Gb/s | 103.12 Gb/s (bench workload) |
-| SLVT share | at most 35% | 9.35% (9,250 of 98,925 cells) |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 (95.0%) |
-| coverage | 90% lines and branches | 97.8% lines, 97.3% branches |
-| skew | 80 ps per domain | core_clk 67.8, 66.9, 68.7 ps at SS, TT, FF (own check) |
-| insertion | 350 ps per domain | core_clk 307.4 ps at SS (own check) |
-| clock-tree slew | 100 ps at every tree pin (SDC, own check) | 93.8 ps at SS, 91.5 ps at TT, 92.9 ps at FF |
-| hold buffers | under 10% of cell area | 2.76% (4,141 cells, 422.6 um2) |
+| SLVT share | at most 35% | 8.38% (8,962 of 106,963 cells) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 (90.0%) |
+| coverage | 90% lines and branches | 98.4% lines, 98.2% branches |
+| skew | 80 ps per domain | core_clk 75.9, 65.2, 60.1 ps at SS, TT, FF (own check) |
+| insertion | 350 ps per domain | core_clk 309.8 ps at SS (own check) |
+| clock-tree slew | 100 ps at every tree pin (SDC, own check) | 92.3 ps at SS, 87.3 ps at TT, 87.6 ps at FF |
+| scheduled offsets | each entry within 20 ps of its plan | 28 entries, the latest sink +17.1 ps against a plan of 0 (own check, doc/offsets.rst) |
+| hold buffers | under 10% of cell area | 2.85% (4,589 cells, 468.4 um2) |
 | slew | 320 ps | electrical group passed (signoff) |
-| IR drop | 3% | 2.32% VDD, 2.70% VSS |
-| power | (no limit) | 168.10 mW on the bench workload, the macros counted about twice (see the plan) |
+| IR drop | 3% | 2.63% VDD, 2.57% VSS |
+| power | (no limit) | 171.74 mW on the bench workload, the macros counted about twice (see the plan) |
 
 The figures of release 2.0 (R27) are in the release notes.
 
@@ -156,7 +164,7 @@ on the placed database.
 | `make check-spare-faults` | the spare checks on a bad copy of the placed database, which must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | signoff's function checks on the RTL |
-| `make cts route eco final` | clock trees and scheduled offsets, global and detailed route, the ECO on the routed database in two rounds (each judged in signoff's six timing views, flow/timing_view.tcl), GDS |
+| `make cts route eco final` | clock trees and scheduled offsets, global and detailed route, the ECO on the routed database in two rounds (the first also mends the tree's slew and the offset record, the second repairs on a tree that no longer moves; each judged in signoff's six timing views, flow/timing_view.tcl), GDS |
 | `make handoff` | hand-off views in build/handoff: GDS, LEF, Liberty at SS and FF for func and shift (each from a session of its own), netlist, SPEF of each corner, SDC of both modes, the pin table |
 | `make signoff` | everything above from synthesis, then `signoff run` and the project's own checks, with both verdicts |
 | `make check-used-spare-faults` | the spare check with a list of used spares on good and bad copies of the placed database |
